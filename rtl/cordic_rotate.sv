@@ -70,17 +70,12 @@ module cordic_rotate #(
     for (genvar sub = 0; sub < STEPS_PER_STAGE; sub++) begin : g_step
       localparam int STEP = stage * STEPS_PER_STAGE + sub;
       if (STEP < CORDIC_STEPS) begin : g_active
-        always_comb begin
-          if (!a_step[sub][16]) begin
-            x_step[sub+1] = x_step[sub] - (y_step[sub] >>> STEP);
-            y_step[sub+1] = y_step[sub] + (x_step[sub] >>> STEP);
-            a_step[sub+1] = a_step[sub] - $signed({1'b0, cordic_angle(STEP)});
-          end else begin
-            x_step[sub+1] = x_step[sub] + (y_step[sub] >>> STEP);
-            y_step[sub+1] = y_step[sub] - (x_step[sub] >>> STEP);
-            a_step[sub+1] = a_step[sub] + $signed({1'b0, cordic_angle(STEP)});
-          end
-        end
+        logic a_negative;
+
+        assign a_negative    = a_step[sub][16];
+        assign x_step[sub+1] = a_negative ? x_step[sub] + (y_step[sub] >>> STEP) : x_step[sub] - (y_step[sub] >>> STEP);
+        assign y_step[sub+1] = a_negative ? y_step[sub] - (x_step[sub] >>> STEP) : y_step[sub] + (x_step[sub] >>> STEP);
+        assign a_step[sub+1] = a_negative ? a_step[sub] + $signed({1'b0, cordic_angle(STEP)}) : a_step[sub] - $signed({1'b0, cordic_angle(STEP)});
       end else begin : g_idle
         assign x_step[sub+1] = x_step[sub];
         assign y_step[sub+1] = y_step[sub];

@@ -65,17 +65,12 @@ module cordic_vector #(
     for (genvar sub = 0; sub < STEPS_PER_STAGE; sub++) begin : g_step
       localparam int STEP = stage * STEPS_PER_STAGE + sub;
       if (STEP < CORDIC_STEPS) begin : g_active
-        always_comb begin
-          if (!y_step[sub][WIDTH-1]) begin
-            x_step[sub+1] = x_step[sub] + (y_step[sub] >>> STEP);
-            y_step[sub+1] = y_step[sub] - (x_step[sub] >>> STEP);
-            z_step[sub+1] = z_step[sub] + cordic_angle(STEP);
-          end else begin
-            x_step[sub+1] = x_step[sub] - (y_step[sub] >>> STEP);
-            y_step[sub+1] = y_step[sub] + (x_step[sub] >>> STEP);
-            z_step[sub+1] = z_step[sub] - cordic_angle(STEP);
-          end
-        end
+        logic y_negative;
+
+        assign y_negative    = y_step[sub][WIDTH-1];
+        assign x_step[sub+1] = y_negative ? x_step[sub] - (y_step[sub] >>> STEP) : x_step[sub] + (y_step[sub] >>> STEP);
+        assign y_step[sub+1] = y_negative ? y_step[sub] + (x_step[sub] >>> STEP) : y_step[sub] - (x_step[sub] >>> STEP);
+        assign z_step[sub+1] = y_negative ? z_step[sub] - cordic_angle(STEP) : z_step[sub] + cordic_angle(STEP);
       end else begin : g_idle
         assign x_step[sub+1] = x_step[sub];
         assign y_step[sub+1] = y_step[sub];
