@@ -1,0 +1,49 @@
+# ============================================================================
+# demod_flow.sdc
+# Layout flow constraints, mode hr with scan_en free
+# ============================================================================
+
+# The layout flow times mode hr with scan_en left free, so that the shift
+# paths of every chain get hold repair on their functional clock. The three
+# mode files hold scan_en by case analysis for sign-off.
+set constraints_dir [file dirname [info script]]
+set mode            hr
+set sample_clock    clk_hr
+
+source $constraints_dir/clocks.tcl
+
+# ----------------------------------------------------------------------------
+# Case analysis
+# ----------------------------------------------------------------------------
+
+# Test leg closed in functional timing
+set_case_analysis 0 [get_ports scan_mode]
+# The lr leg is off while clk_hr runs the sample domain
+set_case_analysis 0 [get_pins u_clock_mux.u_lr_leg.u_gate/B]
+# The timer builds its clock network through constants, so the clock arc of
+# the lr leg gate is cut as well, to keep clk_lr off the sample registers
+set_disable_timing -from A -to Y [get_cells u_clock_mux.u_lr_leg.u_gate]
+
+# ----------------------------------------------------------------------------
+# Boundary and derates
+# ----------------------------------------------------------------------------
+
+source $constraints_dir/ports.tcl
+source $constraints_dir/derates.tcl
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+
+source $constraints_dir/adc.tcl
+source $constraints_dir/stream.tcl
+source $constraints_dir/ring.tcl
+source $constraints_dir/scan.tcl
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+source $constraints_dir/crossings.tcl
