@@ -1,0 +1,109 @@
+# ============================================================================
+# flow.mk
+# Floorplan to placement stages of demod
+# ============================================================================
+
+FLOW_DIR     := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+TOOLS_DIR    ?= $(FLOW_DIR)/../tools
+BUILD        ?= build
+FLOW_BUILD   ?= $(BUILD)/flow
+FLOW_VIEWS   ?= $(FLOW_BUILD)/views
+FLOW_NETLIST ?= $(BUILD)/synth/demod.v
+FLOW_SDC     ?= constraints/demod_hr.sdc
+FLOW_SDC_DIR ?= $(dir $(FLOW_SDC))
+MODE_SDCS    ?= $(wildcard constraints/demod_hr.sdc constraints/demod_lr.sdc constraints/demod_shift.sdc)
+OPENROAD     ?= openroad
+
+-include $(TOOLS_DIR)/pnr.mk
+PNR_VERSION = $(shell $(PNR) -version 2>/dev/null)
+
+SRAM_DIR     := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAM_MASTERS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+SRAM_VIEWS   := $(foreach master,$(SRAM_MASTERS),$(FLOW_VIEWS)/$(master).lib $(FLOW_VIEWS)/$(master).lef)
+
+FLOW_ENV := FLOW_BUILD=$(FLOW_BUILD) FLOW_VIEWS=$(FLOW_VIEWS) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC)
+
+.PHONY: floorplan tapcell pdn place placed-image place-timing check-floorplan check-floorplan-bad FORCE
+
+floorplan: $(FLOW_BUILD)/floorplan.odb
+tapcell:   $(FLOW_BUILD)/tapcell.odb
+pdn:       $(FLOW_BUILD)/pdn.odb
+place:     $(FLOW_BUILD)/place.odb
+
+# ----------------------------------------------------------------------------
+# Run-time SRAM views
+# ----------------------------------------------------------------------------
+
+# The 0.04 ns slew limit on address and mask pins is met by no cell and
+# stops repair, so the flow reads a copy without it.
+$(FLOW_VIEWS)/%.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib
+	@mkdir -p $(@D)
+	sed '/max_transition *: *0\.04 *;/d' $< > $@
+
+# The LEF gives no gate area for the inputs, so antenna repair would never
+# protect the nets that end on them.
+$(FLOW_VIEWS)/%.lef: $(SRAM_DIR)/lef/%.lef
+	@mkdir -p $(@D)
+	awk '{ print } /DIRECTION INPUT ;/ { print "      ANTENNAGATEAREA 0.06 ;" }' $< > $@
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+# A stage reruns when the content of its inputs changes. Each .hash file is
+# rewritten only when the hash differs, so its date moves only then.
+FLOW_COMMON := $(addprefix $(FLOW_DIR)/,settings.tcl lib.tcl setup.tcl) \
+               $(FLOW_SDC) $(wildcard $(FLOW_SDC_DIR)*.tcl) $(SRAM_VIEWS)
+
+floorplan_inputs := $(FLOW_COMMON) $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/scan.tcl $(FLOW_NETLIST)
+tapcell_inputs   := $(FLOW_COMMON) $(FLOW_DIR)/tapcell.tcl $(FLOW_BUILD)/floorplan.odb
+pdn_inputs       := $(FLOW_COMMON) $(FLOW_DIR)/pdn.tcl $(FLOW_BUILD)/tapcell.odb
+place_inputs     := $(FLOW_COMMON) $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan.tcl $(FLOW_BUILD)/pdn.odb
+
+.PRECIOUS: $(FLOW_BUILD)/%.hash $(FLOW_BUILD)/%.odb $(FLOW_VIEWS)/%.lib $(FLOW_VIEWS)/%.lef
+
+.SECONDEXPANSION:
+$(FLOW_BUILD)/%.hash: $$($$*_inputs) FORCE
+	@mkdir -p $(@D)
+	@{ echo "$(FLOW_NETLIST) $(FLOW_SDC) $(PNR_VERSION)"; sha256sum $(sort $($*_inputs)) | cut -d' ' -f1; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$*: inputs changed"; fi
+
+$(FLOW_BUILD)/%.odb: $(FLOW_BUILD)/%.hash
+	@mkdir -p $(FLOW_BUILD)/logs
+	@echo "$*: running, log in $(FLOW_BUILD)/logs/$*.log"
+	@$(FLOW_ENV) $(PNR) $(PNR_BATCH) $(FLOW_DIR)/$*.tcl > $(FLOW_BUILD)/logs/$*.log 2>&1 || \
+	  { grep -E 'ERROR|FLOW ERROR' $(FLOW_BUILD)/logs/$*.log | tail -20; rm -f $@; exit 1; }
+	@grep -h 'done in' $(FLOW_BUILD)/logs/$*.log
+
+$(FLOW_BUILD)/place.def: $(FLOW_BUILD)/place.odb
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+placed-image: $(FLOW_BUILD)/placed.png
+
+$(FLOW_BUILD)/placed.png: $(FLOW_BUILD)/place.def $(FLOW_DIR)/image.tcl
+	$(FLOW_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit $(FLOW_DIR)/image.tcl \
+	  > $(FLOW_BUILD)/logs/image.log 2>&1
+
+place-timing: $(FLOW_BUILD)/place.def
+	@for sdc in $(MODE_SDCS); do \
+	  $(FLOW_ENV) MODE_SDC=$$sdc $(OPENROAD) -no_splash -threads 4 -exit $(FLOW_DIR)/timing.tcl \
+	    > $(FLOW_BUILD)/logs/timing_$$(basename $$sdc .sdc).log 2>&1 || exit 1; \
+	  grep -h 'worst setup slack' $(FLOW_BUILD)/logs/timing_$$(basename $$sdc .sdc).log; \
+	done
+
+CHECK_ENV := $(FLOW_ENV) CHECK_DEF=$(FLOW_BUILD)/place.def
+
+check-floorplan: $(FLOW_BUILD)/place.def
+	$(CHECK_ENV) $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
+
+# The defect must be reported and must fail the check
+check-floorplan-bad: $(FLOW_BUILD)/place.def
+	@if $(CHECK_ENV) CHECK_DEFECT=tests/cases/floorplan_bad/defect.tcl \
+	    $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl > $(FLOW_BUILD)/logs/check_bad.log 2>&1; then \
+	  echo "check-floorplan-bad: the check passed a bad layout"; exit 1; fi
+	@for rule in $$(cat tests/cases/floorplan_bad/expected.txt); do \
+	  grep -q "FAIL $$rule" $(FLOW_BUILD)/logs/check_bad.log || { echo "check-floorplan-bad: $$rule not reported"; exit 1; }; done
+	@echo "check-floorplan-bad: failed as expected"

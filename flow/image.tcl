@@ -1,0 +1,30 @@
+# ============================================================================
+# image.tcl
+# Pictures of the placed layout
+# ============================================================================
+
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/settings.tcl
+source $flow_dir/lib.tcl
+
+read_libraries 0
+read_def [file join $::env(FLOW_BUILD) place.def]
+
+proc save_pictures {} {
+  set resolution 1.8
+  gui::set_display_controls "Nets/Power"  visible false
+  gui::set_display_controls "Nets/Ground" visible false
+  gui::set_display_controls "Layers/met5" visible false
+  gui::set_display_controls "Misc/Scale bar" visible true
+  save_image -resolution $resolution [file join $::env(FLOW_BUILD) placed.png]
+
+  gui::set_display_controls "Heat Maps/Placement Density" visible true
+  save_image -resolution $resolution [file join $::env(FLOW_BUILD) placed_density.png]
+  gui::set_display_controls "Heat Maps/Placement Density" visible false
+
+  gui::set_display_controls "Heat Maps/Estimated Congestion (RUDY)" visible true
+  save_image -resolution $resolution [file join $::env(FLOW_BUILD) placed_congestion.png]
+}
+
+# Pictures need the viewer, which runs here without a window
+gui::show save_pictures false

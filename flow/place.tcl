@@ -1,0 +1,50 @@
+# ============================================================================
+# place.tcl
+# Global placement, scan stitching, repair and legalization
+# ============================================================================
+
+set flow_stage place
+source [file join [file dirname [file normalize [info script]]] setup.tcl]
+source $flow_dir/scan.tcl
+
+set timing_option [expr {$place_timing_driven ? "-timing_driven" : ""}]
+
+# ----------------------------------------------------------------------------
+# First placement and scan chains
+# ----------------------------------------------------------------------------
+
+global_placement -density $place_density -random_seed $place_seed {*}$timing_option
+stitch_scan_chains
+connect_supplies
+global_placement -incremental -density $place_density -random_seed $place_seed {*}$timing_option
+
+# ----------------------------------------------------------------------------
+# Repair and legalization
+# ----------------------------------------------------------------------------
+
+settle_fence
+estimate_parasitics -placement
+repair_design
+settle_fence
+
+# Tie cells abutting some gates break the npc.2 rule
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+improve_placement
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Checks and reports
+# ----------------------------------------------------------------------------
+
+connect_supplies
+check_supply_pins
+check_macro_legality
+require_constrained_endpoints
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+report_design_area
+
+stage_end

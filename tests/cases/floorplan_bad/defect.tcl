@@ -1,0 +1,35 @@
+# ============================================================================
+# defect.tcl
+# Placed layout with a far sample register and a flipped macro
+# ============================================================================
+
+set block [ord::get_db_block]
+set die   [$block getDieArea]
+
+# R0's clock net is the sample clock before the tree is built
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sky130_sram_2kbyte_1rw1r_32x512_8" && [string match u_ref_tracker.* [$inst getName]]} {
+    set sample_clock [[$inst findITerm clk0] getNet]
+  }
+}
+foreach iterm [$sample_clock getITerms] {
+  if {[[$iterm getMTerm] getName] eq "CLK" && [string match *df* [[[$iterm getInst] getMaster] getName]]} {
+    set far [$iterm getInst]
+    break
+  }
+}
+$far setLocation [expr {[$die xMax] - 40000}] [expr {[$die yMax] - 40000}]
+puts "defect: [$far getName] moved to the NE corner"
+
+# P0, the lower left P macro, turned so that port 0 faces south
+foreach inst [$block getInsts] {
+  if {[string match u_phase_unit.* [$inst getName]] && [$inst isBlock]} {
+    lappend phase_macros [$inst getName]
+  }
+}
+set flipped [$block findInst [lindex [lsort -dictionary $phase_macros] 0]]
+set corner [list [[$flipped getBBox] xMin] [[$flipped getBBox] yMin]]
+$flipped setPlacementStatus PLACED
+$flipped setOrient R0
+$flipped setLocation {*}$corner
+puts "defect: [$flipped getName] turned to R0"
