@@ -7,6 +7,7 @@ rtl/sram_256x32.sv
 rtl/cordic_vector.sv
 rtl/cordic_rotate.sv
 rtl/scan_out_gate.sv
+rtl/clock_mux_leg.sv
 rtl/clock_mux.sv
 rtl/reset_sync.sv
 rtl/restart_control.sv
@@ -18,5 +19,8 @@ rtl/gauge_diff.sv
 rtl/combiner.sv
 rtl/decimator.sv
 rtl/phase_unit.sv
+rtl/stream_flush.sv
+rtl/stream_write_side.sv
+rtl/stream_read_side.sv
 rtl/stream_fifo.sv
 rtl/demod.sv
