@@ -96,3 +96,17 @@ $(EQUIV_DIR)/proved: $(EQUIV_DIR)/inputs.sha256
 equiv: $(EQUIV_DIR)/proved
 
 .PHONY: equiv
+
+# ----------------------------------------------------------------------------
+# Tool presence
+# ----------------------------------------------------------------------------
+
+tool-check:
+	@for tool in $(SYNTH) $(EQUIV) $(PNR) poppy; do \
+	  command -v $$tool >/dev/null 2>&1 || { echo "missing tool: $$tool"; exit 1; }; done
+	@$(SYNTH) --version
+	@$(EQUIV) --version
+	@$(PNR) -version
+	@poppy --version
+
+.PHONY: tool-check
