@@ -76,6 +76,7 @@ $(FLOW_BUILD)/%.odb: $(FLOW_BUILD)/%.hash
 	@grep -h 'done in' $(FLOW_BUILD)/logs/$*.log
 
 $(FLOW_BUILD)/place.def: $(FLOW_BUILD)/place.odb
+$(FLOW_BUILD)/place.v: $(FLOW_BUILD)/place.odb
 
 # ----------------------------------------------------------------------------
 # Reports

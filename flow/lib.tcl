@@ -15,8 +15,9 @@ proc stage_begin {name} {
 
 proc stage_end {} {
   set base [file join $::env(FLOW_BUILD) $::stage_name]
-  write_db  $base.odb
-  write_def $base.def
+  write_db      $base.odb
+  write_def     $base.def
+  write_verilog $base.v
   set seconds [expr {([clock milliseconds] - $::stage_start) / 1000.0}]
   set file [open $base.time w]
   puts $file [format "%.1f" $seconds]

@@ -1,0 +1,147 @@
+# ============================================================================
+# Makefile
+# Build entry points for demod
+# ============================================================================
+
+BUILD   ?= build
+THREADS ?= 4
+
+.DEFAULT_GOAL := synth
+
+# ----------------------------------------------------------------------------
+# Kit views
+# ----------------------------------------------------------------------------
+
+KIT       := $(PDK_ROOT)/sky130A/libs.ref
+SLOW_LIB  := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+TECH_LEF  := $(KIT)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+CELL_LEF  := $(KIT)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+
+MACROS     := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+MACRO_LEFS := $(foreach macro,$(MACROS),$(KIT)/sky130_sram_macros/lef/$(macro).lef)
+
+# The SRAM views set a 0.04 ns slew limit on address and mask pins that no
+# cell can meet. Run-time copies without it are made here and never committed.
+VIEWS_DIR  := $(BUILD)/views
+MACRO_LIBS := $(foreach macro,$(MACROS),$(VIEWS_DIR)/$(macro)_TT_1p8V_25C.lib)
+
+$(VIEWS_DIR)/%.lib: $(KIT)/sky130_sram_macros/lib/%.lib
+	@mkdir -p $(@D)
+	sed '/max_transition *: *0\.04 *;/d' $< > $@
+
+views: $(MACRO_LIBS)
+
+# ----------------------------------------------------------------------------
+# Sources and constraints
+# ----------------------------------------------------------------------------
+
+RTL_LIST  := rtl/files.f
+RTL_FILES  = $(shell grep -v '^\s*\(#\|//\|$$\)' $(RTL_LIST))
+
+MODES       := hr lr shift
+SDC_FILES   := $(foreach mode,$(MODES),constraints/demod_$(mode).sdc)
+CONSTRAINTS := $(wildcard constraints/*.sdc constraints/*.tcl)
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stage reruns when its inputs change in content, not in date. Its stamp
+# holds the hashes of its input files and settings, and is rewritten only
+# when that text changes.
+# $(call update_stamp,files,settings)
+define update_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); printf '%s\n' $(2); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE views
+.DELETE_ON_ERROR:
+
+FORCE:
+
+include tools/tools.mk
+include flow/flow.mk
+include tb/bench.mk
+include tools/simulate.mk
+
+# ----------------------------------------------------------------------------
+# Timing at synthesis
+# ----------------------------------------------------------------------------
+
+STA         ?= sta
+TIMING_DIR  := $(BUILD)/synth/timing
+TIMING_RPTS := $(foreach mode,$(MODES),$(TIMING_DIR)/$(mode).rpt)
+
+$(TIMING_DIR)/inputs.sha256: FORCE | $(SYNTH_DIR)/demod.v
+	$(call update_stamp,$(SYNTH_DIR)/demod.v scripts/synth_timing.tcl $(CONSTRAINTS) $(MACRO_LIBS),$(STA))
+
+$(TIMING_DIR)/%.rpt: $(TIMING_DIR)/inputs.sha256
+	MODE=$* NETLIST=$(SYNTH_DIR)/demod.v SLOW_LIB=$(SLOW_LIB) MACRO_LIBS="$(MACRO_LIBS)" REPORT=$@ \
+	  $(STA) -no_splash -threads $(THREADS) -exit scripts/synth_timing.tcl > $(TIMING_DIR)/$*.log 2>&1 \
+	  || { tail -20 $(TIMING_DIR)/$*.log; exit 1; }
+
+synth-timing: $(TIMING_RPTS)
+	@grep -H '^worst' $(TIMING_RPTS)
+
+.PHONY: synth-timing
+
+# ----------------------------------------------------------------------------
+# Constraints on the netlist
+# ----------------------------------------------------------------------------
+
+# Each SDC is read on the synthesized netlist by the timer and by the router.
+# The read must not warn. Warnings of check_setup are counted apart.
+OPENROAD  ?= openroad
+SDC_CHECK := $(SDC_FILES) constraints/demod_flow.sdc
+
+sdc-check: $(SYNTH_DIR)/demod.v $(MACRO_LIBS)
+	@mkdir -p $(BUILD)/sdc_check
+	@status=0; \
+	for sdc in $(SDC_CHECK); do \
+	  for tool in $(OPENROAD) $(PNR); do \
+	    log=$(BUILD)/sdc_check/$$(basename $$sdc .sdc).$$(basename $$tool).log; \
+	    SDC=$$sdc NETLIST=$(SYNTH_DIR)/demod.v SLOW_LIB=$(SLOW_LIB) MACRO_LIBS="$(MACRO_LIBS)" \
+	      TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS="$(MACRO_LEFS)" \
+	      $$tool -no_splash -threads $(THREADS) -exit scripts/sdc_check.tcl > $$log 2>&1; \
+	    misses=$$(sed -n '/^SDC_READ_BEGIN/,/^SDC_READ_END/p' $$log | grep -ci 'warning\|error'); \
+	    grep -q '^SDC_READ_END' $$log || misses=unread; \
+	    warnings=$$(sed -n '/^SDC_READ_END/,$$p' $$log | grep -c '^Warning'); \
+	    echo "$$sdc $$(basename $$tool): read $$misses, check_setup $$warnings"; \
+	    [ "$$misses" = 0 ] || status=1; \
+	  done; \
+	done; \
+	exit $$status
+
+.PHONY: sdc-check
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+SIGNOFF        ?= signoff
+SIGNOFF_CONFIG := signoff/demod.toml
+SIGNOFF_DIR    := $(BUILD)/signoff
+
+# Each partial run gets its own folder, since a run empties its folder first
+function-checks:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	  --out $(SIGNOFF_DIR)/function
+
+early-checks: $(FLOW_BUILD)/place.def
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/place.def -j $(THREADS) \
+	  --out $(SIGNOFF_DIR)/early
+
+placed-equiv: $(FLOW_BUILD)/place.v
+	$(MAKE) equiv NETLIST=$(FLOW_BUILD)/place.v
+
+.PHONY: function-checks early-checks placed-equiv
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+ci: tool-check function-checks place place-timing placed-equiv early-checks check-floorplan check-floorplan-bad
+
+.PHONY: ci

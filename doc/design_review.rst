@@ -1,0 +1,88 @@
+.. ============================================================================
+.. design_review.rst
+.. Review findings against the plan and their cover
+.. ============================================================================
+
+=============================
+Afognak-DEMOD design review
+=============================
+
+1 Findings
+==========
+
+The plan was reviewed before design work by reviewers who had no part in
+it. Each finding below was shown with a failing case, fixed in the plan or
+the design, and is covered by a test or a run. Severity is high where the
+block would give wrong data or miss a limit in normal use.
+
+======  ========  ==============================================  ==================================  ============================
+ID      Severity  Failing case                                    Fix                                 Covered by
+======  ========  ==============================================  ==================================  ============================
+DR-1    high      N = 2,045, K = 4, traces back to back: the      The read goes first, the write      bench runs pmem and
+                  write-back of bin 2,044 (P0, word 511) meets    waits one cycle in a one-entry      workload_hr
+                  the read of the next trace's bin 0 on P0 port   buffer, and a read of a bin in
+                  0. Also K at half the read-to-write latency,    flight takes Phi from its update
+                  and N = 1 back to back.
+DR-2    high      D = 16: word k+8 is read at the edge at which   Write-back at most 7 edges after    bench run extremes (D = 16,
+                  word k's write-back lands, so every phi is      the read that fed it (3 planned)    17), assertions in
+                  undefined. D = 17 fails alike.                                                      ref_tracker
+DR-3    medium    N = 16, K = 4, trace start after 40 samples:    Each finished bin is held until     bench run short_traces
+                  bin 9 has left without tlast before the start   the next bin or a trace start; bin
+                  shows it was the last.                          N-1 leaves at once (R-5)
+DR-4    medium    LANES = 1, G = 400: lane 0 has only 256 words,  With one lane, G2 and G3 chain      own simulation lanes1
+                  so sample n-400 is overwritten. R0 holds only   behind G0 and G1 on address bit 8,
+                  512 one-lane words against D = 1,000.           R0 is written in halves
+DR-5    medium    N = 16, K = 4, traces of 100 samples: only 64   The figure is measured on back-to-  bench runs workload_hr and
+                  of 100 samples reach bins, and the figure       back traces of exactly N K          workload_lr, sign-off goals
+                  reads 1.28.                                     samples, N mod 4 = 1
+DR-6    high      sys_rst_n alone with write pointer 20 and read  Each reset reaches the other side   bench runs reset_sample and
+                  pointer 17: the read side sends 20 stale beats  through a synchronizer; pointers    reset_sys
+                  and the write side never sees full.             are cleared only after both sides
+                                                                  stop (R-2)
+DR-7    high      rate_sel high from 12 to 20 ns: the hr leg      Every start of a leg raises a       bench run clock_switch, own
+                  drops one edge and resumes with no restart,     restart                             clock-switch test
+                  and the tracker's history shifts for good.
+DR-8    high      dlclkp, or2 and mux2 (0.86 ns), root (0.47 ns)  NAND output stage, port registers   clock-tree script (issue of
+                  and one leaf level put the port registers at    one leaf below the first tap, no    the first full pass)
+                  1.7 ns against 1.5; a sink at x + y = 4,000 um  sink beyond x + y = 3,800 um, P
+                  arrives at 4.1 ns against 3.6.                  block near the die centre
+DR-9    medium    The planned mux cells pass a rising edge in     NAND stage sized for equal rise     timed check of the mux
+                  0.86 ns and a falling one in 1.35 ns, so each   and fall, phases checked at both    output phases, clock-switch
+                  low phase of clk_hr is 5.06 ns.                 corners                             test
+DR-10   high      The P memories' clock pins span 2.2 mm of       Body balanced to one latency, a     clock-tree script, recovery
+                  trunk, and the sample reset's release reaches   ramp from the port registers,       and removal in sign-off
+                  both the input stage (1.45 ns) and the FIFO     reset release retimed per region    timing
+                  (3.3 ns).
+======  ========  ==============================================  ==================================  ============================
+
+2 Second review
+===============
+
+A second reading of the plan against the requirements gave the cases
+below. Each was checked on the design as it stands.
+
+======  ========  ==============================================  ==================================  ============================
+ID      Severity  Failing case                                    Fix                                 Covered by
+======  ========  ==============================================  ==================================  ============================
+R-1     high      rate_sel rises at 0 ns and falls at 22.6 ns.    rate_sel is synchronized once on    own clock-switch test,
+                  Synchronized separately in each leg, the lr     clk_hr into one request, frozen     assertion in clock_mux
+                  leg captures 1 at 22.2 ns and the hr leg at     until the named leg is on and the
+                  23.1 ns, both legs turn on, and the output is   other off
+                  low for 0.9 ns.
+R-2     high      sample_rst_n falls 0.3 ns before a clk_sys      No pointer is cleared by the other  bench runs reset_sample and
+                  edge: the read pointer clears asynchronously    domain's reset. Each reset is       reset_sys, assertions in
+                  while the output register loads, so tdata       synchronized across, loads or       stream_fifo
+                  mixes entries and tvalid can go metastable.     writes stop, then the pointers
+                                                                  clear
+R-3     medium    N = 16, the seed trace ends early after bin 9:  A seed count, advanced only by      bench runs backpressure and
+                  bins 10 to 15 are later unwrapped against       beats that the FIFO accepts; every  short_traces
+                  power-up contents with no seed flag.            bin at or above it is seeded and
+                                                                  flagged
+R-4     medium    The plan's own trunk figures put G3's read      G2 and G3 moved west of the P       floorplan check, clock-tree
+                  side (x = 2,900 um, y = 800 um) at 3.64 ns,     block; every sample-domain sink     script
+                  over the 3.6 ns insertion limit.                within 0.59 x + 0.48 y of 1.9 ns
+R-5     medium    N = 16 with idle time between traces: bin 15    Bin N-1 leaves with tlast as soon   bench run short_traces
+                  waits for the next trace start, so a range      as it is complete
+                  change in the idle time cuts a complete trace,
+                  and a receiver waits for tlast.
+======  ========  ==============================================  ==================================  ============================

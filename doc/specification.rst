@@ -1,0 +1,283 @@
+.. ============================================================================
+.. specification.rst
+.. Design specification, floorplan and clocking
+.. ============================================================================
+
+==================================
+Afognak-DEMOD design specification
+==================================
+
+1 Function
+==========
+
+Afognak-DEMOD is the coherent phase demodulator of a distributed acoustic
+sensing interrogator. It takes two converter samples per cycle, rebuilds
+the laser phase from a reference interferometer, differentiates each
+receiver polarization over the gauge length, combines the two
+polarizations, sums the result into range bins and unwraps each bin's
+phase against the previous trace. Phase and amplitude leave on a 64-bit
+AXI4-Stream. What is seen at the ports and registers is given in the
+Afognak-DEMOD interface specification. This document gives the
+architecture, the floorplan and the clocking.
+
+The block is built flat on sky130hd as the single level ``demod``, with
+nine SRAMs. The parameter ``LANES`` (1 or 2, default 2) sets the number of
+sample lanes. With one lane the block keeps the full ranges of G and D and
+runs at half the high-resolution sample rate.
+
+2 Units
+=======
+
+The units are listed below in data-flow order. Each accepts one word of
+``LANES`` samples every cycle and never stalls.
+
+=====================  ==================================================  ============
+Unit                   Function                                            SRAMs
+=====================  ==================================================  ============
+input_stage            port registers, clock ramp, trace start filter
+ref_tracker            CORDIC phase of R, laser phase loop, phasor delay   R0 (512x32)
+gauge_diff             z(n) conj z(n-G) for X and Y, phase change          G0 to G3
+                                                                           (256x32)
+combiner               sum of products, rotation by minus the phase
+                       change
+decimator              bin sums, trace framing, bin hold
+phase_unit             angle and amplitude, unwrap, seed count             P0 to P3
+                                                                           (512x32)
+stream_fifo            16-entry asynchronous FIFO, AXI4-Stream master,
+                       overflow
+ring_node              ring frames, registers, configuration transfer
+clock_mux              glitch-free mux of clk_hr and clk_lr, test leg
+restart_control        restart sequence, configuration fetch
+reset_sync             reset synchronizers with scan bypass
+=====================  ==================================================  ============
+
+2.1 Reference loop
+------------------
+
+The laser phase phi(n) = phi(n-D) + Delta(n) is kept in R0 as a circular
+buffer of one word per valid input word, the two lanes' phi in the two
+halves. Port 0 writes one word per cycle and port 1 reads one. The
+write-back must land at most 7 clock edges after the read that fed it,
+because at 8 edges the write of word k and the read of word k+8 meet on
+one address in the same cycle when D = 16. With odd D the previous read
+word is kept in a register, so one read per cycle serves both lanes. With
+one lane R0 is written in 16-bit halves under its write mask, so that 1,000
+samples fit in 512 words.
+
+2.2 Gauge memories
+------------------
+
+Each sample needs 64 bits of history (X 24, Y 24, phi 16). Lane 0 uses G0
+and G1, lane 1 uses G2 and G3, and each memory holds 24 phasor bits and 8
+bits of phi. The two pairs are read at their own addresses, so odd G
+works. The read of sample n-G is issued one cycle before sample n's word
+is written, which allows G up to 512 (256 words per lane) without a read
+and a write of one address in one cycle. With one lane, G2 and G3 are
+chained behind G0 and G1 on address bit 8.
+
+2.3 Phase memories
+------------------
+
+Bin b's running phase is kept in P[b mod 4] at word b/4, so 2,048 bins fit
+in four 512-word memories. The P memories use port 0 only, for a read and
+a later write-back per bin. Within a trace a memory sees one bin in four,
+but at a trace boundary with N mod 4 not 0, for short traces and for K
+equal to half the read-to-write latency, a read and a write-back can meet
+on one memory in one cycle. The read then goes first, the write waits one
+cycle in a one-entry buffer, and a read of a bin whose update is still in
+flight takes Phi from that update.
+
+2.4 Restart and seeding
+-----------------------
+
+A restart drains the datapath, fetches the configuration from the ring
+domain and clears all history. The tracker and the differentiator mask
+their history for D and G samples, so output resumes at the first trace
+start at least D + G samples after the restart. The seed count advances
+only with beats that the FIFO accepts, so a bin that is cut from its first
+trace (by an early trace start, overflow or a reset of the stream side)
+is seeded and flagged in the trace in which it first reaches the stream.
+
+3 Clocks, modes and resets
+==========================
+
+3.1 Clocks
+----------
+
+The block has five clock inputs, listed below. The sample domain, which
+holds almost all of the logic and all nine SRAMs, is clocked by the output
+of the clock mux.
+
+==========  =========  ===========  ===============================  ===============
+Clock       Frequency  Period (ns)  Drives                           Enters
+==========  =========  ===========  ===============================  ===============
+clk_hr      90 MHz     11.111       sample domain in mode hr         west, SW corner
+clk_lr      62.5 MHz   16.000       sample domain in mode lr         west, SW corner
+scan_clk    25 MHz     40.000       sample domain in mode shift      west, SW corner
+clk_sys     75 MHz     13.333       stream output side               east
+clk_ring    25 MHz     40.000       register ring node               north
+==========  =========  ===========  ===============================  ===============
+
+3.2 Clock mux
+-------------
+
+Each functional leg has a two-stage enable synchronizer on the falling
+edge of its own clock and an enable latch that is open while its clock is
+low. ``rate_sel`` is synchronized once, on clk_hr, into a single request
+that drives both legs, and the request is frozen until the named leg is on
+and the other is off. Two separate synchronizers of ``rate_sel`` could
+otherwise decide differently on a short pulse and turn both legs on. The
+output stage is a nand2 for each functional leg and a nand3 that also
+takes the scan leg, sized for equal rise and fall. A mux of clock gate, OR
+and MUX cells would cut each low phase to about 5.1 ns through unequal
+rise and fall, while the NAND stage costs about 0.24 ns and keeps both
+phases above 5.5 ns. Every start of a leg toggles a flag that the sample
+domain reads at its first edge and turns into a restart.
+
+3.3 Timing modes
+----------------
+
+No generated clock is created at the mux output, so clk_hr, clk_lr and
+scan_clk reach the sample-domain registers under their own names. The
+three timing modes are defined by case analysis.
+
+=====  ===============================================  ===================================
+Mode   Case analysis                                    Clocks
+=====  ===============================================  ===================================
+hr     scan_mode 0, scan_en 0, lr leg gate off          clk_hr, clk_lr (leg logic), clk_sys,
+                                                        clk_ring
+lr     scan_mode 0, scan_en 0, hr leg gate off          clk_lr, clk_hr (leg logic), clk_sys,
+                                                        clk_ring
+shift  scan_mode 1, scan_en 1                           scan_clk, clk_sys, clk_ring, clk_hr
+                                                        and clk_lr (leg logic)
+=====  ===============================================  ===================================
+
+3.4 Resets
+----------
+
+Each functional domain has its own reset, asserted asynchronously and
+released through a two-flop synchronizer in that domain. In scan mode each
+synchronizer is bypassed by its reset port. In the sample domain the
+release is retimed by one further register in each clock latency region
+(input stage and body), so that no reset path spans the clock ramp.
+
+Neither side of the stream FIFO is reset by the other side's reset
+directly. Each reset is synchronized into the other domain. There the
+other side first stops loading its output register (sys side) or writing
+(sample side), acknowledges, and only then are the pointers cleared. A
+pointer that changes asynchronously could otherwise be sampled as a false
+value and present a corrupt beat that looks normal.
+
+4 Timing budget
+===============
+
+At the slow corner a stage of the sample domain gets 11.111 ns, less
+0.333 ns of uncertainty, 5% derate, setup, clock-to-output and up to
+0.6 ns of skew. That leaves about 8.5 ns of logic, which holds two CORDIC
+steps of 34 bits, a 12x12 multiplier in two stages or a 32-bit add with
+its multiplexers. An SRAM gives read data after the falling edge, so each
+read is captured within half a cycle by a register beside its dout pins.
+The SRAMs have only a typical timing view, which is derated by 10%.
+
+The converter inputs are timed against the clock at its pin. With 1.0 ns
+of minimum input delay and 1.1 ns (1.5 ns at most) of clock latency at the
+port registers, each input needs 0.2 to 0.6 ns of delay at the slow corner
+to hold, and hold is checked at both corners.
+
+5 Floorplan
+===========
+
+5.1 Size
+--------
+
+The core is sized for 45% utilization, counted as standard cells, taps and
+macros over the core area. The macros take 2.186 mm2.
+
+==============================  ======  ============  ===========
+Macro                           Count   Size (um)     Area (mm2)
+==============================  ======  ============  ===========
+sky130_sram_2kbyte_1rw1r_32x512_8  5    683.1 x 416.5 1.423
+sky130_sram_1kbyte_1rw1r_32x256_8  4    479.8 x 397.5 0.763
+==============================  ======  ============  ===========
+
+With about 0.55 mm2 of standard cells after scan, clock tree and repair,
+the core needs 2.74 / 0.45 = 6.1 mm2. At 1.5:1 with the long side
+east-west this gives about 3,030 x 2,020 um. The outline is fixed at RTL
+freeze from the measured area.
+
+5.2 Regions
+-----------
+
+The floorplan regions are listed from south to north. R0 and G0 to G3 use
+both ports and need logic on both edges, while P0 to P3 use port 0 only.
+
+=================  ===========  =====================================================
+Region             Height (um)  Contents
+=================  ===========  =====================================================
+south band         250          clock mux and input stage at the SW corner, tracker
+                                CORDICs, phasor delay, write side of R0, G0 and G1
+macro row M        417          R0, then G0 and G1 eastward, 60 um apart, port 0
+                                facing south, port 1 north
+middle band        333          read sides, multipliers, combiner, decimator, phase
+                                CORDIC
+P block            934          west strip (x below 700 um): G2 and G3 with their
+                                logic; x from about 700 to 2,130 um: P0 to P3 as two
+                                columns of two, the lower pair mirrored so that port 0
+                                of all four faces a shared 100 um channel with the
+                                unwrap logic and the FIFO write side
+north margin       86           ties for the unused P ports
+=================  ===========  =====================================================
+
+East of the P block lie the stream's sys side by its pins on the east
+edge, the ring node by its pins on the north edge, and white space.
+
+5.3 Clock reach
+---------------
+
+A clock trunk of clkbuf_16 about every millimetre costs about 0.59 ns per
+mm on met3 (east-west) and 0.48 ns per mm on met4 (north-south) at the
+slow corner. The mux, the root and the leaf level add 0.24 + 0.5 + 0.8 =
+1.54 ns. Under the 3.6 ns insertion limit a sink may therefore lie at
+most 0.59 x + 0.48 y = 2.06 ns away (x, y in mm from the SW corner). The
+floorplan keeps every sample-domain sink within 1.9 ns, which leaves
+0.16 ns for detours. G2 and G3 were moved from the east end of row M
+(x = 2,900 um, y = 800 um gives 2.10 ns and an arrival of 3.64 ns) into the
+west strip of the P block, where they are at most 0.59 x 0.7 + 0.48 x 1.9 =
+1.33 ns away. The middle band's logic is kept west of the line
+0.59 x + 0.48 y = 1.9 ns (x below 2.5 mm at its south edge), and the P
+memories' port 0 clock pins face the channel near its west end. The body
+target becomes about 3.4 ns.
+
+6 Clock tree
+============
+
+The sample tree is designed. A trunk runs from the mux along the south
+and middle bands, and the tree builder makes the leaf levels below its
+taps. The body of the sample domain, with every SRAM clock pin, the P
+block and the phase unit, is balanced to one target latency. The converter
+port registers hang one leaf level below the first tap, at about 1.1 ns,
+and the ramp of three pipeline stages in the input stage climbs from them
+to the body in steps under 0.6 ns. Clock gates sit at trunk taps and
+drive whole leaf groups, because a gated leaf adds 0.45 to 0.7 ns. Units
+beyond x + y = 3,000 um use load enables instead. clk_sys and clk_ring
+have small trees rooted at their own edges.
+
+The local skew (between launch and capture of each timed path in a
+domain) is held to 0.6 ns. The insertion delay (the latest arrival at any
+sink, SRAM clock pins included) is held to 3.6 ns, and the converter port
+registers to 1.5 ns.
+
+7 Power and test
+================
+
+The grid is on met4 (vertical) and met5 (horizontal), with rails on met1.
+Its supply pins lie along all four die edges. Static IR drop is held to
+3% per rail with 6 mW per 512x32 and 4 mW per 256x32 SRAM. Signals route
+on met1 to met4.
+
+Scan uses eight chains: six in the sample domain, one in the sys domain
+and one in the ring domain. No chain crosses a domain or ends on a
+synchronizer's first stage. In mode shift the sample domain shifts on
+scan_clk through the mux's test leg, while the sys and ring chains shift on
+their own clocks. The clock mux's own flops are not scanned. Clock gates
+are the kit's sdlclkp cell with its test enable on scan_en.
