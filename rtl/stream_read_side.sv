@@ -124,13 +124,22 @@ module stream_read_side (
     end
   end
 
-  // The cut beat takes RATE from the beat it follows
-  always_ff @(posedge clk) begin
-    if (load_entry) begin
+  // The beat flags are reset so that no control output is unknown after
+  // reset; the cut beat takes RATE from the beat it follows
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      m_axis_tuser <= 4'b0000;
+    end else if (load_entry) begin
       m_axis_tuser <= read_beat[67:64];
-      m_axis_tdata <= read_beat[63:0];
     end else if (load_cut) begin
       m_axis_tuser <= {m_axis_tuser[3], 3'b100};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_entry) begin
+      m_axis_tdata <= read_beat[63:0];
+    end else if (load_cut) begin
       m_axis_tdata <= '0;
     end
   end
