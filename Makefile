@@ -65,6 +65,7 @@ include tools/tools.mk
 include flow/flow.mk
 include tb/bench.mk
 include tools/simulate.mk
+include tests/own/own.mk
 
 # ----------------------------------------------------------------------------
 # Timing at synthesis

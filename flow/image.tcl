@@ -12,6 +12,9 @@ read_def [file join $::env(FLOW_BUILD) place.def]
 
 proc save_pictures {} {
   set resolution 1.8
+  if {[info exists ::env(IMAGE_RESOLUTION)]} {
+    set resolution $::env(IMAGE_RESOLUTION)
+  }
   gui::set_display_controls "Nets/Power"  visible false
   gui::set_display_controls "Nets/Ground" visible false
   gui::set_display_controls "Layers/met5" visible false

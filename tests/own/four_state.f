@@ -1,0 +1,1 @@
+tests/own/four_state_tb.sv

@@ -1,0 +1,1 @@
+tests/own/scan_shift_tb.sv

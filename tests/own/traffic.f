@@ -1,0 +1,1 @@
+tests/own/traffic_tb.sv
