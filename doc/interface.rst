@@ -213,7 +213,8 @@ complete when its K-th sample has been summed.
 
 Each bin b keeps a running phase Phi(b), a 32-bit number with 65,536 per
 turn that wraps modulo 2^32. Let s be the seed count, which a restart
-sets to 0. For each complete bin b of each trace, in order:
+sets to 0 and which stays 0 while the stream FIFO is not ready on both
+sides (after a reset of either side). For each complete bin b of each trace, in order:
 
 * If b >= s the bin is *seeded*: Phi(b) = theta sign-extended to 32 bits.
 * Otherwise Phi(b) = Phi(b) + w, where w is theta - Phi(b)[15:0] taken as
@@ -222,8 +223,9 @@ sets to 0. For each complete bin b of each trace, in order:
 Phi(b) is updated for every complete bin, whether or not its beat reaches
 the stream. When the beat of bin b is written into the FIFO, s becomes the
 larger of s and b + 1. So every bin is seeded, and flagged, in the trace
-in which its beat first reaches the stream after a restart. Note that
-Phi[15:0] always equals theta.
+in which its beat first reaches the stream after a restart. Beats lost in
+the FIFO at a reset of the stream side are covered because the count starts
+again. Note that Phi[15:0] always equals theta.
 
 6 Stream output
 ===============

@@ -317,6 +317,7 @@ module demod #(
     .in_q         (bin_q),
     .accept_valid (accept_valid),
     .accept_index (accept_index),
+    .stream_ready (stream_ready),
     .out_valid    (pu_valid),
     .out_index    (pu_index),
     .out_first    (pu_first),

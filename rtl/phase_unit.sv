@@ -17,6 +17,7 @@ module phase_unit
   input  logic [31:0]          in_q,
   input  logic                 accept_valid,
   input  logic [BIN_WIDTH-1:0] accept_index,
+  input  logic                 stream_ready,
   output logic                 out_valid,
   output logic [BIN_WIDTH-1:0] out_index,
   output logic                 out_first,
@@ -206,12 +207,15 @@ module phase_unit
   logic [N_WIDTH-1:0] seed_count;
   logic               accept_covers;
 
+  // Beats written just before a stream reset are lost in its flush, so the
+  // count starts again whenever the stream is not ready
+
   assign accept_covers = accept_valid && (accept_index >= unwrap_index);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       seed_count <= '0;
-    end else if (restart) begin
+    end else if (restart || !stream_ready) begin
       seed_count <= '0;
     end else if (accept_valid && (N_WIDTH'(accept_index) >= seed_count)) begin
       seed_count <= N_WIDTH'(accept_index) + 1'b1;
