@@ -194,17 +194,26 @@ class Unwrapper:
     def written(self, index):
         self.seed_count = max(self.seed_count, index + 1)
 
+    def clear_seed_count(self):
+        self.seed_count = 0
 
-def frame(config, traces, restart_follows):
+
+def frame(config, traces, restart_follows, resume=None):
     """Beats leaving the block when nothing overflows.
 
     A bin other than N-1 is held until the next bin or trace start, so the
     last complete bin of an unfinished trace stays held. A restart drops it
     and closes an open trace with a cut beat.
+
+    resume is the number of the first trace written after a stream reset.
+    The seed count is 0 while the FIFO is not ready, and no bin is written
+    between the reset and that trace, so the count starts again from there.
     """
     unwrap = Unwrapper()
     beats = []
     for number, trace in enumerate(traces):
+        if number == resume:
+            unwrap.clear_seed_count()
         count = len(trace.bins)
         for index, (theta, amplitude) in enumerate(trace.bins):
             held = not trace.finished and index == count - 1

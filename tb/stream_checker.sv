@@ -27,10 +27,6 @@ module stream_checker #(
   localparam int RECORD_CUT     = 3;
   localparam int RECORD_END     = 15;
 
-  // Bins whose seed state is unknown after a stream reset: the FIFO entries
-  // plus the presented beat and the writes still crossing.
-  localparam int SEED_WINDOW    = 20;
-
   logic [31:0] records [0:8*RECORDS-1];
 
   int  errors             = 0;
@@ -125,9 +121,7 @@ module stream_checker #(
   // ==========================================================================
 
   logic [31:0] phase [0:2047];
-  int  seed_low           = 0;
-  int  seed_high          = 0;
-  bit  seed_unknown       = 0;
+  int  seed_count         = 0;
 
   function automatic logic [31:0] unwrapped(logic [31:0] previous, logic [15:0] angle);
     logic [15:0] step;
@@ -136,29 +130,21 @@ module stream_checker #(
   endfunction
 
   function automatic void enter(int index);
-    if (kind(index) == RECORD_SEGMENT) begin
-      seed_low = 0;
-      seed_high = 0;
-      seed_unknown = 0;
-    end
-    if (kind(index) == RECORD_BIN && bin(index) == 0 && seed_unknown) begin
-      seed_high = seed_low + SEED_WINDOW;
-      if (seed_high > 2048)
-        seed_high = 2048;
-      seed_unknown = 0;
-    end
+    if (kind(index) == RECORD_SEGMENT)
+      seed_count = 0;
   endfunction
 
-  // A bin that never reached the stream still updates its phase. Inside the
-  // unknown window the unseeded value is kept, which is the only one a later
-  // unseeded beat of that bin can depend on.
+  // A bin that never reached the stream still updates its phase. Bins formed
+  // just before a stream reset are taken as seeded, which may differ from the
+  // design. The difference is never seen, because every bin is seeded again
+  // when it first reaches the stream after the reset.
   function automatic void pass_over(int index);
     int position;
     enter(index);
     if (kind(index) != RECORD_BIN)
       return;
     position = bin(index);
-    if (position >= seed_high)
+    if (position >= seed_count)
       phase[position] = {{16{theta(index)[15]}}, theta(index)};
     else
       phase[position] = unwrapped(phase[position], theta(index));
@@ -231,12 +217,7 @@ module stream_checker #(
     position = bin(index);
     where = describe(index);
     enter(index);
-    if (position >= seed_high)
-      seeded = 1;
-    else if (position < seed_low)
-      seeded = 0;
-    else
-      seeded = user[1];
+    seeded = position >= seed_count;
     phi = seeded ? {{16{theta(index)[15]}}, theta(index)} : unwrapped(phase[position], theta(index));
     if (model_known(index) && (phi !== model_phi(index) || seeded !== model_seed(index)))
       report($sformatf("%s: testbench phase %h/%0d differs from model %h/%0d", where,
@@ -252,16 +233,8 @@ module stream_checker #(
     if (last !== last_bin(index))
       report($sformatf("%s: tlast %b, expected %b", where, last, last_bin(index)));
     phase[position] = phi;
-    if (position >= seed_low && position < seed_high) begin
-      if (seeded)
-        seed_high = position;
-      else
-        seed_low = position + 1;
-    end
-    if (seed_low < position + 1)
-      seed_low = position + 1;
-    if (seed_high < position + 1)
-      seed_high = position + 1;
+    if (seed_count < position + 1)
+      seed_count = position + 1;
     delivered[segment(index)]++;
     open = !last;
     open_loose = !strict(index);
@@ -369,10 +342,13 @@ module stream_checker #(
   logic [68:0] waiting_beat;
   int          edges_since_reset = 0;
 
+  // The seed count stays 0 until the FIFO is ready on both sides, and every
+  // beat still in the FIFO is lost, so no bin written before the reset
+  // counts.
   always @(negedge sys_rst_n) begin
     if (enabled) begin
       open = 0;
-      seed_unknown = 1;
+      seed_count = 0;
       waiting = 0;
       edges_since_reset = 0;
       #0.5;

@@ -332,12 +332,33 @@ def loose_trace(segment, first_word, last_word):
                for low, high in windows)
 
 
+def resume_trace(segment, traces):
+    """First trace written after a stream reset, if the model can name it.
+
+    No trace that starts before sys_rst_n rises is written. One that starts
+    within RECOVERY_WORDS after that may or may not be, and then the model
+    does not know which trace restarts the seed count.
+    """
+    if segment.event != "sys_reset":
+        return None
+
+    # Word numbers stand for time only without idle words
+    assert segment.gaps == 0
+    release = segment.event_word + segment.hold_words
+    settled = release + RECOVERY_WORDS
+    starts = [trace.start // 2 for trace in traces]
+    if any(release <= word < settled for word in starts):
+        return None
+    return next((number for number, word in enumerate(starts) if word >= settled), None)
+
+
 def segment_records(number, segment, config, restart_follows, next_rate):
     samples = [sample(segment.seed, STYLES[segment.style], index)
                for index in range(2 * segment.words)]
     starts = {2 * word for word in segment.starts}
     traces = model.form_traces(config, samples, starts)
-    beats, closing_cut = model.frame(config, traces, restart_follows)
+    resume = resume_trace(segment, traces)
+    beats, closing_cut = model.frame(config, traces, restart_follows, resume)
 
     loose = [loose_trace(segment, trace.start // 2, (trace.end + 1) // 2)
              for trace in traces]
@@ -346,6 +367,8 @@ def segment_records(number, segment, config, restart_follows, next_rate):
     trace_ends = []
     for beat in beats:
         strict = not loose[beat.trace]
+        if beat.trace == resume and beat.bin == 0:
+            phi_known = True
         if not strict:
             phi_known = False
         tail = beat.trace == len(traces) - 1 and restart_follows
