@@ -111,9 +111,7 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
-      "constraints/demod_hr.sdc",
-      "constraints/demod_lr.sdc",
-      "constraints/demod_shift.sdc"
+      "constraints/demod_hr.sdc"
     ]
   },
   "goal": {

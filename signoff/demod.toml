@@ -42,6 +42,11 @@ lef  = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef  = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
+# The SRAM views set 0.04 ns on address and mask pins, which no cell meets
+[[timing.macro_pin]]
+name   = ["*.u_macro/addr0*", "*.u_macro/addr1*", "*.u_macro/wmask0*"]
+reason = "the SRAM Liberty limits address and mask slew to 0.04 ns, below any cell's output slew; the pins are held to the 0.5 ns limit of the constraints"
+
 # ----------------------------------------------------------------------------
 # Inserted logic
 # ----------------------------------------------------------------------------
