@@ -25,7 +25,7 @@ module cordic_rotate #(
 
   localparam int STAGES = (CORDIC_STEPS + STEPS_PER_STAGE - 1) / STEPS_PER_STAGE;
 
-  logic                    valid_q [STAGES+1];
+  logic [STAGES:0]         valid_q;
   logic signed [WIDTH-1:0] x_q     [STAGES+1];
   logic signed [WIDTH-1:0] y_q     [STAGES+1];
   logic signed [16:0]      a_q     [STAGES+1];

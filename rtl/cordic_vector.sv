@@ -24,7 +24,7 @@ module cordic_vector #(
 
   localparam int STAGES = (CORDIC_STEPS + STEPS_PER_STAGE - 1) / STEPS_PER_STAGE;
 
-  logic                    valid_q [STAGES+1];
+  logic [STAGES:0]         valid_q;
   logic signed [WIDTH-1:0] x_q     [STAGES+1];
   logic signed [WIDTH-1:0] y_q     [STAGES+1];
   logic [15:0]             z_q     [STAGES+1];

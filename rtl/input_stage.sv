@@ -66,8 +66,8 @@ module input_stage
 
   // Three stages with little or no logic let the clock tree climb from the
   // root latency of the port registers to that of the body in steps.
-  logic                  ramp_valid [3];
-  logic                  ramp_start [3];
+  logic [2:0]            ramp_valid;
+  logic [2:0]            ramp_start;
   logic [WORD_WIDTH-1:0] ramp_data  [3];
 
   logic [COUNT_WIDTH-1:0] sample_count;
