@@ -66,6 +66,7 @@ include flow/flow.mk
 include tb/bench.mk
 include tools/simulate.mk
 include tests/own/own.mk
+include scripts/clock_tree.mk
 
 # ----------------------------------------------------------------------------
 # Timing at synthesis

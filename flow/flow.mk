@@ -14,21 +14,29 @@ FLOW_SDC_DIR ?= $(dir $(FLOW_SDC))
 MODE_SDCS    ?= $(wildcard constraints/demod_hr.sdc constraints/demod_lr.sdc constraints/demod_shift.sdc)
 OPENROAD     ?= openroad
 
--include $(TOOLS_DIR)/pnr.mk
+include $(TOOLS_DIR)/pnr.mk
 PNR_VERSION = $(shell $(PNR) -version 2>/dev/null)
 
 SRAM_DIR     := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAM_MASTERS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_VIEWS   := $(foreach master,$(SRAM_MASTERS),$(FLOW_VIEWS)/$(master).lib $(FLOW_VIEWS)/$(master).lef)
 
-FLOW_ENV := FLOW_BUILD=$(FLOW_BUILD) FLOW_VIEWS=$(FLOW_VIEWS) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC)
+FLOW_ENV := FLOW_BUILD=$(FLOW_BUILD) FLOW_VIEWS=$(FLOW_VIEWS) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) \
+            CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)"
 
 .PHONY: floorplan tapcell pdn place placed-image place-timing check-floorplan check-floorplan-bad FORCE
+.PHONY: cts global_route route eco final gds final-image
 
 floorplan: $(FLOW_BUILD)/floorplan.odb
 tapcell:   $(FLOW_BUILD)/tapcell.odb
 pdn:       $(FLOW_BUILD)/pdn.odb
 place:     $(FLOW_BUILD)/place.odb
+cts:          $(FLOW_BUILD)/cts.odb
+global_route: $(FLOW_BUILD)/global_route.odb
+route:        $(FLOW_BUILD)/route.odb
+eco:          $(FLOW_BUILD)/eco.odb
+final:        $(FLOW_BUILD)/final.odb
+gds:          $(FLOW_BUILD)/final.gds
 
 # ----------------------------------------------------------------------------
 # Run-time SRAM views
@@ -60,12 +68,22 @@ tapcell_inputs   := $(FLOW_COMMON) $(FLOW_DIR)/tapcell.tcl $(FLOW_BUILD)/floorpl
 pdn_inputs       := $(FLOW_COMMON) $(FLOW_DIR)/pdn.tcl $(FLOW_BUILD)/tapcell.odb
 place_inputs     := $(FLOW_COMMON) $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan.tcl $(FLOW_BUILD)/pdn.odb
 
+# Stages after placement time all three modes at both corners
+BACKEND_COMMON := $(FLOW_COMMON) $(MODE_SDCS) \
+                  $(addprefix $(FLOW_DIR)/,backend_settings.tcl backend_lib.tcl resume.tcl)
+
+cts_inputs          := $(BACKEND_COMMON) $(addprefix $(FLOW_DIR)/,cts.tcl clock_tree.tcl scan.tcl) $(FLOW_BUILD)/place.odb
+global_route_inputs := $(BACKEND_COMMON) $(FLOW_DIR)/global_route.tcl $(FLOW_BUILD)/cts.odb
+route_inputs        := $(BACKEND_COMMON) $(FLOW_DIR)/route.tcl $(FLOW_BUILD)/global_route.odb
+eco_inputs          := $(BACKEND_COMMON) $(FLOW_DIR)/eco.tcl $(FLOW_BUILD)/route.odb
+final_inputs        := $(BACKEND_COMMON) $(FLOW_DIR)/final.tcl $(FLOW_BUILD)/eco.odb
+
 .PRECIOUS: $(FLOW_BUILD)/%.hash $(FLOW_BUILD)/%.odb $(FLOW_VIEWS)/%.lib $(FLOW_VIEWS)/%.lef
 
 .SECONDEXPANSION:
 $(FLOW_BUILD)/%.hash: $$($$*_inputs) FORCE
 	@mkdir -p $(@D)
-	@{ echo "$(FLOW_NETLIST) $(FLOW_SDC) $(PNR_VERSION)"; sha256sum $(sort $($*_inputs)) | cut -d' ' -f1; } | sha256sum > $@.new
+	@{ echo "$(FLOW_NETLIST) $(FLOW_SDC) $(PNR_VERSION) $(CTS_TOOL_ARGS)"; sha256sum $(sort $($*_inputs)) | cut -d' ' -f1; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$*: inputs changed"; fi
 
 $(FLOW_BUILD)/%.odb: $(FLOW_BUILD)/%.hash
@@ -77,16 +95,37 @@ $(FLOW_BUILD)/%.odb: $(FLOW_BUILD)/%.hash
 
 $(FLOW_BUILD)/place.def: $(FLOW_BUILD)/place.odb
 $(FLOW_BUILD)/place.v: $(FLOW_BUILD)/place.odb
+$(FLOW_BUILD)/final.def: $(FLOW_BUILD)/final.odb
+$(FLOW_BUILD)/final.v: $(FLOW_BUILD)/final.odb
+
+# ----------------------------------------------------------------------------
+# Layout stream
+# ----------------------------------------------------------------------------
+
+KIT_REF  := $(PDK_ROOT)/sky130A/libs.ref
+GDS_LEFS := $(KIT_REF)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef \
+            $(KIT_REF)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef \
+            $(foreach master,$(SRAM_MASTERS),$(FLOW_VIEWS)/$(master).lef)
+GDS_CELLS := $(KIT_REF)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
+             $(foreach master,$(SRAM_MASTERS),$(SRAM_DIR)/gds/$(master).gds)
+GDS_MAP   := $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map
+PYTHON_EXE ?= python3
+
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.def $(FLOW_DIR)/gds.py
+	$(PYTHON_EXE) $(FLOW_DIR)/gds.py --def $< $(foreach lef,$(GDS_LEFS),--lef $(lef)) \
+	  $(foreach gds,$(GDS_CELLS),--gds $(gds)) --map $(GDS_MAP) --output $@ \
+	  > $(FLOW_BUILD)/logs/gds.log 2>&1 || { tail -5 $(FLOW_BUILD)/logs/gds.log; rm -f $@; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
 
-placed-image: $(FLOW_BUILD)/placed.png
+placed-image: $(FLOW_BUILD)/place.png
+final-image:  $(FLOW_BUILD)/final.png
 
-$(FLOW_BUILD)/placed.png: $(FLOW_BUILD)/place.def $(FLOW_DIR)/image.tcl
-	$(FLOW_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit $(FLOW_DIR)/image.tcl \
-	  > $(FLOW_BUILD)/logs/image.log 2>&1
+$(FLOW_BUILD)/%.png: $(FLOW_BUILD)/%.def $(FLOW_DIR)/image.tcl
+	$(FLOW_ENV) IMAGE_STAGE=$* QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit $(FLOW_DIR)/image.tcl \
+	  > $(FLOW_BUILD)/logs/image_$*.log 2>&1
 
 place-timing: $(FLOW_BUILD)/place.def
 	@for sdc in $(MODE_SDCS); do \

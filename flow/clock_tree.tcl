@@ -1,0 +1,553 @@
+# ============================================================================
+# clock_tree.tcl
+# Sample clock trunk, taps, input ramp and balancing
+# ============================================================================
+
+proc to_dbu {microns} {
+  return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc to_microns {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc matches_any {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc pin_center {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc place_at {inst x y} {
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+# ----------------------------------------------------------------------------
+# Clock source
+# ----------------------------------------------------------------------------
+
+proc gather_clock_source {} {
+  global clock_source_groups
+  set block [ord::get_db_block]
+  foreach {patterns box} $clock_source_groups {
+    lassign [lmap value $box {to_dbu $value}] x0 y0 x1 y1
+    set outside {}
+    foreach inst [$block getInsts] {
+      if {![matches_any [plain_name [$inst getName]] $patterns] || [$inst isFixed]} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      if {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} {
+        lappend outside [list $y $x $inst]
+      }
+    }
+    if {![llength $outside]} {
+      continue
+    }
+    set width [expr {$x1 - $x0}]
+    set height [expr {$y1 - $y0}]
+    set columns [expr {int(ceil(sqrt([llength $outside] * double($width) / $height)))}]
+    set rows [expr {int(ceil(double([llength $outside]) / $columns))}]
+    set index 0
+    foreach item [lsort -integer -index 0 [lsort -integer -index 1 $outside]] {
+      set column [expr {$index % $columns}]
+      set row [expr {$index / $columns}]
+      place_at [lindex $item 2] [expr {$x0 + ($column * $width) / $columns}] [expr {$y0 + ($row * $height) / $rows}]
+      incr index
+    }
+    puts "clock source: [llength $outside] cells of $patterns moved to the south-west corner"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Sinks
+# ----------------------------------------------------------------------------
+
+proc mux_output_net {} {
+  set output [[[ord::get_db_block] findInst u_clock_mux.u_output] findITerm Y]
+  return [$output getNet]
+}
+
+proc is_clock_gate {inst} {
+  return [expr {[$inst findITerm GCLK] ne "NULL"}]
+}
+
+proc input_iterms {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# Pairs of sink pin and the clock gate in front of it, or {} if ungated
+proc sample_sinks {net} {
+  set sinks {}
+  foreach iterm [input_iterms $net] {
+    set inst [$iterm getInst]
+    if {![is_clock_gate $inst]} {
+      lappend sinks $iterm {}
+      continue
+    }
+    foreach gated [input_iterms [[$inst findITerm GCLK] getNet]] {
+      if {[is_clock_gate [$gated getInst]]} {
+        flow_error "clock gate [[$gated getInst] getName] sits behind another gate"
+      }
+      lappend sinks $gated $inst
+    }
+  }
+  return $sinks
+}
+
+proc ramp_group {name} {
+  global clock_ramp
+  foreach {group step patterns} $clock_ramp {
+    if {[matches_any $name $patterns]} {
+      return $group
+    }
+  }
+  return ""
+}
+
+proc nearest_point {points x y} {
+  set best ""
+  set best_distance 1e30
+  foreach {name point_x point_y} $points {
+    set distance [expr {abs($x - $point_x) + abs($y - $point_y)}]
+    if {$distance < $best_distance} {
+      set best $name
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# ----------------------------------------------------------------------------
+# Trunk and taps
+# ----------------------------------------------------------------------------
+
+proc create_buffer {master_name name x y input_net} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm X] connect $net
+  place_at $inst $x $y
+  return $inst
+}
+
+# A copy of the gate keeps its enable and test enable, and is clocked from
+# the trunk at the tap that it serves
+proc clone_clock_gate {gate name x y input_net} {
+  global gate_clone_cell
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $gate_clone_cell] $name]
+  foreach pin {GATE SCE} {
+    [$inst findITerm $pin] connect [[$gate findITerm $pin] getNet]
+  }
+  [$inst findITerm CLK] connect $input_net
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$inst findITerm GCLK] connect $net
+  place_at $inst $x $y
+  return $inst
+}
+
+# Builds the trunk from the mux, splits the sample sinks into groups and
+# gives each group its own driver: a buffer, or a copy of its clock gate at
+# a tap. Returns the groups as name -> {net driver step}, where step is the
+# place in the input ramp or body.
+proc build_sample_tree {} {
+  global clock_trunk clock_taps clock_ramp trunk_cell tap_cell ramp_steps
+  set block [ord::get_db_block]
+  set mux_net [mux_output_net]
+  set sinks [sample_sinks $mux_net]
+
+  # Trunk buffers
+  set trunk_net(mux) $mux_net
+  set trunk_points {}
+  foreach {name parent x y} $clock_trunk {
+    set inst [create_buffer $trunk_cell clock_trunk_$name [to_dbu $x] [to_dbu $y] $trunk_net($parent)]
+    set trunk_net($name) [[$inst findITerm X] getNet]
+    lappend trunk_points $name [to_dbu $x] [to_dbu $y]
+  }
+  set tap_points {}
+  foreach {tap buffer x y} $clock_taps {
+    lappend tap_points $tap [to_dbu $x] [to_dbu $y]
+    set tap_buffer($tap) $buffer
+    set tap_location($tap) [list [to_dbu $x] [to_dbu $y]]
+  }
+
+  # Sinks by group: the ramp by name, the body by nearest tap and gate
+  array set members {}
+  foreach {iterm gate} $sinks {
+    set name [plain_name [[$iterm getInst] getName]]
+    set ramp [ramp_group $name]
+    if {$ramp ne ""} {
+      if {$gate ne ""} {
+        flow_error "input ramp register $name is behind a clock gate"
+      }
+      lappend members(ramp_$ramp) $iterm
+      continue
+    }
+    lassign [pin_center $iterm] x y
+    set tap [nearest_point $tap_points $x $y]
+    set gate_name [expr {$gate eq "" ? "" : [$gate getName]}]
+    lappend members([list $tap $gate_name]) $iterm
+  }
+  foreach {iterm gate} $sinks {
+    $iterm disconnect
+  }
+
+  # The largest group behind each gate keeps the original cell
+  set gates {}
+  foreach key [array names members] {
+    set gate_name [lindex $key 1]
+    if {[llength $key] == 2 && $gate_name ne ""} {
+      if {![dict exists $gates $gate_name] || \
+          [llength $members($key)] > [llength $members([dict get $gates $gate_name])]} {
+        dict set gates $gate_name $key
+      }
+    }
+  }
+
+  set groups [dict create]
+  foreach key [lsort [array names members]] {
+    set loads $members($key)
+    if {$key eq "ramp_port"} {
+      set info [hang_leaves port $loads $trunk_net(root)]
+      dict set groups ramp_port [list {*}[lrange $info 0 1] 0]
+      continue
+    }
+    if {[llength $key] == 1} {
+      # Later ramp steps get a driver of their own on the root net, which
+      # the balance pads, and a leaf level like the port registers
+      set ramp [string range $key 5 end]
+      foreach {name step patterns} $clock_ramp {
+        if {$name eq $ramp} {
+          break
+        }
+      }
+      lassign [[$block findInst clock_trunk_root] getLocation] x y
+      set driver [create_buffer $tap_cell clock_ramp_$ramp $x $y $trunk_net(root)]
+      set info [hang_leaves $ramp $loads [[$driver findITerm X] getNet]]
+      dict set groups ramp_$ramp [list [lindex $info 0] [list $driver] $step]
+      continue
+    }
+
+    # Body groups by tap, behind a tap buffer or a copy of their gate
+    lassign $key tap gate_name
+    lassign $tap_location($tap) x y
+    set source $trunk_net($tap_buffer($tap))
+    set step $ramp_steps
+    if {$gate_name eq ""} {
+      set driver [create_buffer $tap_cell clock_tap_$tap $x $y $source]
+      set group $tap
+    } else {
+      set gate [$block findInst $gate_name]
+      set unit [lindex [split [plain_name $gate_name] .] 0]
+      set group ${tap}_$unit
+      if {[dict get $gates $gate_name] eq $key} {
+        set driver $gate
+        [$gate findITerm CLK] disconnect
+        [$gate findITerm CLK] connect $source
+        place_at $gate $x $y
+      } else {
+        set driver [clone_clock_gate $gate ${gate_name}_$tap $x $y $source]
+      }
+    }
+    set output [expr {[is_clock_gate $driver] ? "GCLK" : "X"}]
+    set net [[$driver findITerm $output] getNet]
+    foreach iterm $loads {
+      $iterm connect $net
+    }
+    dict set groups $group [list [list $net] [list $driver] $step]
+    puts [format "clock group %-26s %5d sinks, step %d, driver %s" $group [llength $loads] $step [$driver getName]]
+  }
+
+  # Gates whose registers all moved to copies are left without loads
+  foreach inst [$block getInsts] {
+    if {[is_clock_gate $inst] && ![llength [input_iterms [[$inst findITerm GCLK] getNet]]]} {
+      flow_error "clock gate [$inst getName] has no registers left"
+    }
+  }
+  return $groups
+}
+
+# The input stage lies in the south-west corner by its pins. Its registers
+# are cut into clusters along the edge, and each cluster gets one leaf
+# buffer on the source net.
+proc hang_leaves {label loads source} {
+  global port_leaf_size port_leaf_cell
+  set keyed {}
+  foreach iterm $loads {
+    lassign [pin_center $iterm] x y
+    lappend keyed [list $y $x $iterm]
+  }
+  set keyed [lsort -integer -index 0 $keyed]
+  set count [expr {([llength $keyed] + $port_leaf_size - 1) / $port_leaf_size}]
+  set size [expr {([llength $keyed] + $count - 1) / $count}]
+  set nets {}
+  set drivers {}
+  for {set index 0} {$index < $count} {incr index} {
+    set cluster [lrange $keyed [expr {$index * $size}] [expr {($index + 1) * $size - 1}]]
+    set sum_x 0
+    set sum_y 0
+    foreach item $cluster {
+      incr sum_y [lindex $item 0]
+      incr sum_x [lindex $item 1]
+    }
+    set leaf [create_buffer $port_leaf_cell clock_${label}_leaf_$index \
+      [expr {$sum_x / [llength $cluster]}] [expr {$sum_y / [llength $cluster]}] $source]
+    set net [[$leaf findITerm X] getNet]
+    foreach item $cluster {
+      [lindex $item 2] connect $net
+    }
+    lappend nets $net
+    lappend drivers $leaf
+  }
+  puts [format "clock group %-26s %5d sinks, %d leaf buffers" $label [llength $loads] $count]
+  return [list $nets $drivers]
+}
+
+# Trunk nets get a rule of wider wires and spacing
+proc rule_trunk_nets {} {
+  global clock_trunk trunk_rule_name trunk_rule_factor
+  create_ndr -name $trunk_rule_name -width *$trunk_rule_factor -spacing *$trunk_rule_factor
+  assign_ndr -ndr $trunk_rule_name -net [[mux_output_net] getName]
+  foreach {name parent x y} $clock_trunk {
+    assign_ndr -ndr $trunk_rule_name -net clock_trunk_$name
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Leg clocks
+# ----------------------------------------------------------------------------
+
+# The flops of each mux leg get one buffer. The leg latch and the output
+# gates stay on the port net, so the sample clock takes no extra stage.
+proc buffer_leg_clocks {} {
+  global leg_clocks leg_clock_cell
+  set block [ord::get_db_block]
+  foreach port $leg_clocks {
+    set net [[$block findBTerm $port] getNet]
+    set flops {}
+    foreach iterm [input_iterms $net] {
+      set inst [$iterm getInst]
+      if {[is_sequential [$inst getMaster]] && [$inst findITerm Q] ne "NULL" \
+          && ![string match *dlx* [[$inst getMaster] getName]]} {
+        lappend flops $iterm
+      }
+    }
+    if {![llength $flops]} {
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $flops {
+      lassign [pin_center $iterm] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set buffer [create_buffer $leg_clock_cell clock_leg_$port \
+      [expr {$sum_x / [llength $flops]}] [expr {$sum_y / [llength $flops]}] $net]
+    set leg_net [[$buffer findITerm X] getNet]
+    foreach iterm $flops {
+      $iterm disconnect
+      $iterm connect $leg_net
+    }
+    puts "leg clock $port: [llength $flops] flops behind [$buffer getName]"
+  }
+}
+
+# The tree builder leaves buffers that drive a single buffer, often its own
+# root right behind a tap buffer. Each such pair does the work of one stage,
+# so the first buffer is taken out.
+proc is_plain_buffer {inst} {
+  return [expr {[is_buffer $inst] && [$inst findITerm X] ne "NULL"}]
+}
+
+proc collapse_buffer_chains {groups} {
+  set removed 0
+  dict for {group info} $groups {
+    if {[string match ramp_* $group]} {
+      continue
+    }
+    lassign $info nets drivers step
+    set driver [lindex $drivers 0]
+    set queue [list $driver]
+    while {[llength $queue]} {
+      set queue [lassign $queue inst]
+      set output [expr {[is_clock_gate $inst] ? "GCLK" : "X"}]
+      set net [[$inst findITerm $output] getNet]
+      set loads [input_iterms $net]
+      set next [[lindex $loads 0] getInst]
+      if {[llength $loads] == 1 && [is_plain_buffer $inst] && [is_plain_buffer $next]} {
+        set input [$next findITerm A]
+        set source [[$inst findITerm A] getNet]
+        $input disconnect
+        $input connect $source
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        if {$inst eq $driver} {
+          set driver $next
+        }
+        lappend queue $next
+        incr removed
+        continue
+      }
+      foreach iterm $loads {
+        if {[is_plain_buffer [$iterm getInst]]} {
+          lappend queue [$iterm getInst]
+        }
+      }
+    }
+    set output [expr {[is_clock_gate $driver] ? "GCLK" : "X"}]
+    dict set groups $group [list [list [[$driver findITerm $output] getNet]] [list $driver] $step]
+  }
+  puts "clock tree: $removed buffers that drove a single buffer taken out"
+  return $groups
+}
+
+# ----------------------------------------------------------------------------
+# Balance
+# ----------------------------------------------------------------------------
+
+# Mean late arrival at the slow corner over the sink pins below the nets
+proc group_arrival {nets} {
+  set sum 0.0
+  set count 0
+  foreach net $nets {
+    foreach pin [group_sink_pins $net] {
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival ne ""} {
+        set sum [expr {$sum + $arrival}]
+        incr count
+      }
+    }
+  }
+  return [expr {$count ? $sum / $count : 0.0}]
+}
+
+# Register and macro clock pins below a net, through the buffers that the
+# tree builder added
+proc group_sink_pins {net} {
+  set pins {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue current]
+    foreach iterm [input_iterms $current] {
+      set inst [$iterm getInst]
+      set output [$inst findITerm X]
+      if {$output ne "NULL" && [is_buffer $inst] && [$output getNet] ne "NULL"} {
+        lappend queue [$output getNet]
+      } else {
+        set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+        if {$pin ne "NULL" && $pin ne ""} {
+          lappend pins $pin
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+# Delay cell in front of a group driver, between it and the trunk
+proc pad_group {driver master_name index} {
+  set input [$driver findITerm [expr {[is_clock_gate $driver] ? "CLK" : "A"}]]
+  set source [$input getNet]
+  set name [string map {. _ \[ _ \] _} clock_pad_[plain_name [$driver getName]]_$index]
+  lassign [$driver getLocation] x y
+  set pad [create_buffer $master_name $name $x $y $source]
+  $input disconnect
+  $input connect [[$pad findITerm X] getNet]
+}
+
+# The latest body group, as first built, sets the target. The ramp steps
+# divide the way from the port registers up to it, and each other group
+# gets one delay cell a round, the longest that does not overshoot, until
+# its mean arrival is within the tolerance of its target.
+proc balance_clock_groups {groups} {
+  global ramp_steps delay_cells balance_tolerance balance_rounds
+  set delay [dict create]
+  foreach {guess master} $delay_cells {
+    dict set delay $master $guess
+  }
+  estimate_parasitics -placement
+  set arrival [dict map {group info} $groups {group_arrival [lindex $info 0]}]
+  set port [dict get $arrival ramp_port]
+  set body 0.0
+  dict for {group info} $groups {
+    if {[lindex $info 2] == $ramp_steps} {
+      set body [expr {max($body, [dict get $arrival $group])}]
+    }
+  }
+  dict for {group value} $arrival {
+    puts [format "balance: %-26s first built at %.3f ns" $group $value]
+  }
+  puts [format "balance: port registers at %.3f ns, body target %.3f ns" $port $body]
+
+  for {set round 0} {$round < $balance_rounds} {incr round} {
+    set padded {}
+    dict for {group info} $groups {
+      lassign $info nets drivers step
+      set deficit [expr {$port + $step * ($body - $port) / $ramp_steps - [dict get $arrival $group]}]
+      if {$step == 0 || $deficit <= $balance_tolerance} {
+        continue
+      }
+      set choice ""
+      dict for {master step_delay} $delay {
+        if {$step_delay <= $deficit + $balance_tolerance && \
+            ($choice eq "" || $step_delay > [dict get $delay $choice])} {
+          set choice $master
+        }
+      }
+      if {$choice ne ""} {
+        pad_group [lindex $drivers 0] $choice $round
+        lappend padded $group $choice
+      }
+    }
+    if {![llength $padded]} {
+      break
+    }
+    estimate_parasitics -placement
+    foreach {group master} $padded {
+      set before [dict get $arrival $group]
+      dict set arrival $group [group_arrival [lindex [dict get $groups $group] 0]]
+      dict set delay $master [expr {([dict get $delay $master] + [dict get $arrival $group] - $before) / 2.0}]
+    }
+    puts [format "balance round %d: %d groups padded" $round [expr {[llength $padded] / 2}]]
+  }
+  report_clock_groups $groups
+}
+
+# Late arrivals at the slow corner and early ones at the fast corner
+proc report_clock_groups {groups} {
+  dict for {group info} $groups {
+    set pins {}
+    foreach net [lindex $info 0] {
+      lappend pins {*}[group_sink_pins $net]
+    }
+    set slow [lmap pin $pins {get_property $pin arrival_max_rise}]
+    set fast [lmap pin $pins {get_property $pin arrival_min_rise}]
+    set slow [lsort -real [lsearch -all -inline -not -exact $slow {}]]
+    set fast [lsort -real [lsearch -all -inline -not -exact $fast {}]]
+    if {![llength $slow]} {
+      continue
+    }
+    set mean [expr {[tcl::mathop::+ {*}$slow] / [llength $slow]}]
+    puts [format "clock group %-22s %5d sinks, slow %.3f to %.3f (mean %.3f) ns, fast %.3f to %.3f ns" \
+      $group [llength $slow] [lindex $slow 0] [lindex $slow end] $mean [lindex $fast 0] [lindex $fast end]]
+  }
+}

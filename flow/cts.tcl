@@ -1,0 +1,88 @@
+# ============================================================================
+# cts.tcl
+# Clock trees, timing repair at both corners
+# ============================================================================
+
+set flow_stage cts
+source [file join [file dirname [file normalize [info script]]] resume.tcl]
+source $flow_dir/scan.tcl
+source $flow_dir/clock_tree.tcl
+
+set tool_cts_args [expr {[info exists ::env(CTS_TOOL_ARGS)] ? $::env(CTS_TOOL_ARGS) : {}}]
+
+# Tie cells abutting some gates break the npc.2 rule
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# ----------------------------------------------------------------------------
+# Clock source
+# ----------------------------------------------------------------------------
+
+gather_clock_source
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Sample trunk and taps
+# ----------------------------------------------------------------------------
+
+set clock_groups [build_sample_tree]
+rule_trunk_nets
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Leaf levels
+# ----------------------------------------------------------------------------
+
+set leaf_nets {}
+dict for {group info} $clock_groups {
+  if {![string match ramp_* $group]} {
+    lappend leaf_nets [[lindex $info 0 0] getName]
+  }
+}
+foreach port $port_clock_trees {
+  lappend leaf_nets [[[[ord::get_db_block] findBTerm $port] getNet] getName]
+}
+
+estimate_parasitics -placement
+clock_tree_synthesis -clk_nets $leaf_nets -buf_list $leaf_cells -root_buf $tap_cell \
+  -sink_clustering_size $sink_cluster_size -sink_clustering_max_diameter $sink_cluster_diameter \
+  {*}$tool_cts_args
+set clock_groups [collapse_buffer_chains $clock_groups]
+buffer_leg_clocks
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Balance
+# ----------------------------------------------------------------------------
+
+balance_clock_groups $clock_groups
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+reread_mode_constraints
+estimate_parasitics -placement
+report_scene_timing
+
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+improve_placement
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Checks and reports
+# ----------------------------------------------------------------------------
+
+connect_supplies
+check_supply_pins
+check_macro_legality
+
+estimate_parasitics -placement
+report_clock_groups $clock_groups
+report_scene_timing
+report_clock_figures
+report_utilization
+
+stage_end
