@@ -611,10 +611,25 @@ foreach {chain domain} $target(chains) {
   if {[llength $functional] == 1 && [[[lindex $functional 0] getMTerm] getName] eq "D"} {
     set source_net [[$tail findITerm D] getNet]
     set source foreign
-    foreach iterm [$source_net getITerms] {
-      if {[$iterm getIoType] eq "OUTPUT" && [info exists domain_of([[$iterm getInst] getName])]} {
-        set source $domain_of([[$iterm getInst] getName])
+    # Repair buffers between two flops of one domain are looked through
+    for {set step 0} {$step < 16 && $source_net ne "NULL"} {incr step} {
+      set driver ""
+      foreach iterm [$source_net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} {
+          set driver [$iterm getInst]
+        }
       }
+      if {$driver eq ""} {
+        break
+      }
+      if {[info exists domain_of([$driver getName])]} {
+        set source $domain_of([$driver getName])
+        break
+      }
+      if {![regexp {__(buf|clkbuf|dlygate|dlymetal)} [[$driver getMaster] getName]]} {
+        break
+      }
+      set source_net [[$driver findITerm A] getNet]
     }
     if {$source ne $domain} {
       lappend tail_notes "chain $chain ends on [$tail getName]"
