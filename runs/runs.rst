@@ -18,4 +18,6 @@ Run   Commit    Stage        WNS (ns)   TNS (ns)   Hold      Overflow  DRC      
 R01   0c3d966   synthesis    +1.574     0          n/a       n/a       n/a       452,243 um2      r01_trial_netlist.rst
 R02   0c3d966   placement    +0.218     0          n/a       n/a       n/a       core 6.23 mm2,   r01_trial_netlist.rst
                                                                                  44.8% utilized
+R03   db02cf9   signoff      0          0          +0.046    14 edges  34 (KL)   core 6.23 mm2,   r03_first_full_pass.rst
+                                                                                 45.9% utilized
 ====  ========  ===========  =========  =========  ========  ========  ========  ===============  =======================
