@@ -136,10 +136,12 @@ proc nearest_point {points x y} {
 # Trunk and taps
 # ----------------------------------------------------------------------------
 
+# A net never takes the name of a cell: a netlist with both under one name
+# can't be read back.
 proc create_buffer {master_name name x y input_net} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$inst findITerm A] connect $input_net
   [$inst findITerm X] connect $net
@@ -157,7 +159,7 @@ proc clone_clock_gate {gate name x y input_net} {
     [$inst findITerm $pin] connect [[$gate findITerm $pin] getNet]
   }
   [$inst findITerm CLK] connect $input_net
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$inst findITerm GCLK] connect $net
   place_at $inst $x $y
@@ -327,7 +329,7 @@ proc rule_trunk_nets {} {
   create_ndr -name $trunk_rule_name -width *$trunk_rule_factor -spacing *$trunk_rule_factor
   assign_ndr -ndr $trunk_rule_name -net [[mux_output_net] getName]
   foreach {name parent x y} $clock_trunk {
-    assign_ndr -ndr $trunk_rule_name -net clock_trunk_$name
+    assign_ndr -ndr $trunk_rule_name -net clock_trunk_${name}_net
   }
 }
 

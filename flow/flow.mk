@@ -93,10 +93,12 @@ $(FLOW_BUILD)/%.odb: $(FLOW_BUILD)/%.hash
 	  { grep -E 'ERROR|FLOW ERROR' $(FLOW_BUILD)/logs/$*.log | tail -20; rm -f $@; exit 1; }
 	@grep -h 'done in' $(FLOW_BUILD)/logs/$*.log
 
-$(FLOW_BUILD)/place.def: $(FLOW_BUILD)/place.odb
-$(FLOW_BUILD)/place.v: $(FLOW_BUILD)/place.odb
-$(FLOW_BUILD)/final.def: $(FLOW_BUILD)/final.odb
-$(FLOW_BUILD)/final.v: $(FLOW_BUILD)/final.odb
+# Each stage writes its DEF and netlist beside its database. The recipe
+# makes make read their dates again once the stage has run.
+$(FLOW_BUILD)/%.def: $(FLOW_BUILD)/%.odb
+	@test -f $@
+$(FLOW_BUILD)/%.v: $(FLOW_BUILD)/%.odb
+	@test -f $@
 
 # ----------------------------------------------------------------------------
 # Layout stream
@@ -147,3 +149,29 @@ check-floorplan-bad: $(FLOW_BUILD)/place.def
 	@for rule in $$(cat tests/cases/floorplan_bad/expected.txt); do \
 	  grep -q "FAIL $$rule" $(FLOW_BUILD)/logs/check_bad.log || { echo "check-floorplan-bad: $$rule not reported"; exit 1; }; done
 	@echo "check-floorplan-bad: failed as expected"
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# Each corner's timing view and parasitics come from a session of their own,
+# so that no view takes another corner's delays. The typical session also
+# writes the abstract, the netlist and the constraints of each mode.
+HANDOFF_DIR     ?= $(BUILD)/handoff
+HANDOFF_CORNERS := slow fast typical
+HANDOFF_LIBS    := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/demod_$(corner).lib)
+
+.PHONY: handoff
+
+$(HANDOFF_DIR)/demod_%.lib: $(FLOW_BUILD)/final.odb $(FLOW_DIR)/handoff.tcl $(MODE_SDCS)
+	@mkdir -p $(@D) $(FLOW_BUILD)/logs
+	@$(FLOW_ENV) HANDOFF_CORNER=$* HANDOFF_DIR=$(HANDOFF_DIR) $(PNR) $(PNR_BATCH) $(FLOW_DIR)/handoff.tcl \
+	  > $(FLOW_BUILD)/logs/handoff_$*.log 2>&1 || { grep -E 'ERROR|FLOW ERROR' $(FLOW_BUILD)/logs/handoff_$*.log | tail -20; rm -f $@; exit 1; }
+	@grep -h '^handoff:' $(FLOW_BUILD)/logs/handoff_$*.log
+
+$(HANDOFF_DIR)/demod.gds: $(FLOW_BUILD)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+handoff: $(HANDOFF_LIBS) $(HANDOFF_DIR)/demod.gds
+	@ls -1 $(HANDOFF_DIR)
