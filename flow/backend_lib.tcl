@@ -134,3 +134,21 @@ proc report_utilization {} {
   set core_area [expr {double([$core dx]) * [$core dy] / ($dbu * $dbu)}]
   puts [format "design: %d cells, utilization %.1f%%" $cells [expr {100.0 * $area / $core_area}]]
 }
+
+# Antenna repair on detailed routes, a few rounds. Each round adds diodes or
+# bridges and routes the touched nets again, which can break other nets.
+proc repair_routed_antennas {report_dir stage} {
+  global diode_cell antenna_ratio_margin route_end_iteration
+  for {set round 0} {$round < 3} {incr round} {
+    set violations [check_antennas -report_file [file join $report_dir ${stage}_antennas.rpt]]
+    puts "antennas: $violations nets over the ratio before round $round"
+    if {$violations == 0} {
+      return
+    }
+    repair_antennas $diode_cell -ratio_margin $antenna_ratio_margin
+    detailed_route -output_drc [file join $report_dir ${stage}_drc.rpt] \
+      -droute_end_iter $route_end_iteration -verbose 1
+  }
+  set violations [check_antennas -report_file [file join $report_dir ${stage}_antennas.rpt]]
+  puts "antennas: $violations nets over the ratio after repair"
+}

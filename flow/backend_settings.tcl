@@ -32,12 +32,15 @@ set timing_modes {hr lr shift}
 
 # The mux and the input stage are drawn to the south-west corner, next to
 # the clock and converter pins, before the tree is built. Cells outside a
-# box are spread over it in their order and then legalized. The mux gets a
-# small box of its own, so its output stage nets stay short.
+# box are spread over it in their order and then legalized. The port
+# registers get a narrow box along the converter pins, so their leaves stay
+# close to the root, and the mux a small box of its own, so its output
+# stage nets stay short.
 #   cells                                  box (um)
 set clock_source_groups {
-  {u_input_stage.* u_input_reset.*}        {12.0 12.0 480.0 248.0}
-  {u_clock_mux.*}                          {12.0 12.0 60.0 60.0}
+  {u_input_stage.port_* u_input_reset.* u_sample_reset.*}  {12.0 30.0 150.0 248.0}
+  {u_input_stage.* u_ramp?_reset.*}                        {12.0 12.0 480.0 248.0}
+  {u_clock_mux.*}                                          {12.0 12.0 60.0 60.0}
 }
 
 # ----------------------------------------------------------------------------
@@ -50,15 +53,16 @@ set leaf_cells      {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_
 set gate_clone_cell sky130_fd_sc_hd__sdlclkp_4
 
 # Trunk buffers from the mux output, in um from the die origin. The mux
-# drives the root, for the port leaves and the south line, and one riser
-# for each part of the middle band, each with a single long wire to its hub.
+# drives the root, for the port leaves and the ramp, and one riser for each
+# part of the middle band, each with a single long wire to its hub. The
+# south line hangs on the west riser, so the root stays light.
 #   buffer      parent      x       y
 set clock_trunk {
   root        mux         40.0    45.0
   riser_west  mux         45.0    70.0
   riser_mid   mux         50.0    55.0
   riser_east  mux         55.0    65.0
-  south       root        70.0    120.0
+  south       riser_west  70.0    120.0
   west        riser_west  560.0   830.0
   hub         riser_mid   1250.0  830.0
   east        riser_east  2050.0  830.0
@@ -90,18 +94,6 @@ set clock_taps {
   p_east       p_block   1900.0  1465.0
 }
 
-# The converter port registers hang one leaf level below the root, and the
-# rest of the input stage climbs to the body latency in equal steps. The ?
-# stands for a bracket of the register name.
-#   group   step  registers
-set clock_ramp {
-  port    0  {u_input_stage.port_* u_input_reset.*}
-  ramp0   1  {u_input_stage.ramp_valid?0?* u_input_stage.ramp_start?0?* u_input_stage.ramp_data?0?*}
-  ramp1   2  {u_input_stage.ramp_valid?1?* u_input_stage.ramp_start?1?* u_input_stage.ramp_data?1?*
-              u_input_stage.sample_count* u_input_stage.start_threshold*}
-  ramp2   3  {u_input_stage.ramp_valid?2?* u_input_stage.ramp_start?2?* u_input_stage.ramp_data?2?*}
-}
-set ramp_steps     4
 set port_leaf_cell sky130_fd_sc_hd__clkbuf_16
 set port_leaf_size 20
 
@@ -114,16 +106,19 @@ set sink_cluster_diameter 150.0
 # guesses at the slow corner and are replaced by what each cell is seen to add.
 #   delay  cell
 set delay_cells {
-  0.90  sky130_fd_sc_hd__clkdlybuf4s50_2
-  0.55  sky130_fd_sc_hd__clkdlybuf4s25_2
-  0.25  sky130_fd_sc_hd__clkbuf_2
-  0.15  sky130_fd_sc_hd__clkbuf_1
+  0.95  sky130_fd_sc_hd__clkdlybuf4s50_2
+  0.50  sky130_fd_sc_hd__clkdlybuf4s25_2
+  0.25  sky130_fd_sc_hd__clkbuf_1
+  0.20  sky130_fd_sc_hd__clkbuf_2
 }
 set balance_tolerance 0.06
 set balance_rounds    10
 
+# Rounds of trim on extracted parasitics after routing
+set trim_rounds 2
+
 # Leg logic of the mux stays on the clock port nets and gets one buffer
-set leg_clock_cell sky130_fd_sc_hd__clkbuf_2
+set leg_clock_cell sky130_fd_sc_hd__clkbuf_4
 set leg_clocks     {clk_hr clk_lr}
 
 # Clocks that get a plain tree from their own port
@@ -143,6 +138,11 @@ set trunk_rule_factor  2
 
 set setup_margin 0.05
 set hold_margin  0.10
+
+# Slew and capacitance are repaired with a margin, since routed wires come
+# out longer than the estimates
+set slew_margin 20
+set cap_margin  20
 
 # On extracted parasitics only real misses are repaired, with a small
 # margin, since every new cell reroutes its nets

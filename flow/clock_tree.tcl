@@ -234,7 +234,8 @@ proc build_sample_tree {} {
     }
     if {[llength $key] == 1} {
       # Later ramp steps get a driver of their own on the root net, which
-      # the balance pads, and a leaf level like the port registers
+      # the balance pads, and a leaf level like the port registers. The
+      # driver sits amid its leaves.
       set ramp [string range $key 5 end]
       foreach {name step patterns} $clock_ramp {
         if {$name eq $ramp} {
@@ -244,6 +245,15 @@ proc build_sample_tree {} {
       lassign [[$block findInst clock_trunk_root] getLocation] x y
       set driver [create_buffer $tap_cell clock_ramp_$ramp $x $y $trunk_net(root)]
       set info [hang_leaves $ramp $loads [[$driver findITerm X] getNet]]
+      set sum_x 0
+      set sum_y 0
+      foreach leaf [lindex $info 1] {
+        lassign [$leaf getLocation] leaf_x leaf_y
+        incr sum_x $leaf_x
+        incr sum_y $leaf_y
+      }
+      set count [llength [lindex $info 1]]
+      place_at $driver [expr {$sum_x / $count}] [expr {$sum_y / $count}]
       dict set groups ramp_$ramp [list [lindex $info 0] [list $driver] $step]
       continue
     }
@@ -288,38 +298,60 @@ proc build_sample_tree {} {
 }
 
 # The input stage lies in the south-west corner by its pins. Its registers
-# are cut into clusters along the edge, and each cluster gets one leaf
-# buffer on the source net.
+# are cut into columns and each column into clusters, so that each cluster
+# is compact, and each cluster gets one leaf buffer on the source net.
 proc hang_leaves {label loads source} {
   global port_leaf_size port_leaf_cell
   set keyed {}
+  set x_min 1e12
+  set x_max -1e12
+  set y_min 1e12
+  set y_max -1e12
   foreach iterm $loads {
     lassign [pin_center $iterm] x y
-    lappend keyed [list $y $x $iterm]
+    lappend keyed [list $x $y $iterm]
+    set x_min [expr {min($x_min, $x)}]
+    set x_max [expr {max($x_max, $x)}]
+    set y_min [expr {min($y_min, $y)}]
+    set y_max [expr {max($y_max, $y)}]
   }
-  set keyed [lsort -integer -index 0 $keyed]
   set count [expr {([llength $keyed] + $port_leaf_size - 1) / $port_leaf_size}]
-  set size [expr {([llength $keyed] + $count - 1) / $count}]
+  set aspect [expr {double($x_max - $x_min + 1) / ($y_max - $y_min + 1)}]
+  set columns [expr {max(1, min($count, round(sqrt($count * $aspect))))}]
+  set keyed [lsort -integer -index 0 $keyed]
+  set per_column [expr {([llength $keyed] + $columns - 1) / $columns}]
+
   set nets {}
   set drivers {}
-  for {set index 0} {$index < $count} {incr index} {
-    set cluster [lrange $keyed [expr {$index * $size}] [expr {($index + 1) * $size - 1}]]
-    set sum_x 0
-    set sum_y 0
-    foreach item $cluster {
-      incr sum_y [lindex $item 0]
-      incr sum_x [lindex $item 1]
+  set index 0
+  for {set column 0} {$column < $columns} {incr column} {
+    set members [lsort -integer -index 1 \
+      [lrange $keyed [expr {$column * $per_column}] [expr {($column + 1) * $per_column - 1}]]]
+    if {![llength $members]} {
+      continue
     }
-    set leaf [create_buffer $port_leaf_cell clock_${label}_leaf_$index \
-      [expr {$sum_x / [llength $cluster]}] [expr {$sum_y / [llength $cluster]}] $source]
-    set net [[$leaf findITerm X] getNet]
-    foreach item $cluster {
-      [lindex $item 2] connect $net
+    set pieces [expr {([llength $members] + $port_leaf_size - 1) / $port_leaf_size}]
+    set size [expr {([llength $members] + $pieces - 1) / $pieces}]
+    for {set piece 0} {$piece < $pieces} {incr piece} {
+      set cluster [lrange $members [expr {$piece * $size}] [expr {($piece + 1) * $size - 1}]]
+      set sum_x 0
+      set sum_y 0
+      foreach item $cluster {
+        incr sum_x [lindex $item 0]
+        incr sum_y [lindex $item 1]
+      }
+      set leaf [create_buffer $port_leaf_cell clock_${label}_leaf_$index \
+        [expr {$sum_x / [llength $cluster]}] [expr {$sum_y / [llength $cluster]}] $source]
+      set net [[$leaf findITerm X] getNet]
+      foreach item $cluster {
+        [lindex $item 2] connect $net
+      }
+      lappend nets $net
+      lappend drivers $leaf
+      incr index
     }
-    lappend nets $net
-    lappend drivers $leaf
   }
-  puts [format "clock group %-26s %5d sinks, %d leaf buffers" $label [llength $loads] $count]
+  puts [format "clock group %-26s %5d sinks, %d leaf buffers in %d columns" $label [llength $loads] $index $columns]
   return [list $nets $drivers]
 }
 
@@ -474,6 +506,28 @@ proc pad_group {driver master_name index} {
   set pad [create_buffer $master_name $name $x $y $source]
   $input disconnect
   $input connect [[$pad findITerm X] getNet]
+  drop_wire $source
+}
+
+# A net whose pins change loses its wires, so that the router draws it anew
+proc drop_wire {net} {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
+# The delay cell whose delay lies closest to the deficit, or none if even
+# the shortest would leave a larger error than no cell
+proc closest_delay_cell {delay deficit tolerance} {
+  set choice ""
+  set error [expr {abs($deficit)}]
+  dict for {master step_delay} $delay {
+    if {abs($deficit - $step_delay) < $error && $step_delay <= $deficit + $tolerance} {
+      set choice $master
+      set error [expr {abs($deficit - $step_delay)}]
+    }
+  }
+  return $choice
 }
 
 # The latest body group, as first built, sets the target. The ramp steps
@@ -508,13 +562,7 @@ proc balance_clock_groups {groups} {
       if {$step == 0 || $deficit <= $balance_tolerance} {
         continue
       }
-      set choice ""
-      dict for {master step_delay} $delay {
-        if {$step_delay <= $deficit + $balance_tolerance && \
-            ($choice eq "" || $step_delay > [dict get $delay $choice])} {
-          set choice $master
-        }
-      }
+      set choice [closest_delay_cell $delay $deficit $balance_tolerance]
       if {$choice ne ""} {
         pad_group [lindex $drivers 0] $choice $round
         lappend padded $group $choice
@@ -552,4 +600,167 @@ proc report_clock_groups {groups} {
     puts [format "clock group %-22s %5d sinks, slow %.3f to %.3f (mean %.3f) ns, fast %.3f to %.3f ns" \
       $group [llength $slow] [lindex $slow 0] [lindex $slow end] $mean [lindex $fast 0] [lindex $fast end]]
   }
+}
+
+# ----------------------------------------------------------------------------
+# Groups across stages
+# ----------------------------------------------------------------------------
+
+proc write_clock_groups {groups file} {
+  set channel [open $file w]
+  puts $channel "# Sample clock groups: name, step, driver and sink nets"
+  dict for {group info} $groups {
+    lassign $info nets drivers step
+    puts $channel [list $group $step [[lindex $drivers 0] getName] [lmap net $nets {$net getName}]]
+  }
+  close $channel
+}
+
+proc read_clock_groups {file} {
+  set block [ord::get_db_block]
+  set groups [dict create]
+  set channel [open $file r]
+  foreach line [split [read $channel] \n] {
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    lassign $line group step driver_name net_names
+    set driver [$block findInst $driver_name]
+    if {$driver eq "NULL"} {
+      flow_error "clock group $group lost its driver $driver_name"
+    }
+    set nets [lmap name $net_names {$block findNet $name}]
+    if {"NULL" in $nets} {
+      flow_error "clock group $group lost a sink net"
+    }
+    dict set groups $group [list $nets [list $driver] $step]
+  }
+  close $channel
+  return $groups
+}
+
+# ----------------------------------------------------------------------------
+# Trim on routed estimates
+# ----------------------------------------------------------------------------
+
+# Delay cells in front of a group driver, nearest the driver first
+proc group_pads {driver} {
+  set pads {}
+  set input [$driver findITerm [expr {[is_clock_gate $driver] ? "CLK" : "A"}]]
+  while {1} {
+    set source_inst ""
+    foreach iterm [[$input getNet] getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set source_inst [$iterm getInst]
+      }
+    }
+    if {$source_inst eq "" || ![string match clock_pad_* [$source_inst getName]]} {
+      return $pads
+    }
+    lappend pads $source_inst
+    set input [$source_inst findITerm A]
+  }
+}
+
+proc pin_arrival {inst pin} {
+  set value [get_property [sta::find_pin [$inst getName]/$pin] arrival_max_rise]
+  return [expr {$value eq "" ? 0.0 : $value}]
+}
+
+# A pad is taken out by joining its output net to its input net
+proc remove_pad {pad} {
+  set input_net [[$pad findITerm A] getNet]
+  set output_net [[$pad findITerm X] getNet]
+  set loads [input_iterms $output_net]
+  foreach iterm $loads {
+    $iterm disconnect
+  }
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $output_net
+  foreach iterm $loads {
+    $iterm connect $input_net
+  }
+  drop_wire $input_net
+}
+
+# The balance was judged on placement estimates, which make the long trunk
+# wires slower than they are once routed, so groups near the root came out
+# late. On extracted parasitics each group is measured again and gets the
+# change of pads that brings it closest to its target: a pad taken out, a
+# delay cell added, or both. The first ramp step is taken as built where it
+# is already later than an even step, and the other steps share the rest.
+# Returns the number of cells taken out or added.
+proc trim_clock_groups {groups} {
+  global ramp_steps delay_cells balance_tolerance
+  set delay [dict create]
+  foreach {guess master} $delay_cells {
+    dict set delay $master $guess
+  }
+  set arrival [dict map {group info} $groups {group_arrival [lindex $info 0]}]
+  set port [dict get $arrival ramp_port]
+  set body 0.0
+  set first_step $port
+  dict for {group info} $groups {
+    lassign $info nets drivers step
+    set padded [llength [group_pads [lindex $drivers 0]]]
+    if {$step == $ramp_steps && !$padded} {
+      set body [expr {max($body, [dict get $arrival $group])}]
+    }
+    if {$step == 1 && !$padded} {
+      set first_step [dict get $arrival $group]
+    }
+  }
+  set first_step [expr {max($first_step, $port + ($body - $port) / $ramp_steps)}]
+  puts [format "trim: port registers at %.3f ns, first step %.3f ns, body target %.3f ns" $port $first_step $body]
+
+  set changes 0
+  dict for {group info} $groups {
+    lassign $info nets drivers step
+    if {$step == 0} {
+      continue
+    }
+    set driver [lindex $drivers 0]
+    set target [expr {$first_step + ($step - 1) * ($body - $first_step) / ($ramp_steps - 1)}]
+    set excess [expr {[dict get $arrival $group] - $target}]
+    if {abs($excess) <= $balance_tolerance} {
+      continue
+    }
+
+    # Each pad as measured, and each delay cell as guessed
+    set removals [list {} 0.0]
+    foreach pad [group_pads $driver] {
+      lappend removals $pad [expr {[pin_arrival $pad X] - [pin_arrival $pad A]}]
+    }
+    set additions [list {} 0.0]
+    dict for {master guess} $delay {
+      lappend additions $master $guess
+    }
+    set best_error [expr {abs($excess)}]
+    set best_pad ""
+    set best_cell ""
+    set best_change 0.0
+    foreach {pad pad_delay} $removals {
+      foreach {cell cell_delay} $additions {
+        set change [expr {$cell_delay - $pad_delay}]
+        if {abs($excess + $change) < $best_error - 0.02} {
+          set best_error [expr {abs($excess + $change)}]
+          set best_pad $pad
+          set best_cell $cell
+          set best_change $change
+        }
+      }
+    }
+    if {$best_pad ne ""} {
+      remove_pad $best_pad
+      incr changes
+    }
+    if {$best_cell ne ""} {
+      pad_group $driver $best_cell trim_$changes
+      incr changes
+    }
+    puts [format "trim: %-26s %.3f ns against %.3f, now about %+.3f" $group \
+      [dict get $arrival $group] $target [expr {$excess + $best_change}]]
+  }
+  puts "trim: $changes cells taken out or added"
+  return $changes
 }

@@ -55,6 +55,7 @@ detailed_placement
 # ----------------------------------------------------------------------------
 
 balance_clock_groups $clock_groups
+write_clock_groups $clock_groups [file join $::env(FLOW_BUILD) clock_groups.tcl]
 detailed_placement
 
 # ----------------------------------------------------------------------------

@@ -1,6 +1,6 @@
 # ============================================================================
 # eco.tcl
-# Timing repair on extracted parasitics of the routed design
+# Clock trim and timing repair on the routed design
 # ============================================================================
 
 set flow_stage eco
@@ -22,38 +22,75 @@ extract_corners $spef_prefix
 report_scene_timing
 
 # ----------------------------------------------------------------------------
-# Repair
+# Clock trim
 # ----------------------------------------------------------------------------
 
-# Routed cells keep their places. Only new and resized cells move, and only
-# their nets are routed again.
-set block [ord::get_db_block]
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
+source $flow_dir/scan.tcl
+source $flow_dir/clock_tree.tcl
 
-global_route -start_incremental
-repair_timing -setup -setup_margin 0.0
-repair_timing -hold -hold_margin $eco_hold_margin
+# Routed cells keep their places. Only new and resized cells move, and only
+# their nets are routed again. Cells are kept by name, since the trim takes
+# some out.
+proc lock_placed_cells {} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked [$inst getName]
+    }
+  }
+  return $locked
+}
 
 # The padding keeps new cells off the tie cells. Diodes that the router put
 # beside them earlier are left where they are.
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+proc place_new_cells {locked} {
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  detailed_placement
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+  set block [ord::get_db_block]
+  foreach name $locked {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  check_placement -verbose
 }
-check_placement -verbose
+
+set clock_groups [read_clock_groups [file join $::env(FLOW_BUILD) clock_groups.tcl]]
+report_clock_groups $clock_groups
+for {set round 0} {$round < $trim_rounds} {incr round} {
+  set locked [lock_placed_cells]
+  global_route -start_incremental
+  set changes [trim_clock_groups $clock_groups]
+  place_new_cells $locked
+  global_route -end_incremental
+  if {!$changes} {
+    break
+  }
+  detailed_route -output_drc [file join $report_dir eco_drc.rpt] \
+    -droute_end_iter $route_end_iteration -verbose 1
+  extract_corners $spef_prefix
+  report_clock_groups $clock_groups
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+set locked [lock_placed_cells]
+global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin 0.0
+repair_timing -hold -hold_margin $eco_hold_margin
+
+place_new_cells $locked
 global_route -end_incremental
 
 detailed_route -output_drc [file join $report_dir eco_drc.rpt] \
   -droute_end_iter $route_end_iteration -verbose 1
-check_antennas -report_file [file join $report_dir eco_antennas.rpt]
+repair_routed_antennas $report_dir eco
 
 # ----------------------------------------------------------------------------
 # Checks and reports

@@ -20,6 +20,7 @@ PNR_VERSION = $(shell $(PNR) -version 2>/dev/null)
 SRAM_DIR     := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAM_MASTERS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_VIEWS   := $(foreach master,$(SRAM_MASTERS),$(FLOW_VIEWS)/$(master).lib $(FLOW_VIEWS)/$(master).lef)
+CELL_VIEW    := $(FLOW_VIEWS)/sky130_fd_sc_hd.lef
 
 FLOW_ENV := FLOW_BUILD=$(FLOW_BUILD) FLOW_VIEWS=$(FLOW_VIEWS) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) \
             CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)"
@@ -54,6 +55,12 @@ $(FLOW_VIEWS)/%.lef: $(SRAM_DIR)/lef/%.lef
 	@mkdir -p $(@D)
 	awk '{ print } /DIRECTION INPUT ;/ { print "      ANTENNAGATEAREA 0.06 ;" }' $< > $@
 
+# The kit's abstract gives the diode pin a gate area as well as a diffusion
+# area, so antenna checks in the flow took each diode for one more gate.
+$(CELL_VIEW): $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+	@mkdir -p $(@D)
+	awk '/^MACRO / { macro = $$2 } !(macro == "sky130_fd_sc_hd__diode_2" && /ANTENNAGATEAREA/)' $< > $@
+
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
@@ -61,7 +68,7 @@ $(FLOW_VIEWS)/%.lef: $(SRAM_DIR)/lef/%.lef
 # A stage reruns when the content of its inputs changes. Each .hash file is
 # rewritten only when the hash differs, so its date moves only then.
 FLOW_COMMON := $(addprefix $(FLOW_DIR)/,settings.tcl lib.tcl setup.tcl) \
-               $(FLOW_SDC) $(wildcard $(FLOW_SDC_DIR)*.tcl) $(SRAM_VIEWS)
+               $(FLOW_SDC) $(wildcard $(FLOW_SDC_DIR)*.tcl) $(SRAM_VIEWS) $(CELL_VIEW)
 
 floorplan_inputs := $(FLOW_COMMON) $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/scan.tcl $(FLOW_NETLIST)
 tapcell_inputs   := $(FLOW_COMMON) $(FLOW_DIR)/tapcell.tcl $(FLOW_BUILD)/floorplan.odb
@@ -75,10 +82,10 @@ BACKEND_COMMON := $(FLOW_COMMON) $(MODE_SDCS) \
 cts_inputs          := $(BACKEND_COMMON) $(addprefix $(FLOW_DIR)/,cts.tcl clock_tree.tcl scan.tcl) $(FLOW_BUILD)/place.odb
 global_route_inputs := $(BACKEND_COMMON) $(FLOW_DIR)/global_route.tcl $(FLOW_BUILD)/cts.odb
 route_inputs        := $(BACKEND_COMMON) $(FLOW_DIR)/route.tcl $(FLOW_BUILD)/global_route.odb
-eco_inputs          := $(BACKEND_COMMON) $(FLOW_DIR)/eco.tcl $(FLOW_BUILD)/route.odb
+eco_inputs          := $(BACKEND_COMMON) $(addprefix $(FLOW_DIR)/,eco.tcl clock_tree.tcl scan.tcl) $(FLOW_BUILD)/route.odb
 final_inputs        := $(BACKEND_COMMON) $(FLOW_DIR)/final.tcl $(FLOW_BUILD)/eco.odb
 
-.PRECIOUS: $(FLOW_BUILD)/%.hash $(FLOW_BUILD)/%.odb $(FLOW_VIEWS)/%.lib $(FLOW_VIEWS)/%.lef
+.PRECIOUS: $(FLOW_BUILD)/%.hash $(FLOW_BUILD)/%.odb $(FLOW_VIEWS)/%.lib $(FLOW_VIEWS)/%.lef $(CELL_VIEW)
 
 .SECONDEXPANSION:
 $(FLOW_BUILD)/%.hash: $$($$*_inputs) FORCE
@@ -106,7 +113,7 @@ $(FLOW_BUILD)/%.v: $(FLOW_BUILD)/%.odb
 
 KIT_REF  := $(PDK_ROOT)/sky130A/libs.ref
 GDS_LEFS := $(KIT_REF)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef \
-            $(KIT_REF)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef \
+            $(CELL_VIEW) \
             $(foreach master,$(SRAM_MASTERS),$(FLOW_VIEWS)/$(master).lef)
 GDS_CELLS := $(KIT_REF)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
              $(foreach master,$(SRAM_MASTERS),$(SRAM_DIR)/gds/$(master).gds)

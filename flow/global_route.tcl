@@ -30,6 +30,11 @@ global_route -congestion_iterations 50 -verbose \
 estimate_parasitics -global_routing
 report_scene_timing
 
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

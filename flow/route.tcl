@@ -9,6 +9,8 @@ source [file join [file dirname [file normalize [info script]]] resume.tcl]
 set report_dir [file join $::env(FLOW_BUILD) reports]
 file mkdir $report_dir
 
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
 # ----------------------------------------------------------------------------
 # Detailed routing
 # ----------------------------------------------------------------------------
@@ -26,7 +28,7 @@ detailed_route -output_drc [file join $report_dir route_drc.rpt] \
 # Checks and reports
 # ----------------------------------------------------------------------------
 
-check_antennas -report_file [file join $report_dir route_antennas.rpt]
+repair_routed_antennas $report_dir route
 report_utilization
 
 stage_end

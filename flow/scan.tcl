@@ -192,6 +192,35 @@ proc scan_out_gate {chain} {
   flow_error "no scan output gate for chain $chain"
 }
 
+# The registers of the input ramp come first, one clock step after the
+# other, and then the body, each part by location. A shift path then joins
+# registers of one step or of neighbouring steps only.
+proc ramp_order {insts} {
+  global clock_ramp ramp_steps
+  set parts [dict create]
+  foreach inst $insts {
+    set step $ramp_steps
+    set name [plain_name [$inst getName]]
+    foreach {group group_step patterns} $clock_ramp {
+      foreach pattern $patterns {
+        if {[string match $pattern $name]} {
+          set step $group_step
+          break
+        }
+      }
+      if {$step != $ramp_steps} {
+        break
+      }
+    }
+    dict lappend parts $step $inst
+  }
+  set order {}
+  foreach step [lsort -integer [dict keys $parts]] {
+    lappend order {*}[serpentine_order [dict get $parts $step]]
+  }
+  return $order
+}
+
 proc stitch_scan_chains {} {
   global scan_chains
   set block [ord::get_db_block]
@@ -217,8 +246,9 @@ proc stitch_scan_chains {} {
   set pairs [synchronizer_pairs $domains]
 
   dict for {domain chains} $scan_chains {
-    # Order by location, then pull each second stage behind its first
-    set order [serpentine_order [dict get $members $domain]]
+    # Order by location, the input ramp first in its step order, then pull
+    # each second stage behind its first
+    set order [ramp_order [dict get $members $domain]]
     foreach {first second} $pairs {
       set second_inst [$block findInst $second]
       set first_inst [$block findInst $first]

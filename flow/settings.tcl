@@ -12,7 +12,10 @@ set thread_count 4
 
 set kit_dir        $::env(PDK_ROOT)/sky130A/libs.ref
 set tech_lef       $kit_dir/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
-set cell_lef       $kit_dir/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+# The kit's abstract gives the antenna diode a gate area, so that each diode
+# seemed to lower the ratio it was put in to meet. The flow reads a run-time
+# copy without it.
+set cell_lef       $::env(FLOW_VIEWS)/sky130_fd_sc_hd.lef
 set slow_liberty   $kit_dir/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 set sram_masters   {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8}
 set dont_use_cells {*probe* *lpflow*}
@@ -130,6 +133,25 @@ set strap_offset    {met4 13.57 met5 13.6}
 # ----------------------------------------------------------------------------
 
 set signal_layers   {met1 met4}
+
+# ----------------------------------------------------------------------------
+# Input ramp
+# ----------------------------------------------------------------------------
+
+# The converter port registers hang one leaf level below the clock root, and
+# the rest of the input stage climbs to the body latency in equal steps. The
+# clock tree builds these groups, and the scan chains pass through them in
+# step order, so that no shift path spans more than one step. The ?
+# stands for a bracket of the register name.
+#   group   step  registers
+set clock_ramp {
+  port    0  {u_input_stage.port_* u_input_reset.*}
+  ramp0   1  {u_input_stage.ramp_valid?0?* u_input_stage.ramp_start?0?* u_input_stage.ramp_data?0?*}
+  ramp1   2  {u_input_stage.ramp_valid?1?* u_input_stage.ramp_start?1?* u_input_stage.ramp_data?1?*
+              u_input_stage.sample_count* u_input_stage.start_threshold*}
+  ramp2   3  {u_input_stage.ramp_valid?2?* u_input_stage.ramp_start?2?* u_input_stage.ramp_data?2?*}
+}
+set ramp_steps     4
 
 # ----------------------------------------------------------------------------
 # Scan

@@ -182,6 +182,14 @@ proc capture_pins {end} {
   return [lmap port $capture_ports($key) {string cat $inst / $port}]
 }
 
+# The unit of a pin, with its register named down to the last hierarchy level
+proc over_limit_unit {name} {
+  set instance [string range $name 0 [expr {[string last / $name] - 1}]]
+  regsub {\[[0-9]+\]} $instance {[*]} instance
+  regsub -all {[0-9]+} $instance {N} instance
+  return $instance
+}
+
 proc is_scan_pin {name} {
   return [expr {[string range $name [expr {[string last / $name] + 1}] end] in $::scan_pins}]
 }
@@ -567,6 +575,8 @@ if {[catch {
         set worst_pair ""
         set functional ""
         set functional_pair ""
+        set over_limit [dict create]
+        set over_worst [dict create]
         dict for {launch captures} $pairs($mode) {
           if {[dict get $sink_domain $launch] ne $domain || ![dict exists $launched $launch]} {
             continue
@@ -581,6 +591,13 @@ if {[catch {
                 continue
               }
               set skew [expr {abs($time - [dict get $from $clock])}]
+              if {$skew > $limit(skew) * 1e-9} {
+                set key "[over_limit_unit $launch] to [over_limit_unit $end][expr {[is_scan_pin $end] ? { (scan)} : {}}]"
+                dict incr over_limit $key
+                if {![dict exists $over_worst $key] || $skew > [dict get $over_worst $key]} {
+                  dict set over_worst $key $skew
+                }
+              }
               if {$worst eq "" || $skew > $worst} {
                 set worst $skew
                 set worst_pair "$launch to $end"
@@ -591,6 +608,11 @@ if {[catch {
               }
             }
           }
+        }
+        # Pairs over the limit, by the units of launch and capture
+        dict for {key count} $over_limit {
+          puts [format "clock tree:   over the skew limit: %d pairs %s, worst %.3f ns" \
+            $count $key [ns [dict get $over_worst $key]]]
         }
         figure $mode $corner skew.$domain [expr {$worst eq "" ? "" : [ns $worst]}] $limit(skew) max \
           [expr {$worst_pair eq "" ? "" : "from $worst_pair"}]
