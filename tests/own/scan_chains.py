@@ -59,9 +59,10 @@ class Netlist:
                     stops.append((name, inverted))
                 elif name == end_gate and pin == "B":
                     stops.append((None, inverted))
-                elif BUFFER.search(cell) and pin == "A":
+                # Gates that antenna repair hangs on a net drive nothing
+                elif BUFFER.search(cell) and pin == "A" and "X" in self.pins[name]:
                     queue.append((self.pins[name]["X"], inverted))
-                elif INVERTER.search(cell) and pin == "A":
+                elif INVERTER.search(cell) and pin == "A" and "Y" in self.pins[name]:
                     queue.append((self.pins[name]["Y"], inverted ^ 1))
         return stops
 
