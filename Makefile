@@ -141,6 +141,42 @@ placed-equiv: $(FLOW_BUILD)/place.v
 .PHONY: function-checks early-checks placed-equiv
 
 # ----------------------------------------------------------------------------
+# Full sign-off
+# ----------------------------------------------------------------------------
+
+# The project's own checks on the layout, each run to its verdict even where
+# an earlier one failed. A summary line for each goes to the summary file.
+OWN_SUMMARY := $(BUILD)/own/summary.txt
+OWN_CHECKS  := check-floorplan check-floorplan-bad clock-tree-report clock-tree-report-bad \
+               scan-shift scan-shift-bad four-state four-state-netlist clock-switch
+OWN_ARGS    := NETLIST=$(FLOW_BUILD)/final.v FOUR_STATE_NETLIST=$(FLOW_BUILD)/final.v
+
+own-checks: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v $(FLOW_BUILD)/place.def
+	@mkdir -p $(dir $(OWN_SUMMARY))
+	@: > $(OWN_SUMMARY)
+	@failed=0; \
+	for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check $(OWN_ARGS) THREADS=$(THREADS) > $(BUILD)/own/$$check.log 2>&1; then \
+	    verdict=PASS; else verdict=FAIL; failed=$$((failed + 1)); fi; \
+	  echo "$$check $$verdict" | tee -a $(OWN_SUMMARY); \
+	  tail -4 $(BUILD)/own/$$check.log | sed 's/^/  /'; \
+	done; \
+	echo "own checks: $$failed failed" | tee -a $(OWN_SUMMARY); \
+	test $$failed -eq 0
+
+# From the sources to GDS, the whole sign-off run, then the own checks. The
+# own checks run whatever the verdict of the command, and the target fails
+# if either failed.
+signoff: gds
+	@mkdir -p $(SIGNOFF_DIR)
+	@status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_DIR)/demod || status=1; \
+	$(MAKE) --no-print-directory own-checks THREADS=$(THREADS) || status=1; \
+	exit $$status
+
+.PHONY: own-checks signoff
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 

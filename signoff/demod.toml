@@ -47,6 +47,13 @@ lef  = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 name   = ["*.u_macro/addr0*", "*.u_macro/addr1*", "*.u_macro/wmask0*"]
 reason = "the SRAM Liberty limits address and mask slew to 0.04 ns, below any cell's output slew; the pins are held to the 0.5 ns limit of the constraints"
 
+# The converter port registers hang one leaf level below the clock root, so
+# that the converter inputs meet their pin timing, and a ramp of pipeline
+# stages climbs from them to the body latency
+[[timing.offset]]
+name   = ["u_input_stage.port_*"]
+reason = "converter port registers are clocked about 2 ns ahead of the sample-domain body for pin timing of the adc_ inputs against the clock at its pin (Afognak-DEMOD architecture, clock tree section), and the input ramp keeps every path within one step"
+
 # ----------------------------------------------------------------------------
 # Inserted logic
 # ----------------------------------------------------------------------------
