@@ -64,11 +64,11 @@ module input_stage
   // Clock ramp
   // --------------------------------------------------------------------------
 
-  // Three stages with little or no logic let the clock tree climb from the
-  // root latency of the port registers to that of the body in steps.
-  logic [2:0]            ramp_valid;
-  logic [2:0]            ramp_start;
-  logic [WORD_WIDTH-1:0] ramp_data  [3];
+  // Four stages with little or no logic let the clock tree climb from the
+  // root latency of the port registers to that of the body in five steps.
+  logic [3:0]            ramp_valid;
+  logic [3:0]            ramp_start;
+  logic [WORD_WIDTH-1:0] ramp_data  [4];
 
   logic [COUNT_WIDTH-1:0] sample_count;
   logic [COUNT_WIDTH-1:0] start_threshold;
@@ -95,7 +95,7 @@ module input_stage
   // Valid and start
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int stage = 0; stage < 3; stage++) begin
+      for (int stage = 0; stage < 4; stage++) begin
         ramp_valid[stage] <= 1'b0;
         ramp_start[stage] <= 1'b0;
       end
@@ -106,6 +106,8 @@ module input_stage
       ramp_start[1] <= ramp_valid[0] && ramp_start[0] && start_allowed;
       ramp_valid[2] <= ramp_valid[1];
       ramp_start[2] <= ramp_start[1];
+      ramp_valid[3] <= ramp_valid[2];
+      ramp_start[3] <= ramp_start[2];
     end
   end
 
@@ -114,6 +116,7 @@ module input_stage
     ramp_data[0] <= port_data;
     ramp_data[1] <= ramp_data[0];
     ramp_data[2] <= ramp_data[1];
+    ramp_data[3] <= ramp_data[2];
   end
 
   // --------------------------------------------------------------------------
@@ -121,12 +124,12 @@ module input_stage
   // --------------------------------------------------------------------------
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    assign out_x[lane*24 +: 24] = ramp_data[2][lane*72      +: 24];
-    assign out_y[lane*24 +: 24] = ramp_data[2][lane*72 + 24 +: 24];
-    assign out_r[lane*24 +: 24] = ramp_data[2][lane*72 + 48 +: 24];
+    assign out_x[lane*24 +: 24] = ramp_data[3][lane*72      +: 24];
+    assign out_y[lane*24 +: 24] = ramp_data[3][lane*72 + 24 +: 24];
+    assign out_r[lane*24 +: 24] = ramp_data[3][lane*72 + 48 +: 24];
   end
 
-  assign out_valid = ramp_valid[2];
-  assign out_start = ramp_start[2];
+  assign out_valid = ramp_valid[3];
+  assign out_start = ramp_start[3];
 
 endmodule
