@@ -34,6 +34,36 @@ module input_stage
   localparam logic [COUNT_WIDTH-1:0] COUNT_LIMIT = COUNT_WIDTH'(1000 + 512);
 
   // --------------------------------------------------------------------------
+  // Retiming from the body
+  // --------------------------------------------------------------------------
+
+  // Every signal from the body passes one register in each latency region
+  // on its way down the ramp, so that no path joins regions that are not
+  // neighbours. Bit or entry k of a retiming register sits in ramp stage k.
+  logic [3:0]             hold_retime;
+  logic [3:2]             restart_retime;
+  logic [COUNT_WIDTH-1:0] threshold_retime [3:2];
+  logic [COUNT_WIDTH-1:0] start_threshold;
+
+  // Hold and restart
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_retime    <= '1;
+      restart_retime <= '0;
+    end else begin
+      hold_retime    <= {hold, hold_retime[3:1]};
+      restart_retime <= {restart, restart_retime[3]};
+    end
+  end
+
+  // Start threshold
+  always_ff @(posedge clk) begin
+    threshold_retime[3] <= COUNT_WIDTH'(cfg_d) + COUNT_WIDTH'(cfg_g);
+    threshold_retime[2] <= threshold_retime[3];
+    start_threshold     <= threshold_retime[2];
+  end
+
+  // --------------------------------------------------------------------------
   // Port registers
   // --------------------------------------------------------------------------
 
@@ -42,8 +72,8 @@ module input_stage
   logic                  port_hold;
   logic [WORD_WIDTH-1:0] port_data;
 
-  // Hold is registered beside the port word, so it applies to the word
-  // presented in the same cycle.
+  // Hold reaches the port five cycles after it leaves the body, so a word
+  // is taken only if hold was low four cycles before the word was presented.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       port_valid <= 1'b0;
@@ -52,7 +82,7 @@ module input_stage
     end else begin
       port_valid <= adc_valid;
       port_start <= adc_trace_start;
-      port_hold  <= hold;
+      port_hold  <= hold_retime[0];
     end
   end
 
@@ -71,13 +101,7 @@ module input_stage
   logic [WORD_WIDTH-1:0] ramp_data  [4];
 
   logic [COUNT_WIDTH-1:0] sample_count;
-  logic [COUNT_WIDTH-1:0] start_threshold;
   logic                   start_allowed;
-
-  // Start eligibility
-  always_ff @(posedge clk) begin
-    start_threshold <= COUNT_WIDTH'(cfg_d) + COUNT_WIDTH'(cfg_g);
-  end
 
   assign start_allowed = sample_count >= start_threshold;
 
@@ -85,7 +109,7 @@ module input_stage
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sample_count <= '0;
-    end else if (restart) begin
+    end else if (restart_retime[2]) begin
       sample_count <= '0;
     end else if (ramp_valid[0] && sample_count < COUNT_LIMIT) begin
       sample_count <= sample_count + COUNT_WIDTH'(LANES);
@@ -131,5 +155,22 @@ module input_stage
 
   assign out_valid = ramp_valid[3];
   assign out_start = ramp_start[3];
+
+  // --------------------------------------------------------------------------
+  // Assertions
+  // --------------------------------------------------------------------------
+
+`ifndef SYNTHESIS
+  // The count must clear while the port is still held, so that it starts
+  // from the first word taken after the restart. Restart reaches the count
+  // two cycles after leaving the body and hold reaches the port five cycles
+  // after, so the port stays held for three cycles after the clear.
+  /* verilator lint_off SYNCASYNCNET */
+  count_clears_while_held: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    restart_retime[2] |-> port_hold
+  );
+  /* verilator lint_on SYNCASYNCNET */
+`endif
 
 endmodule
