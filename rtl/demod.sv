@@ -62,11 +62,12 @@ module demod #(
     .leg_rate         (leg_rate)
   );
 
-  logic sample_rst_sync_n;
-  logic input_rst_n;
-  logic body_rst_n;
-  logic sys_rst_sync_n;
-  logic ring_rst_sync_n;
+  logic       sample_rst_sync_n;
+  logic       port_rst_n;
+  logic [3:0] ramp_rst_n;
+  logic       body_rst_n;
+  logic       sys_rst_sync_n;
+  logic       ring_rst_sync_n;
 
   reset_sync #(.STAGES(2)) u_sample_reset (
     .clk       (clk_sample),
@@ -75,17 +76,47 @@ module demod #(
     .rst_out_n (sample_rst_sync_n)
   );
 
-  // Release retimed once in each clock latency region
+  // The release climbs the clock ramp one latency region per cycle, from
+  // the port registers to the body, so that every recovery and removal
+  // path joins neighbouring regions
   reset_sync #(.STAGES(1)) u_input_reset (
     .clk       (clk_sample),
     .rst_n     (sample_rst_sync_n),
     .scan_mode (scan_mode),
-    .rst_out_n (input_rst_n)
+    .rst_out_n (port_rst_n)
+  );
+
+  reset_sync #(.STAGES(1)) u_ramp0_reset (
+    .clk       (clk_sample),
+    .rst_n     (port_rst_n),
+    .scan_mode (scan_mode),
+    .rst_out_n (ramp_rst_n[0])
+  );
+
+  reset_sync #(.STAGES(1)) u_ramp1_reset (
+    .clk       (clk_sample),
+    .rst_n     (ramp_rst_n[0]),
+    .scan_mode (scan_mode),
+    .rst_out_n (ramp_rst_n[1])
+  );
+
+  reset_sync #(.STAGES(1)) u_ramp2_reset (
+    .clk       (clk_sample),
+    .rst_n     (ramp_rst_n[1]),
+    .scan_mode (scan_mode),
+    .rst_out_n (ramp_rst_n[2])
+  );
+
+  reset_sync #(.STAGES(1)) u_ramp3_reset (
+    .clk       (clk_sample),
+    .rst_n     (ramp_rst_n[2]),
+    .scan_mode (scan_mode),
+    .rst_out_n (ramp_rst_n[3])
   );
 
   reset_sync #(.STAGES(1)) u_body_reset (
     .clk       (clk_sample),
-    .rst_n     (sample_rst_sync_n),
+    .rst_n     (ramp_rst_n[3]),
     .scan_mode (scan_mode),
     .rst_out_n (body_rst_n)
   );
@@ -191,7 +222,8 @@ module demod #(
 
   input_stage #(.LANES(LANES)) u_input_stage (
     .clk             (clk_sample),
-    .rst_n           (input_rst_n),
+    .port_rst_n      (port_rst_n),
+    .ramp_rst_n      (ramp_rst_n),
     .hold            (hold),
     .restart         (restart),
     .cfg_d           (cfg_d),

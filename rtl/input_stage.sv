@@ -9,7 +9,8 @@ module input_stage
   parameter int LANES = 2
 ) (
   input  logic                clk,
-  input  logic                rst_n,
+  input  logic                port_rst_n,
+  input  logic [3:0]          ramp_rst_n,
   input  logic                hold,
   input  logic                restart,
   input  logic [D_WIDTH-1:0]  cfg_d,
@@ -41,18 +42,42 @@ module input_stage
   // on its way down the ramp, so that no path joins regions that are not
   // neighbours. Bit or entry k of a retiming register sits in ramp stage k.
   logic [3:0]             hold_retime;
-  logic [3:2]             restart_retime;
   logic [COUNT_WIDTH-1:0] threshold_retime [3:2];
   logic [COUNT_WIDTH-1:0] start_threshold;
 
+  // Each bit is written by the block of its own region
+  /* verilator lint_off MULTIDRIVEN */
+  logic [3:2]             restart_retime;
+  /* verilator lint_on MULTIDRIVEN */
+
   // Hold and restart
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      hold_retime    <= '1;
-      restart_retime <= '0;
+  always_ff @(posedge clk or negedge ramp_rst_n[3]) begin
+    if (!ramp_rst_n[3]) begin
+      hold_retime[3]    <= 1'b1;
+      restart_retime[3] <= 1'b0;
     end else begin
-      hold_retime    <= {hold, hold_retime[3:1]};
-      restart_retime <= {restart, restart_retime[3]};
+      hold_retime[3]    <= hold;
+      restart_retime[3] <= restart;
+    end
+  end
+
+  always_ff @(posedge clk or negedge ramp_rst_n[2]) begin
+    if (!ramp_rst_n[2]) begin
+      hold_retime[2]    <= 1'b1;
+      restart_retime[2] <= 1'b0;
+    end else begin
+      hold_retime[2]    <= hold_retime[3];
+      restart_retime[2] <= restart_retime[3];
+    end
+  end
+
+  for (genvar stage = 0; stage < 2; stage++) begin : g_hold
+    always_ff @(posedge clk or negedge ramp_rst_n[stage]) begin
+      if (!ramp_rst_n[stage]) begin
+        hold_retime[stage] <= 1'b1;
+      end else begin
+        hold_retime[stage] <= hold_retime[stage+1];
+      end
     end
   end
 
@@ -74,8 +99,8 @@ module input_stage
 
   // Hold reaches the port five cycles after it leaves the body, so a word
   // is taken only if hold was low four cycles before the word was presented.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge port_rst_n) begin
+    if (!port_rst_n) begin
       port_valid <= 1'b0;
       port_start <= 1'b0;
       port_hold  <= 1'b1;
@@ -96,6 +121,7 @@ module input_stage
 
   // Four stages with little or no logic let the clock tree climb from the
   // root latency of the port registers to that of the body in five steps.
+  // Each stage is reset by the release of its own region.
   logic [3:0]            ramp_valid;
   logic [3:0]            ramp_start;
   logic [WORD_WIDTH-1:0] ramp_data  [4];
@@ -106,8 +132,8 @@ module input_stage
   assign start_allowed = sample_count >= start_threshold;
 
   // Samples since restart
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge ramp_rst_n[1]) begin
+    if (!ramp_rst_n[1]) begin
       sample_count <= '0;
     end else if (restart_retime[2]) begin
       sample_count <= '0;
@@ -117,21 +143,35 @@ module input_stage
   end
 
   // Valid and start
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int stage = 0; stage < 4; stage++) begin
-        ramp_valid[stage] <= 1'b0;
-        ramp_start[stage] <= 1'b0;
-      end
+  always_ff @(posedge clk or negedge ramp_rst_n[0]) begin
+    if (!ramp_rst_n[0]) begin
+      ramp_valid[0] <= 1'b0;
+      ramp_start[0] <= 1'b0;
     end else begin
       ramp_valid[0] <= port_valid && !port_hold;
       ramp_start[0] <= port_start;
+    end
+  end
+
+  always_ff @(posedge clk or negedge ramp_rst_n[1]) begin
+    if (!ramp_rst_n[1]) begin
+      ramp_valid[1] <= 1'b0;
+      ramp_start[1] <= 1'b0;
+    end else begin
       ramp_valid[1] <= ramp_valid[0];
       ramp_start[1] <= ramp_valid[0] && ramp_start[0] && start_allowed;
-      ramp_valid[2] <= ramp_valid[1];
-      ramp_start[2] <= ramp_start[1];
-      ramp_valid[3] <= ramp_valid[2];
-      ramp_start[3] <= ramp_start[2];
+    end
+  end
+
+  for (genvar stage = 2; stage < 4; stage++) begin : g_stage
+    always_ff @(posedge clk or negedge ramp_rst_n[stage]) begin
+      if (!ramp_rst_n[stage]) begin
+        ramp_valid[stage] <= 1'b0;
+        ramp_start[stage] <= 1'b0;
+      end else begin
+        ramp_valid[stage] <= ramp_valid[stage-1];
+        ramp_start[stage] <= ramp_start[stage-1];
+      end
     end
   end
 
@@ -167,7 +207,7 @@ module input_stage
   // after, so the port stays held for three cycles after the clear.
   /* verilator lint_off SYNCASYNCNET */
   count_clears_while_held: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!port_rst_n)
     restart_retime[2] |-> port_hold
   );
   /* verilator lint_on SYNCASYNCNET */
