@@ -288,6 +288,7 @@ module traffic_tb #(
   bit          offered_start;
   longint      port_word   = -1;
   bit          port_start;
+  logic [4:0]  busy_history;
   logic        port_busy;
 
   function automatic logic [71:0] sample(input longint index);
@@ -342,8 +343,19 @@ module traffic_tb #(
   always @(posedge clk_sample) begin
     port_word <= offered_word;
     port_start <= offered_start;
-    port_busy <= busy;
   end
+
+  // Hold passes four retiming registers before the port register, so the
+  // word at an edge is judged by the restart state four cycles earlier. The
+  // sample reset sets those registers at once, as it sets busy.
+  always @(posedge clk_sample or negedge sample_rst_n) begin
+    if (!sample_rst_n)
+      busy_history <= '1;
+    else
+      busy_history <= {busy_history[3:0], busy};
+  end
+
+  assign port_busy = busy_history[4];
 
   // ==========================================================================
   // Stream log
@@ -357,8 +369,8 @@ module traffic_tb #(
     bit taken;
     taken = dut.u_input_stage.port_valid === 1'b1 && dut.u_input_stage.port_hold === 1'b0;
     if (watch_mux && taken != (port_word >= 0 && port_busy === 1'b0))
-      report($sformatf("word %0d %s, restart %s at its edge", port_word, taken ? "taken" : "not taken",
-                       port_busy ? "running" : "not running"));
+      report($sformatf("word %0d %s, restart %s four cycles before its edge", port_word,
+                       taken ? "taken" : "not taken", port_busy ? "running" : "not running"));
     if (taken && port_word >= 0)
       $fdisplay(log_file, "W %0d %0d", port_word, port_start);
     if (dut.u_restart_control.restart === 1'b1) begin
