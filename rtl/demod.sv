@@ -397,4 +397,21 @@ module demod #(
     );
   end
 
+  // --------------------------------------------------------------------------
+  // Assertions
+  // --------------------------------------------------------------------------
+
+`ifndef SYNTHESIS
+  // Outside scan mode each region leaves reset one cycle after the region
+  // before it, from the synchronizer up to the body
+  logic [6:0] release_order;
+
+  assign release_order = {body_rst_n, ramp_rst_n, port_rst_n, sample_rst_sync_n};
+
+  for (genvar region = 1; region < 7; region++) begin : g_release_order
+    assert property (@(posedge clk_sample) disable iff (scan_mode)
+                     $rose(release_order[region]) |-> $past(release_order[region-1]));
+  end
+`endif
+
 endmodule
