@@ -98,6 +98,63 @@ only with beats that the FIFO accepts, so a bin that is cut from its first
 trace (by an early trace start, overflow or a reset of the stream side)
 is seeded and flagged in the trace in which it first reaches the stream.
 
+2.5 Input stage
+---------------
+
+The input stage registers the converter word at the port and passes it to
+the body through four ramp stages, ramp 0 to ramp 3. The port registers,
+each ramp stage and the body lie in clock latency regions of their own
+(section 6). A timed path between two registers of the sample domain, for
+data, reset recovery and removal or scan shift, joins registers of one
+region or of two neighbouring regions only. The regions are listed below,
+where ramp_*[k] stands for ramp_valid[k], ramp_start[k] and ramp_data[k].
+Each region is reset by a register that sits in it (section 3.4).
+
+======  =========================================================  ==============
+Region  Registers                                                  Reset register
+======  =========================================================  ==============
+port    port_valid, port_start, port_hold, port_data               u_input_reset
+ramp0   ramp_*[0], hold_retime[0]                                  u_ramp0_reset
+ramp1   ramp_*[1], hold_retime[1], sample_count, start_threshold   u_ramp1_reset
+ramp2   ramp_*[2], hold_retime[2], restart_retime[2],              u_ramp2_reset
+        threshold_retime[2]
+ramp3   ramp_*[3], hold_retime[3], restart_retime[3],              u_ramp3_reset
+        threshold_retime[3]
+body    every other register of the sample domain                  u_body_reset
+======  =========================================================  ==============
+
+Hold, restart and the sum D + G come from restart_control in the body.
+Each passes one register in every region on its way to the register that
+uses it, as listed below.
+
+=======  ======================================================  ====================
+Signal   Registers, from the body down                           Use
+=======  ======================================================  ====================
+hold     hold_retime[3] to hold_retime[0], port_hold             blocks port words
+restart  restart_retime[3], restart_retime[2]                    clears sample_count
+D + G    threshold_retime[3], threshold_retime[2],               trace start filter
+         start_threshold
+=======  ======================================================  ====================
+
+Hold reaches port_hold five cycles after it leaves the body, so a word is
+taken only if hold was 0 four cycles before the cycle in which the word
+is presented. The port therefore still takes the words of the first four
+cycles of a restart. They leave the input stage within nine cycles, long
+before the restart's wait of 128 cycles ends. They also come before
+STATUS.BUSY can read 1. BUSY crosses a two-register synchronizer on
+clk_ring and reads 1 no sooner than 80 ns after the restart begins, which
+at clk_lr is the end of its fifth cycle, so no word presented after BUSY
+reads 1 is taken.
+
+Restart reaches sample_count two cycles after it leaves the body and hold
+reaches the port five cycles after. After a restart pulse in cycle t the
+count is 0 from cycle t + 3, and the first word taken is the one presented
+in cycle t + 5. The port is thus held for three cycles after the clear,
+and the count starts from the first valid word after the restart. The
+assertion count_clears_while_held checks that restart_retime[2] is never 1
+while port_hold is 0. start_threshold takes a new D + G in cycle t + 3,
+before that first word reaches ramp 1.
+
 3 Clocks, modes and resets
 ==========================
 
@@ -157,9 +214,32 @@ shift  scan_mode 1, scan_en 1                           scan_clk, clk_sys, clk_r
 
 Each functional domain has its own reset, asserted asynchronously and
 released through a two-flop synchronizer in that domain. In scan mode each
-synchronizer is bypassed by its reset port. In the sample domain the
-release is retimed by one further register in each clock latency region
-(input stage and body), so that no reset path spans the clock ramp.
+synchronizer is bypassed by its reset port.
+
+In the sample domain the release of the synchronizer climbs the clock
+ramp through one further register in each latency region (section 2.5),
+so that every recovery and removal path joins neighbouring regions. The
+chain is listed below. Each further register is a reset_sync with one
+stage, bypassed in scan mode like the synchronizers. The edges are rising
+edges of the sample clock after sample_rst_n rises. An assertion in demod
+checks that each reset of the chain rises only after the one before it
+has been released.
+
+==============  ======  ==========================================  =============
+Instance        Region  Resets                                      Released at
+==============  ======  ==========================================  =============
+u_sample_reset  port    u_input_reset                               edge 2
+u_input_reset   port    port registers, u_ramp0_reset               edge 3
+u_ramp0_reset   ramp0   ramp 0 registers, u_ramp1_reset             edge 4
+u_ramp1_reset   ramp1   ramp 1 registers, u_ramp2_reset             edge 5
+u_ramp2_reset   ramp2   ramp 2 registers, u_ramp3_reset             edge 6
+u_ramp3_reset   ramp3   ramp 3 registers, u_body_reset              edge 7
+u_body_reset    body    every other register of the sample domain   edge 8
+==============  ======  ==========================================  =============
+
+The port is released first and the body last. Until the body leaves
+reset, restart_control holds hold at 1, and each hold_retime register
+resets to 1, so no word is taken before the restart that follows release.
 
 Neither side of the stream FIFO is reset by the other side's reset
 directly. Each reset is synchronized into the other domain. There the
@@ -255,12 +335,12 @@ The sample tree is designed. A trunk runs from the mux along the south
 and middle bands, and the tree builder makes the leaf levels below its
 taps. The body of the sample domain, with every SRAM clock pin, the P
 block and the phase unit, is balanced to one target latency. The converter
-port registers hang one leaf level below the first tap, at about 1.1 ns,
-and the ramp of three pipeline stages in the input stage climbs from them
-to the body in steps under 0.6 ns. Clock gates sit at trunk taps and
-drive whole leaf groups, because a gated leaf adds 0.45 to 0.7 ns. Units
-beyond x + y = 3,000 um use load enables instead. clk_sys and clk_ring
-have small trees rooted at their own edges.
+port registers hang one leaf level below the first tap, at about 1.1 ns.
+The ramp of four pipeline stages in the input stage climbs from them to
+the body in five steps, each under the local skew limit below. Clock gates
+sit at trunk taps and drive whole leaf groups, because a gated leaf adds
+0.45 to 0.7 ns. Units beyond x + y = 3,000 um use load enables instead.
+clk_sys and clk_ring have small trees rooted at their own edges.
 
 The local skew (between launch and capture of each timed path in a
 domain) is held to 0.6 ns. The insertion delay (the latest arrival at any
