@@ -17,12 +17,14 @@ foreach view $::env(MACRO_LIBS) {
 }
 
 # Scan flops are swapped in after the floorplan, so every register must map
-# to a plain flop that has a scan twin
+# to a plain flop that has a scan twin. and2_0 breaks the npc.2 spacing
+# against the cells it abuts.
 set_dont_use {
   sky130_fd_sc_hd__probe*
   sky130_fd_sc_hd__lpflow*
   sky130_fd_sc_hd__sdf*
   sky130_fd_sc_hd__sedf*
+  sky130_fd_sc_hd__and2_0
 }
 
 # Wires come from the technology LEF, not the library's wire load model.
