@@ -473,10 +473,21 @@ module demod_tb;
   // Words keep coming through the reset and right after it, and the design
   // must ignore all of them until its restart has ended.
   task automatic sample_reset_event(input int number);
+    logic [15:0] status;
     offer(0, 0, '0);
     sample_rst_n = 0;
     u_stream.sample_reset(number);
-    offer_noise(field(number, F_HOLD_WORDS), 1);
+
+    // STATUS.READY during the reset
+    fork
+      offer_noise(field(number, F_HOLD_WORDS), 1);
+      begin
+        #100.0;
+        ring_read(STATUS, status);
+        if (status[2])
+          report($sformatf("STATUS.READY high during sample reset, STATUS %h", status));
+      end
+    join
     sample_rst_n = 1;
     offer_noise(16, 1);
     offer(0, 0, '0);
