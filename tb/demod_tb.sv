@@ -531,16 +531,26 @@ module demod_tb;
     ring_rst_n = 1;
 
     // Words at the first two edges are dropped, the third starts a frame.
+    // That frame reads DROPPED, whose synchronizer left reset with the node
+    // and still shows the reset value when the data word is taken.
     earlier_replies = u_ring.replies;
     ring_drive(header(1, 6'd1, K_HR));
     ring_drive(16'h0055);
+    ring_drive(header(0, 6'd1, DROPPED));
+    ring_drive(noise()[15:0]);
+    ring_idle(2);
+    if (u_ring.replies != earlier_replies + 1 || u_ring.reply !== 16'h0000)
+      report($sformatf("first frame after ring reset: %0d replies, DROPPED %h",
+                       u_ring.replies - earlier_replies, u_ring.reply));
+
+    // The ignored write left K_HR at its reset value
     ring_drive(header(0, 6'd1, K_HR));
     ring_drive(noise()[15:0]);
     ring_idle(3);
     ring_lock = 0;
-    if (u_ring.replies != earlier_replies + 1 || u_ring.reply !== 16'h0010)
-      report($sformatf("first frame after ring reset: %0d replies, K_HR %h", u_ring.replies - earlier_replies,
-                       u_ring.reply));
+    if (u_ring.replies != earlier_replies + 2 || u_ring.reply !== 16'h0010)
+      report($sformatf("second frame after ring reset: %0d replies, K_HR %h",
+                       u_ring.replies - earlier_replies, u_ring.reply));
 
     for (int address = 0; address <= 10; address++)
       ring_read(address[7:0], value);

@@ -215,7 +215,7 @@ def backpressure():
             tready="pattern", tready_from=400, tready_to=2000)
     run.add(start="apply", k=8, g=4, d=16, n=1, starts=back_to_back(10, 4, 200),
             words=10 + 800, tready="pattern", tready_from=100, tready_to=700,
-            check_dropped=1)
+            event="ring_reset", event_word=780, check_dropped=1)
     return run
 
 
