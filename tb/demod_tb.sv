@@ -473,10 +473,21 @@ module demod_tb;
   // Words keep coming through the reset and right after it, and the design
   // must ignore all of them until its restart has ended.
   task automatic sample_reset_event(input int number);
+    logic [15:0] status;
     offer(0, 0, '0);
     sample_rst_n = 0;
     u_stream.sample_reset(number);
-    offer_noise(field(number, F_HOLD_WORDS), 1);
+
+    // STATUS.READY during the reset
+    fork
+      offer_noise(field(number, F_HOLD_WORDS), 1);
+      begin
+        #100.0;
+        ring_read(STATUS, status);
+        if (status[2])
+          report($sformatf("STATUS.READY high during sample reset, STATUS %h", status));
+      end
+    join
     sample_rst_n = 1;
     offer_noise(16, 1);
     offer(0, 0, '0);
@@ -520,16 +531,26 @@ module demod_tb;
     ring_rst_n = 1;
 
     // Words at the first two edges are dropped, the third starts a frame.
+    // That frame reads DROPPED, whose synchronizer left reset with the node
+    // and still shows the reset value when the data word is taken.
     earlier_replies = u_ring.replies;
     ring_drive(header(1, 6'd1, K_HR));
     ring_drive(16'h0055);
+    ring_drive(header(0, 6'd1, DROPPED));
+    ring_drive(noise()[15:0]);
+    ring_idle(2);
+    if (u_ring.replies != earlier_replies + 1 || u_ring.reply !== 16'h0000)
+      report($sformatf("first frame after ring reset: %0d replies, DROPPED %h",
+                       u_ring.replies - earlier_replies, u_ring.reply));
+
+    // The ignored write left K_HR at its reset value
     ring_drive(header(0, 6'd1, K_HR));
     ring_drive(noise()[15:0]);
     ring_idle(3);
     ring_lock = 0;
-    if (u_ring.replies != earlier_replies + 1 || u_ring.reply !== 16'h0010)
-      report($sformatf("first frame after ring reset: %0d replies, K_HR %h", u_ring.replies - earlier_replies,
-                       u_ring.reply));
+    if (u_ring.replies != earlier_replies + 2 || u_ring.reply !== 16'h0010)
+      report($sformatf("second frame after ring reset: %0d replies, K_HR %h",
+                       u_ring.replies - earlier_replies, u_ring.reply));
 
     for (int address = 0; address <= 10; address++)
       ring_read(address[7:0], value);
