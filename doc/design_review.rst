@@ -10,10 +10,10 @@ Afognak-DEMOD design review
 1 Findings
 ==========
 
-The plan was reviewed before design work by reviewers who had no part in
-it. Each finding below was shown with a failing case, fixed in the plan or
-the design, and is covered by a test or a run. Severity is high where the
-block would give wrong data or miss a limit in normal use.
+The findings below come from the Afognak-DEMOD design review of the plan,
+made before design work. Each was shown with a failing case, fixed in the
+plan or the design, and is covered by a test or a run. Severity is high
+where the block would give wrong data or miss a limit in normal use.
 
 ======  ========  ==============================================  ==================================  ============================
 ID      Severity  Failing case                                    Fix                                 Covered by
@@ -42,8 +42,8 @@ DR-6    high      sys_rst_n alone with write pointer 20 and read  Each reset rea
 DR-7    high      rate_sel high from 12 to 20 ns: the hr leg      Every start of a leg raises a       bench run clock_switch, own
                   drops one edge and resumes with no restart,     restart                             clock-switch test
                   and the tracker's history shifts for good.
-DR-8    high      dlclkp, or2 and mux2 (0.86 ns), root (0.47 ns)  NAND output stage, port registers   clock-tree script (issue of
-                  and one leaf level put the port registers at    one leaf below the first tap, no    the first full pass)
+DR-8    high      dlclkp, or2 and mux2 (0.86 ns), root (0.47 ns)  NAND output stage, port registers   clock-tree script (run R03
+                  and one leaf level put the port registers at    one leaf below the first tap, no    onwards)
                   1.7 ns against 1.5; a sink at x + y = 4,000 um  sink beyond x + y = 3,800 um, P
                   arrives at 4.1 ns against 3.6.                  block near the die centre
 DR-9    medium    The planned mux cells pass a rising edge in     NAND stage sized for equal rise     timed check of the mux

@@ -152,3 +152,19 @@ proc repair_routed_antennas {report_dir stage} {
   set violations [check_antennas -report_file [file join $report_dir ${stage}_antennas.rpt]]
   puts "antennas: $violations nets over the ratio after repair"
 }
+
+# Clock nets are held while repair runs, so that no data buffer lands in a
+# clock path. The mux output is held too, since the netlist gives it no
+# clock type.
+proc hold_clock_nets {held} {
+  set block [ord::get_db_block]
+  set mux [[[$block findInst u_clock_mux.u_output] findITerm Y] getNet]
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" || $net eq $mux} {
+      $net setDoNotTouch $held
+      incr count
+    }
+  }
+  puts "clock nets: $count [expr {$held ? {held} : {released}}]"
+}

@@ -55,14 +55,23 @@ set gate_clone_cell sky130_fd_sc_hd__sdlclkp_4
 # Trunk buffers from the mux output, in um from the die origin. The mux
 # drives the root, for the port leaves and the ramp, and one riser for each
 # part of the middle band, each with a single long wire to its hub. The
-# south line hangs on the west riser, so the root stays light.
+# south line hangs on the root, since its gated groups are the latest of
+# the body behind the west riser. Each load
+# added to the mux output costs its low phase about 0.08 ns, so the mux
+# drives no more than these four. A repeater on the risers to the hub and
+# the east end would meet the slew limit there, but put 0.4 ns on the
+# latest groups and so on the insertion delay.
+# The buffers on the mux output are placed in a row beside the output gate,
+# 6 um apart, whatever their coordinates here.
+set mux_buffer_pitch 6.0
+
 #   buffer      parent      x       y
 set clock_trunk {
   root        mux         40.0    45.0
   riser_west  mux         45.0    70.0
   riser_mid   mux         50.0    55.0
   riser_east  mux         55.0    65.0
-  south       riser_west  70.0    120.0
+  south       root        70.0    120.0
   west        riser_west  560.0   830.0
   hub         riser_mid   1250.0  830.0
   east        riser_east  2050.0  830.0
@@ -115,10 +124,11 @@ set balance_tolerance 0.06
 set balance_rounds    10
 
 # Rounds of trim on extracted parasitics after routing
-set trim_rounds 2
+set trim_rounds 3
 
-# Leg logic of the mux stays on the clock port nets and gets one buffer
-set leg_clock_cell sky130_fd_sc_hd__clkbuf_4
+# Leg flops of the mux get a small buffer on the clock port net and a driver
+set leg_clock_cell sky130_fd_sc_hd__clkbuf_2
+set leg_drive_cell sky130_fd_sc_hd__clkbuf_8
 set leg_clocks     {clk_hr clk_lr}
 
 # Clocks that get a plain tree from their own port

@@ -171,18 +171,30 @@ proc clone_clock_gate {gate name x y input_net} {
 # a tap. Returns the groups as name -> {net driver step}, where step is the
 # place in the input ramp or body.
 proc build_sample_tree {} {
-  global clock_trunk clock_taps clock_ramp trunk_cell tap_cell ramp_steps
+  global clock_trunk clock_taps clock_ramp trunk_cell tap_cell ramp_steps mux_buffer_pitch
   set block [ord::get_db_block]
   set mux_net [mux_output_net]
   set sinks [sample_sinks $mux_net]
 
-  # Trunk buffers
+  # Trunk buffers. Those on the mux output sit in a row right beside the
+  # output gate, since every um of that net slows the gate's falling edge
+  # and so shortens the low phase.
   set trunk_net(mux) $mux_net
   set trunk_points {}
+  lassign [[[ord::get_db_block] findInst u_clock_mux.u_output] getLocation] mux_x mux_y
+  set mux_index 0
   foreach {name parent x y} $clock_trunk {
-    set inst [create_buffer $trunk_cell clock_trunk_$name [to_dbu $x] [to_dbu $y] $trunk_net($parent)]
+    if {$parent eq "mux"} {
+      set x_dbu [expr {$mux_x + [to_dbu [expr {$mux_index * $mux_buffer_pitch}]]}]
+      set y_dbu [expr {$mux_y + [to_dbu $mux_buffer_pitch]}]
+      incr mux_index
+    } else {
+      set x_dbu [to_dbu $x]
+      set y_dbu [to_dbu $y]
+    }
+    set inst [create_buffer $trunk_cell clock_trunk_$name $x_dbu $y_dbu $trunk_net($parent)]
     set trunk_net($name) [[$inst findITerm X] getNet]
-    lappend trunk_points $name [to_dbu $x] [to_dbu $y]
+    lappend trunk_points $name $x_dbu $y_dbu
   }
   set tap_points {}
   foreach {tap buffer x y} $clock_taps {
@@ -355,24 +367,53 @@ proc hang_leaves {label loads source} {
   return [list $nets $drivers]
 }
 
-# Trunk nets get a rule of wider wires and spacing
+# Trunk nets get a rule of wider wires and spacing. The short mux output net
+# keeps the default, which has less capacitance.
 proc rule_trunk_nets {} {
   global clock_trunk trunk_rule_name trunk_rule_factor
   create_ndr -name $trunk_rule_name -width *$trunk_rule_factor -spacing *$trunk_rule_factor
-  assign_ndr -ndr $trunk_rule_name -net [[mux_output_net] getName]
   foreach {name parent x y} $clock_trunk {
     assign_ndr -ndr $trunk_rule_name -net clock_trunk_${name}_net
   }
 }
 
 # ----------------------------------------------------------------------------
+# Port clocks
+# ----------------------------------------------------------------------------
+
+# A clock that gets a plain tree is buffered at its pin first, so the long
+# wire to the tree's root is driven by a clock buffer and not by the port.
+# Returns the net for the tree builder.
+proc buffer_port_clock {port} {
+  global tap_cell
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  set net [$bterm getNet]
+  set loads [input_iterms $net]
+  set box [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [to_dbu 10.0])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [to_dbu 10.0])}]
+  set buffer [create_buffer $tap_cell clock_port_$port $x $y $net]
+  set output [[$buffer findITerm X] getNet]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  puts "port clock $port: [llength $loads] sinks behind [$buffer getName]"
+  return $output
+}
+
+# ----------------------------------------------------------------------------
 # Leg clocks
 # ----------------------------------------------------------------------------
 
-# The flops of each mux leg get one buffer. The leg latch and the output
-# gates stay on the port net, so the sample clock takes no extra stage.
+# The flops of each mux leg get a small buffer and a driver. The leg latch
+# and the output gates stay on the port net, so the sample clock takes no
+# extra stage, and the small first buffer keeps the port's load, which sets
+# the mux output's duty cycle, near that of the gates alone.
 proc buffer_leg_clocks {} {
-  global leg_clocks leg_clock_cell
+  global leg_clocks leg_clock_cell leg_drive_cell
   set block [ord::get_db_block]
   foreach port $leg_clocks {
     set net [[$block findBTerm $port] getNet]
@@ -394,9 +435,11 @@ proc buffer_leg_clocks {} {
       incr sum_x $x
       incr sum_y $y
     }
-    set buffer [create_buffer $leg_clock_cell clock_leg_$port \
-      [expr {$sum_x / [llength $flops]}] [expr {$sum_y / [llength $flops]}] $net]
-    set leg_net [[$buffer findITerm X] getNet]
+    set x [expr {$sum_x / [llength $flops]}]
+    set y [expr {$sum_y / [llength $flops]}]
+    set buffer [create_buffer $leg_clock_cell clock_leg_$port $x $y $net]
+    set driver [create_buffer $leg_drive_cell clock_leg_${port}_drive $x $y [[$buffer findITerm X] getNet]]
+    set leg_net [[$driver findITerm X] getNet]
     foreach iterm $flops {
       $iterm disconnect
       $iterm connect $leg_net
@@ -690,6 +733,8 @@ proc remove_pad {pad} {
 # delay cell added, or both. The first ramp step is taken as built where it
 # is already later than an even step, and the other steps share the rest.
 # Returns the number of cells taken out or added.
+set trim_pad_count 0
+
 proc trim_clock_groups {groups} {
   global ramp_steps delay_cells balance_tolerance
   set delay [dict create]
@@ -698,20 +743,30 @@ proc trim_clock_groups {groups} {
   }
   set arrival [dict map {group info} $groups {group_arrival [lindex $info 0]}]
   set port [dict get $arrival ramp_port]
+
+  # The body target is the latest arrival that a body group would have
+  # without its pads
   set body 0.0
+  set latest ""
   set first_step $port
   dict for {group info} $groups {
     lassign $info nets drivers step
-    set padded [llength [group_pads [lindex $drivers 0]]]
-    if {$step == $ramp_steps && !$padded} {
-      set body [expr {max($body, [dict get $arrival $group])}]
+    set pads [group_pads [lindex $drivers 0]]
+    set natural [dict get $arrival $group]
+    foreach pad $pads {
+      set natural [expr {$natural - ([pin_arrival $pad X] - [pin_arrival $pad A])}]
     }
-    if {$step == 1 && !$padded} {
+    if {$step == $ramp_steps && $natural > $body} {
+      set body $natural
+      set latest $group
+    }
+    if {$step == 1 && ![llength $pads]} {
       set first_step [dict get $arrival $group]
     }
   }
   set first_step [expr {max($first_step, $port + ($body - $port) / $ramp_steps)}]
-  puts [format "trim: port registers at %.3f ns, first step %.3f ns, body target %.3f ns" $port $first_step $body]
+  puts [format "trim: port registers at %.3f ns, first step %.3f ns, body target %.3f ns set by %s" \
+    $port $first_step $body $latest]
 
   set changes 0
   dict for {group info} $groups {
@@ -755,7 +810,7 @@ proc trim_clock_groups {groups} {
       incr changes
     }
     if {$best_cell ne ""} {
-      pad_group $driver $best_cell trim_$changes
+      pad_group $driver $best_cell trim_[incr ::trim_pad_count]
       incr changes
     }
     puts [format "trim: %-26s %.3f ns against %.3f, now about %+.3f" $group \

@@ -39,7 +39,7 @@ dict for {group info} $clock_groups {
   }
 }
 foreach port $port_clock_trees {
-  lappend leaf_nets [[[[ord::get_db_block] findBTerm $port] getNet] getName]
+  lappend leaf_nets [[buffer_port_clock $port] getName]
 }
 
 estimate_parasitics -placement
@@ -66,8 +66,10 @@ reread_mode_constraints
 estimate_parasitics -placement
 report_scene_timing
 
+hold_clock_nets 1
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+hold_clock_nets 0
 detailed_placement
 improve_placement
 check_placement -verbose

@@ -1,6 +1,6 @@
 # ============================================================================
 # image.tcl
-# Pictures of the placed layout
+# Pictures of a layout stage
 # ============================================================================
 
 set flow_dir [file dirname [file normalize [info script]]]

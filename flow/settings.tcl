@@ -18,7 +18,9 @@ set tech_lef       $kit_dir/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
 set cell_lef       $::env(FLOW_VIEWS)/sky130_fd_sc_hd.lef
 set slow_liberty   $kit_dir/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 set sram_masters   {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8}
-set dont_use_cells {*probe* *lpflow*}
+# and2_0 breaks the npc.2 spacing against most cells it abuts, decap
+# included
+set dont_use_cells {*probe* *lpflow* sky130_fd_sc_hd__and2_0}
 
 set site_name      unithd
 set tap_master     sky130_fd_sc_hd__tapvpwrvgnd_1
@@ -145,13 +147,20 @@ set signal_layers   {met1 met4}
 # stands for a bracket of the register name.
 #   group   step  registers
 set clock_ramp {
-  port    0  {u_input_stage.port_* u_input_reset.*}
-  ramp0   1  {u_input_stage.ramp_valid?0?* u_input_stage.ramp_start?0?* u_input_stage.ramp_data?0?*}
+  port    0  {u_input_stage.port_* u_input_reset.* u_sample_reset.*}
+  ramp0   1  {u_input_stage.ramp_valid?0?* u_input_stage.ramp_start?0?* u_input_stage.ramp_data?0?*
+              u_input_stage.hold_retime?0?* u_ramp0_reset.*}
   ramp1   2  {u_input_stage.ramp_valid?1?* u_input_stage.ramp_start?1?* u_input_stage.ramp_data?1?*
-              u_input_stage.sample_count* u_input_stage.start_threshold*}
-  ramp2   3  {u_input_stage.ramp_valid?2?* u_input_stage.ramp_start?2?* u_input_stage.ramp_data?2?*}
+              u_input_stage.hold_retime?1?* u_input_stage.sample_count* u_input_stage.start_threshold*
+              u_ramp1_reset.*}
+  ramp2   3  {u_input_stage.ramp_valid?2?* u_input_stage.ramp_start?2?* u_input_stage.ramp_data?2?*
+              u_input_stage.hold_retime?2?* u_input_stage.restart_retime?2?*
+              u_input_stage.threshold_retime?2?* u_ramp2_reset.*}
+  ramp3   4  {u_input_stage.ramp_valid?3?* u_input_stage.ramp_start?3?* u_input_stage.ramp_data?3?*
+              u_input_stage.hold_retime?3?* u_input_stage.restart_retime?3?*
+              u_input_stage.threshold_retime?3?* u_ramp3_reset.*}
 }
-set ramp_steps     4
+set ramp_steps     5
 
 # ----------------------------------------------------------------------------
 # Scan
