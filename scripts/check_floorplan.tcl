@@ -626,7 +626,12 @@ foreach {chain domain} $target(chains) {
         set source $domain_of([$driver getName])
         break
       }
+      # A synchronizer's first stage takes its D straight from the other
+      # domain, so logic in front of D makes the tail an ordinary register
       if {![regexp {__(buf|clkbuf|dlygate|dlymetal)} [[$driver getMaster] getName]]} {
+        if {![[$driver getMaster] isSequential]} {
+          set source $domain
+        }
         break
       }
       set source_net [[$driver findITerm A] getNet]

@@ -1,6 +1,6 @@
 # ============================================================================
 # defect.tcl
-# Placed layout with a far sample register and a flipped macro
+# Placed layout with a far register, a flipped macro, a short chain
 # ============================================================================
 
 set block [ord::get_db_block]
@@ -33,3 +33,28 @@ $flipped setPlacementStatus PLACED
 $flipped setOrient R0
 $flipped setLocation {*}$corner
 puts "defect: [$flipped getName] turned to R0"
+
+# Chain 7 cut short at its head, the ring side's busy synchronizer
+foreach inst [$block getInsts] {
+  if {[string match {u_ring_node.u_busy_sync.stage1*} [$inst getName]]} {
+    set first_stage $inst
+  }
+}
+set gate_net [[$block findBTerm "scan_out\[7\]"] getNet]
+while {1} {
+  set gate ""
+  foreach iterm [$gate_net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      set gate [$iterm getInst]
+    }
+  }
+  if {[$gate findITerm A] ne "NULL" && [$gate findITerm B] eq "NULL"} {
+    set gate_net [[$gate findITerm A] getNet]
+    continue
+  }
+  break
+}
+set tail_pin [$gate findITerm B]
+$tail_pin disconnect
+$tail_pin connect [[$first_stage findITerm Q] getNet]
+puts "defect: chain 7 ends on [$first_stage getName]"
