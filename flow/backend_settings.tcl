@@ -61,10 +61,8 @@ set gate_clone_cell sky130_fd_sc_hd__sdlclkp_4
 # drives no more than these four. A repeater on the risers to the hub and
 # the east end would meet the slew limit there, but put 0.4 ns on the
 # latest groups and so on the insertion delay.
-# The buffers on the mux output are placed in a row beside the output gate,
-# 6 um apart, whatever their coordinates here.
-set mux_buffer_pitch 6.0
-
+# The buffers on the mux output are stacked in the rows beside the output
+# gate, whatever their coordinates here.
 #   buffer      parent      x       y
 set clock_trunk {
   root        mux         40.0    45.0
@@ -103,7 +101,11 @@ set clock_taps {
   p_east       p_block   1900.0  1465.0
 }
 
-set port_leaf_cell sky130_fd_sc_hd__clkbuf_16
+# The port leaves are smaller than the ramp leaves. They load the root less
+# and arrive a little later, which narrows the first ramp step, since the
+# first ramp driver already adds almost a whole step.
+set port_leaf_cell sky130_fd_sc_hd__clkbuf_8
+set ramp_leaf_cell sky130_fd_sc_hd__clkbuf_16
 set port_leaf_size 20
 
 # Leaf levels below the taps
@@ -124,7 +126,7 @@ set balance_tolerance 0.06
 set balance_rounds    10
 
 # Rounds of trim on extracted parasitics after routing
-set trim_rounds 3
+set trim_rounds 5
 
 # Leg flops of the mux get a small buffer on the clock port net and a driver
 set leg_clock_cell sky130_fd_sc_hd__clkbuf_2

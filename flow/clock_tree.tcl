@@ -171,28 +171,39 @@ proc clone_clock_gate {gate name x y input_net} {
 # a tap. Returns the groups as name -> {net driver step}, where step is the
 # place in the input ramp or body.
 proc build_sample_tree {} {
-  global clock_trunk clock_taps clock_ramp trunk_cell tap_cell ramp_steps mux_buffer_pitch
+  global clock_trunk clock_taps clock_ramp trunk_cell tap_cell ramp_steps
   set block [ord::get_db_block]
   set mux_net [mux_output_net]
   set sinks [sample_sinks $mux_net]
 
-  # Trunk buffers. Those on the mux output sit in a row right beside the
-  # output gate, since every um of that net slows the gate's falling edge
-  # and so shortens the low phase.
+  # Trunk buffers. Those on the mux output are stacked in the rows beside
+  # the output gate, and kept where legalization puts them, since every um
+  # of that net slows the gate's falling edge and so shortens the low phase.
   set trunk_net(mux) $mux_net
   set trunk_points {}
-  lassign [[[ord::get_db_block] findInst u_clock_mux.u_output] getLocation] mux_x mux_y
-  set mux_index 0
+  set output_gate [$block findInst u_clock_mux.u_output]
+  lassign [$output_gate getLocation] mux_x mux_y
+  set mux_x [expr {$mux_x + [[$output_gate getMaster] getWidth]}]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set mux_offsets {0 1 -1 2 -2 3}
+  set ::mux_trunk_buffers {}
   foreach {name parent x y} $clock_trunk {
     if {$parent eq "mux"} {
-      set x_dbu [expr {$mux_x + [to_dbu [expr {$mux_index * $mux_buffer_pitch}]]}]
-      set y_dbu [expr {$mux_y + [to_dbu $mux_buffer_pitch]}]
-      incr mux_index
+      set x_dbu $mux_x
+      set y_dbu [expr {$mux_y + [lindex $mux_offsets [llength $::mux_trunk_buffers]] * $row_height}]
     } else {
       set x_dbu [to_dbu $x]
       set y_dbu [to_dbu $y]
     }
     set inst [create_buffer $trunk_cell clock_trunk_$name $x_dbu $y_dbu $trunk_net($parent)]
+    if {$parent eq "mux"} {
+      foreach row [$block getRows] {
+        if {[lindex [$row getOrigin] 1] == $y_dbu} {
+          $inst setOrient [$row getOrient]
+        }
+      }
+      lappend ::mux_trunk_buffers $inst
+    }
     set trunk_net($name) [[$inst findITerm X] getNet]
     lappend trunk_points $name $x_dbu $y_dbu
   }
@@ -313,7 +324,8 @@ proc build_sample_tree {} {
 # are cut into columns and each column into clusters, so that each cluster
 # is compact, and each cluster gets one leaf buffer on the source net.
 proc hang_leaves {label loads source} {
-  global port_leaf_size port_leaf_cell
+  global port_leaf_size port_leaf_cell ramp_leaf_cell
+  set leaf_cell [expr {$label eq "port" ? $port_leaf_cell : $ramp_leaf_cell}]
   set keyed {}
   set x_min 1e12
   set x_max -1e12
@@ -352,7 +364,7 @@ proc hang_leaves {label loads source} {
         incr sum_x [lindex $item 0]
         incr sum_y [lindex $item 1]
       }
-      set leaf [create_buffer $port_leaf_cell clock_${label}_leaf_$index \
+      set leaf [create_buffer $leaf_cell clock_${label}_leaf_$index \
         [expr {$sum_x / [llength $cluster]}] [expr {$sum_y / [llength $cluster]}] $source]
       set net [[$leaf findITerm X] getNet]
       foreach item $cluster {

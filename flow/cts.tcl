@@ -27,6 +27,9 @@ detailed_placement
 set clock_groups [build_sample_tree]
 rule_trunk_nets
 detailed_placement
+foreach buffer $mux_trunk_buffers {
+  $buffer setPlacementStatus FIRM
+}
 
 # ----------------------------------------------------------------------------
 # Leaf levels

@@ -24,20 +24,13 @@ global_placement -incremental -density $place_density -random_seed $place_seed {
 
 # The scan clock reaches the mux as a plain input outside mode shift, so
 # repair would buffer it as data and put those buffers into the shift
-# clock's latency. The other clock ports are held only while the data
-# inputs get their buffers, since the tree step buffers them itself.
-set clock_port_nets [get_nets {clk_hr clk_lr clk_sys clk_ring}]
+# clock's latency
 set_dont_touch [get_nets scan_clk]
-set_dont_touch $clock_port_nets
-
-# Each data input gets a buffer at its pin, so no port drives a long wire
-buffer_ports -inputs
 
 settle_fence
 estimate_parasitics -placement
 repair_design
 settle_fence
-unset_dont_touch $clock_port_nets
 
 # Tie cells abutting some gates break the npc.2 rule
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
