@@ -347,22 +347,27 @@ domain) is held to 0.6 ns. The insertion delay (the latest arrival at any
 sink, SRAM clock pins included) is held to 3.6 ns, and the converter port
 registers to 1.5 ns.
 
-The trunk buffers and taps are placed by script at fixed points. The port
-registers are drawn into a strip along the converter pins and hang in
-compact clusters of up to 20 on leaf buffers of the root. Each later ramp
-stage has a driver amid its own leaves on the root net, and the clock mux
-legs' flops hang on a small buffer and a driver on their clock pins, so
-that the port nets carry little more than the mux gates. clk_sys and
-clk_ring are buffered at their pins before their trees are built.
+The trunk buffers and taps are placed by script at fixed points. The four
+buffers on the mux output are stacked in the rows beside the output gate
+and kept there, since the length of that net shortens the low phase. The
+port registers are drawn into a strip along the converter pins and hang
+in compact clusters of up to 20 on leaf buffers of the root, smaller than
+those of the ramp, so that the port registers arrive a little later and
+the first ramp step stays narrow. Each ramp stage has a driver amid its
+own leaves on the root net, and the clock mux legs' flops hang on a small
+buffer and a driver on their clock pins, so that the port nets carry
+little more than the mux gates. clk_sys and clk_ring are buffered at
+their pins before their trees are built.
 
 The tree is balanced twice. After the leaf levels are built, each group
 (a tap with its gate, or a ramp stage) is padded with delay cells to its
 target on estimated wires: the latest body group sets the body target and
 the ramp stages divide the way from the port registers to it. Estimated
-wires make the long trunk wires too slow, so after detailed routing two
+wires make the long trunk wires too slow, so after detailed routing five
 further rounds measure every group on extracted parasitics and take out
-or add delay cells until each lies within 60 ps of its target, and the
-changed nets are routed again.
+or add delay cells to bring each within 60 ps of its target, and the
+changed nets are routed again. The body target is then the latest arrival
+of any body group without its delay cells.
 
 The scan chains of the sample domain pass through the input ramp in step
 order before they enter the body, so that no shift path spans more than
@@ -382,3 +387,11 @@ synchronizer's first stage. In mode shift the sample domain shifts on
 scan_clk through the mux's test leg, while the sys and ring chains shift on
 their own clocks. The clock mux's own flops are not scanned. Clock gates
 are the kit's sdlclkp cell with its test enable on scan_en.
+
+8 Design status
+===============
+
+The RTL is frozen at commit 904b119, which holds the four-stage input
+ramp and the reset, hold, restart and threshold retiming per latency
+region. A later change to the RTL needs a reason from a report, a review
+finding or a failing test, and is recorded with it.

@@ -20,4 +20,6 @@ R02   0c3d966   placement    +0.218     0          n/a       n/a       n/a      
                                                                                  44.8% utilized
 R03   db02cf9   signoff      0          0          +0.046    14 edges  34 (KL)   core 6.23 mm2,   r03_first_full_pass.rst
                                                                                  45.9% utilized
+R04   6d8cfd2   signoff      0          0          +0.098    14 edges  0         core 6.23 mm2,   r04_clean_signoff.rst
+                                                                                 45.9% utilized
 ====  ========  ===========  =========  =========  ========  ========  ========  ===============  =======================
