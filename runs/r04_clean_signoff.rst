@@ -141,7 +141,10 @@ electrical misses above are left for the next round: a repeater on the
 risers to the hub and the east end met their slew in a trial but put
 0.4 ns on the insertion delay, and buffers at every data input put repair
 chains on long input nets (62 pins over the limit in a trial), so both
-were taken out again. Mutants that still survive are listed in the
+were taken out again. A later trial without the ECO's slew repair, with a
+buffer at every bare input and the port clock buffers held, gave 118
+pins over the slew limit and 11 SRAM outputs over their capacitance, so
+the ECO keeps its repair. Mutants that still survive are listed in the
 testbench README, section 6.
 
 6 Sign-off report excerpt
