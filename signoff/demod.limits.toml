@@ -106,3 +106,9 @@ min    = 2.0
 [[goal]]
 figure = "bench_lr_samples_per_cycle"
 min    = 2.0
+
+# Outline at RTL freeze: 45% utilization of the frozen netlist at 1.5:1,
+# core 3,055.8 x 2,037.3 um with a 10 um ring, about 6.33 mm2 of die
+[[goal]]
+figure = "die_area_um2"
+max    = 6400000
