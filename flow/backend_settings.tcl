@@ -56,11 +56,8 @@ set gate_clone_cell sky130_fd_sc_hd__sdlclkp_4
 # drives the root, for the port leaves and the ramp, and one riser for each
 # part of the middle band, each with a single long wire to its hub. The
 # south line hangs on the root, since its gated groups are the latest of
-# the body behind the west riser. Each load
-# added to the mux output costs its low phase about 0.08 ns, so the mux
-# drives no more than these four. A repeater on the risers to the hub and
-# the east end would meet the slew limit there, but put 0.4 ns on the
-# latest groups and so on the insertion delay.
+# the body behind the west riser. Each load added to the mux output costs
+# its low phase about 0.08 ns, so the mux drives no more than these four.
 # The buffers on the mux output are stacked in the rows beside the output
 # gate, whatever their coordinates here.
 #   buffer      parent      x       y
@@ -70,35 +67,53 @@ set clock_trunk {
   riser_mid   mux         50.0    55.0
   riser_east  mux         55.0    65.0
   south       root        70.0    120.0
+  south_east  south       800.0   125.0
   west        riser_west  560.0   830.0
-  hub         riser_mid   1250.0  830.0
-  east        riser_east  2050.0  830.0
+  mid_repeat  riser_mid   400.0   750.0
+  hub         mid_repeat  1250.0  830.0
+  east_repeat riser_east  1500.0  60.0
+  east        east_repeat 2050.0  830.0
   p_block     hub         1413.0  1150.0
   g_strip     west        640.0   1300.0
 }
 
+# The longest trunk wires (1.3 to 3 mm, 0.2 to 0.4 pF) are driven by a
+# small and a large inverter in series, or by a single large inverter
+# where two of them share the way. On these wires a clkbuf_16 gave 0.6 to
+# 0.75 ns of slew, and a clkbuf_16 repeater halfway put 0.22 ns on the
+# groups behind it, since its own delay is about 0.45 ns. clkinv_16 drives
+# about 1.5 times as hard as clkbuf_16, with less delay, but has five times
+# its input capacitance. The 2.9 mm east riser still left 0.58 ns at its
+# far end, since the extracted wire has about 0.35 ohm per um whatever its
+# width, and the 2 mm mid riser 0.50 ns, so both are cut in two by an
+# inverter, and the hub and east buffers invert back.
+set trunk_pair        {riser_mid riser_east south south_east}
+set trunk_inverters   {mid_repeat hub east_repeat east}
+set strong_first_cell sky130_fd_sc_hd__clkinv_4
+set strong_last_cell  sky130_fd_sc_hd__clkinv_16
+
 # Taps of the body, about 350 um apart so that each serves a few hundred
 # sinks. Every body sink hangs on the nearest tap, and a clock gate is
 # copied to each tap that serves some of its registers.
-#   tap          buffer    x       y
+#   tap          buffer      x       y
 set clock_taps {
-  south_1      south     150.0   130.0
-  south_2      south     470.0   130.0
-  south_3      south     800.0   130.0
-  south_4      south     1450.0  130.0
-  middle_1     west      200.0   830.0
-  middle_2     west      550.0   830.0
-  middle_3     hub       900.0   830.0
-  middle_4     hub       1250.0  830.0
-  middle_5     east      1600.0  830.0
-  middle_6     east      1950.0  830.0
-  middle_7     east      2300.0  830.0
-  middle_8     east      2150.0  1130.0
-  g_channel    g_strip   640.0   1445.0
-  g_north      g_strip   350.0   1960.0
-  p_west       p_block   1100.0  1465.0
-  p_mid        p_block   1500.0  1465.0
-  p_east       p_block   1900.0  1465.0
+  south_1      south       150.0   130.0
+  south_2      south       470.0   130.0
+  south_3      south_east  800.0   130.0
+  south_4      south_east  1450.0  130.0
+  middle_1     west        200.0   830.0
+  middle_2     west        550.0   830.0
+  middle_3     hub         900.0   830.0
+  middle_4     hub         1250.0  830.0
+  middle_5     east        1600.0  830.0
+  middle_6     east        1950.0  830.0
+  middle_7     east        2300.0  830.0
+  middle_8     east        2150.0  1130.0
+  g_channel    g_strip     640.0   1445.0
+  g_north      g_strip     350.0   1960.0
+  p_west       p_block     1100.0  1465.0
+  p_mid        p_block     1500.0  1465.0
+  p_east       p_block     1900.0  1465.0
 }
 
 # The port leaves are smaller than the ramp leaves. They load the root less
@@ -108,9 +123,12 @@ set port_leaf_cell sky130_fd_sc_hd__clkbuf_8
 set ramp_leaf_cell sky130_fd_sc_hd__clkbuf_16
 set port_leaf_size 20
 
-# Leaf levels below the taps
+# Leaf levels below the taps. A free group of up to twelve leaves hangs
+# them on its tap buffer. The tree builder gave such groups three levels
+# (1.15 ns at the slow corner for p_mid), which set the body target.
 set sink_cluster_size     30
 set sink_cluster_diameter 150.0
+set body_leaf_limit       360
 
 # Each group is padded with delay cells until its mean arrival at the slow
 # corner lies within the tolerance of its target. The delays are first
@@ -159,6 +177,7 @@ set cap_margin  20
 # On extracted parasitics only real misses are repaired, with a small
 # margin, since every new cell reroutes its nets
 set eco_hold_margin 0.03
+set slew_rounds     3
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -11,15 +11,6 @@ proc to_microns {dbu} {
   return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
 
-proc matches_any {name patterns} {
-  foreach pattern $patterns {
-    if {[string match $pattern $name]} {
-      return 1
-    }
-  }
-  return 0
-}
-
 proc pin_center {iterm} {
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -144,7 +135,11 @@ proc create_buffer {master_name name x y input_net} {
   set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$inst findITerm A] connect $input_net
-  [$inst findITerm X] connect $net
+  set output [$inst findITerm X]
+  if {$output eq "NULL"} {
+    set output [$inst findITerm Y]
+  }
+  $output connect $net
   place_at $inst $x $y
   return $inst
 }
@@ -172,6 +167,9 @@ proc clone_clock_gate {gate name x y input_net} {
 # place in the input ramp or body.
 proc build_sample_tree {} {
   global clock_trunk clock_taps clock_ramp trunk_cell tap_cell ramp_steps
+  global trunk_pair trunk_inverters strong_first_cell strong_last_cell
+  global body_leaf_limit sink_cluster_size
+  set ::leaf_groups {}
   set block [ord::get_db_block]
   set mux_net [mux_output_net]
   set sinks [sample_sinks $mux_net]
@@ -187,28 +185,49 @@ proc build_sample_tree {} {
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
   set mux_offsets {0 1 -1 2 -2 3}
   set ::mux_trunk_buffers {}
+  set mux_slot 0
+  set inverted(mux) 0
   foreach {name parent x y} $clock_trunk {
     if {$parent eq "mux"} {
       set x_dbu $mux_x
-      set y_dbu [expr {$mux_y + [lindex $mux_offsets [llength $::mux_trunk_buffers]] * $row_height}]
+      set y_dbu [expr {$mux_y + [lindex $mux_offsets $mux_slot] * $row_height}]
     } else {
       set x_dbu [to_dbu $x]
       set y_dbu [to_dbu $y]
     }
-    set inst [create_buffer $trunk_cell clock_trunk_$name $x_dbu $y_dbu $trunk_net($parent)]
+    # A strong driver is a pair of inverters, the second beside the first.
+    # A single inverter inverts its net, and the taps must see the clock
+    # as the mux gives it.
+    set inverted($name) $inverted($parent)
+    if {$name in $trunk_pair} {
+      set first [create_buffer $strong_first_cell clock_trunk_${name}_first $x_dbu $y_dbu $trunk_net($parent)]
+      set insts [list $first [create_buffer $strong_last_cell clock_trunk_$name \
+        [expr {$x_dbu + [[$first getMaster] getWidth]}] $y_dbu [[$first findITerm Y] getNet]]]
+    } elseif {$name in $trunk_inverters} {
+      set insts [list [create_buffer $strong_last_cell clock_trunk_$name $x_dbu $y_dbu $trunk_net($parent)]]
+      set inverted($name) [expr {!$inverted($parent)}]
+    } else {
+      set insts [list [create_buffer $trunk_cell clock_trunk_$name $x_dbu $y_dbu $trunk_net($parent)]]
+    }
     if {$parent eq "mux"} {
       foreach row [$block getRows] {
         if {[lindex [$row getOrigin] 1] == $y_dbu} {
-          $inst setOrient [$row getOrient]
+          foreach inst $insts {
+            $inst setOrient [$row getOrient]
+          }
         }
       }
-      lappend ::mux_trunk_buffers $inst
+      lappend ::mux_trunk_buffers {*}$insts
+      incr mux_slot
     }
-    set trunk_net($name) [[$inst findITerm X] getNet]
+    set trunk_net($name) [[ord::get_db_block] findNet clock_trunk_${name}_net]
     lappend trunk_points $name $x_dbu $y_dbu
   }
   set tap_points {}
   foreach {tap buffer x y} $clock_taps {
+    if {$inverted($buffer)} {
+      flow_error "tap $tap hangs on the inverted trunk net of $buffer"
+    }
     lappend tap_points $tap [to_dbu $x] [to_dbu $y]
     set tap_buffer($tap) $buffer
     set tap_location($tap) [list [to_dbu $x] [to_dbu $y]]
@@ -268,15 +287,7 @@ proc build_sample_tree {} {
       lassign [[$block findInst clock_trunk_root] getLocation] x y
       set driver [create_buffer $tap_cell clock_ramp_$ramp $x $y $trunk_net(root)]
       set info [hang_leaves $ramp $loads [[$driver findITerm X] getNet]]
-      set sum_x 0
-      set sum_y 0
-      foreach leaf [lindex $info 1] {
-        lassign [$leaf getLocation] leaf_x leaf_y
-        incr sum_x $leaf_x
-        incr sum_y $leaf_y
-      }
-      set count [llength [lindex $info 1]]
-      place_at $driver [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+      place_at_centroid $driver [lindex $info 1]
       dict set groups ramp_$ramp [list [lindex $info 0] [list $driver] $step]
       continue
     }
@@ -286,6 +297,16 @@ proc build_sample_tree {} {
     lassign $tap_location($tap) x y
     set source $trunk_net($tap_buffer($tap))
     set step $ramp_steps
+    if {$gate_name eq "" && [llength $loads] <= $body_leaf_limit} {
+      # A small free group gets one leaf level on its tap buffer, which
+      # sits amid its leaves, in place of the tree builder's three levels
+      set driver [create_buffer $tap_cell clock_tap_$tap $x $y $source]
+      set info [hang_leaves tap_$tap $loads [[$driver findITerm X] getNet] $sink_cluster_size]
+      place_at_centroid $driver [lindex $info 1]
+      dict set groups $tap [list [lindex $info 0] [list $driver] $step]
+      lappend ::leaf_groups $tap
+      continue
+    }
     if {$gate_name eq ""} {
       set driver [create_buffer $tap_cell clock_tap_$tap $x $y $source]
       set group $tap
@@ -320,12 +341,27 @@ proc build_sample_tree {} {
   return $groups
 }
 
+proc place_at_centroid {inst others} {
+  set sum_x 0
+  set sum_y 0
+  foreach other $others {
+    lassign [$other getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set count [llength $others]
+  place_at $inst [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+}
+
 # The input stage lies in the south-west corner by its pins. Its registers
 # are cut into columns and each column into clusters, so that each cluster
 # is compact, and each cluster gets one leaf buffer on the source net.
-proc hang_leaves {label loads source} {
+proc hang_leaves {label loads source {leaf_size ""}} {
   global port_leaf_size port_leaf_cell ramp_leaf_cell
   set leaf_cell [expr {$label eq "port" ? $port_leaf_cell : $ramp_leaf_cell}]
+  if {$leaf_size eq ""} {
+    set leaf_size $port_leaf_size
+  }
   set keyed {}
   set x_min 1e12
   set x_max -1e12
@@ -339,7 +375,7 @@ proc hang_leaves {label loads source} {
     set y_min [expr {min($y_min, $y)}]
     set y_max [expr {max($y_max, $y)}]
   }
-  set count [expr {([llength $keyed] + $port_leaf_size - 1) / $port_leaf_size}]
+  set count [expr {([llength $keyed] + $leaf_size - 1) / $leaf_size}]
   set aspect [expr {double($x_max - $x_min + 1) / ($y_max - $y_min + 1)}]
   set columns [expr {max(1, min($count, round(sqrt($count * $aspect))))}]
   set keyed [lsort -integer -index 0 $keyed]
@@ -354,7 +390,7 @@ proc hang_leaves {label loads source} {
     if {![llength $members]} {
       continue
     }
-    set pieces [expr {([llength $members] + $port_leaf_size - 1) / $port_leaf_size}]
+    set pieces [expr {([llength $members] + $leaf_size - 1) / $leaf_size}]
     set size [expr {([llength $members] + $pieces - 1) / $pieces}]
     for {set piece 0} {$piece < $pieces} {incr piece} {
       set cluster [lrange $members [expr {$piece * $size}] [expr {($piece + 1) * $size - 1}]]
@@ -407,6 +443,7 @@ proc buffer_port_clock {port} {
   set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [to_dbu 10.0])}]
   set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [to_dbu 10.0])}]
   set buffer [create_buffer $tap_cell clock_port_$port $x $y $net]
+  lappend ::port_clock_buffers $buffer $x $y
   set output [[$buffer findITerm X] getNet]
   foreach iterm $loads {
     $iterm disconnect
@@ -513,13 +550,34 @@ proc collapse_buffer_chains {groups} {
 # Balance
 # ----------------------------------------------------------------------------
 
+# Latest (max) or earliest (min) rising arrival of a propagated clock at
+# a pin, in ns, or empty. The pin properties also count the clock carried
+# as data through the mux latches, which put some measures 10.5 ns late.
+proc clock_arrival {pin {min_max max}} {
+  set arrival ""
+  set vertex [lindex [$pin vertices] 0]
+  set paths [$vertex path_iterator rise $min_max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {^\S+ \S+ [\^v](min|max) \S+ [\^v] \(clock prop\)} [$path tag]]} {
+      continue
+    }
+    set time [expr {[$path arrival] * 1e9}]
+    if {$arrival eq "" || ($min_max eq "max" ? $time > $arrival : $time < $arrival)} {
+      set arrival $time
+    }
+  }
+  $paths finish
+  return $arrival
+}
+
 # Mean late arrival at the slow corner over the sink pins below the nets
 proc group_arrival {nets} {
   set sum 0.0
   set count 0
   foreach net $nets {
     foreach pin [group_sink_pins $net] {
-      set arrival [get_property $pin arrival_max_rise]
+      set arrival [clock_arrival $pin]
       if {$arrival ne ""} {
         set sum [expr {$sum + $arrival}]
         incr count
@@ -644,8 +702,8 @@ proc report_clock_groups {groups} {
     foreach net [lindex $info 0] {
       lappend pins {*}[group_sink_pins $net]
     }
-    set slow [lmap pin $pins {get_property $pin arrival_max_rise}]
-    set fast [lmap pin $pins {get_property $pin arrival_min_rise}]
+    set slow [lmap pin $pins {clock_arrival $pin max}]
+    set fast [lmap pin $pins {clock_arrival $pin min}]
     set slow [lsort -real [lsearch -all -inline -not -exact $slow {}]]
     set fast [lsort -real [lsearch -all -inline -not -exact $fast {}]]
     if {![llength $slow]} {
@@ -718,7 +776,7 @@ proc group_pads {driver} {
 }
 
 proc pin_arrival {inst pin} {
-  set value [get_property [sta::find_pin [$inst getName]/$pin] arrival_max_rise]
+  set value [clock_arrival [sta::find_pin [$inst getName]/$pin]]
   return [expr {$value eq "" ? 0.0 : $value}]
 }
 
@@ -738,6 +796,35 @@ proc remove_pad {pad} {
   drop_wire $input_net
 }
 
+# Delay of each delay cell as the pads in place show it, or its guess
+# where none is placed. With guesses alone the trim took out a pad of
+# 0.63 ns and put in one guessed at 0.50 ns, round after round.
+proc measured_pad_delays {} {
+  global delay_cells
+  set sum [dict create]
+  set count [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clock_pad_* [$inst getName]]} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    dict incr count $master
+    set value [expr {[pin_arrival $inst X] - [pin_arrival $inst A]}]
+    dict set sum $master [expr {([dict exists $sum $master] ? [dict get $sum $master] : 0.0) + $value}]
+  }
+  set delay [dict create]
+  foreach {guess master} $delay_cells {
+    if {[dict exists $count $master]} {
+      set value [expr {[dict get $sum $master] / [dict get $count $master]}]
+      puts [format "trim: %-36s %.3f ns over %d pads" $master $value [dict get $count $master]]
+    } else {
+      set value $guess
+    }
+    dict set delay $master $value
+  }
+  return $delay
+}
+
 # The balance was judged on placement estimates, which make the long trunk
 # wires slower than they are once routed, so groups near the root came out
 # late. On extracted parasitics each group is measured again and gets the
@@ -749,10 +836,7 @@ set trim_pad_count 0
 
 proc trim_clock_groups {groups} {
   global ramp_steps delay_cells balance_tolerance
-  set delay [dict create]
-  foreach {guess master} $delay_cells {
-    dict set delay $master $guess
-  }
+  set delay [measured_pad_delays]
   set arrival [dict map {group info} $groups {group_arrival [lindex $info 0]}]
   set port [dict get $arrival ramp_port]
 

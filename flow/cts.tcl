@@ -37,10 +37,11 @@ foreach buffer $mux_trunk_buffers {
 
 set leaf_nets {}
 dict for {group info} $clock_groups {
-  if {![string match ramp_* $group]} {
+  if {![string match ramp_* $group] && $group ni $::leaf_groups} {
     lappend leaf_nets [[lindex $info 0 0] getName]
   }
 }
+set port_clock_buffers {}
 foreach port $port_clock_trees {
   lappend leaf_nets [[buffer_port_clock $port] getName]
 }
@@ -51,7 +52,19 @@ clock_tree_synthesis -clk_nets $leaf_nets -buf_list $leaf_cells -root_buf $tap_c
   {*}$tool_cts_args
 set clock_groups [collapse_buffer_chains $clock_groups]
 buffer_leg_clocks
+
+# The clk_sys and clk_ring pins and trees lie in the fence of their
+# registers, which legalization keeps other cells out of. Their new
+# buffers join it, or the port buffers are moved about 1 mm from their
+# pins and the ports drive that wire. The port buffers are then held.
+foreach {buffer x y} $port_clock_buffers {
+  place_at $buffer $x $y
+}
+settle_fence
 detailed_placement
+foreach {buffer x y} $port_clock_buffers {
+  $buffer setPlacementStatus FIRM
+}
 
 # ----------------------------------------------------------------------------
 # Balance

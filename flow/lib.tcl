@@ -394,3 +394,12 @@ proc settle_fence {} {
   }
   puts "reach fence: $moved moved onto it, $dropped dropped below it, $joined joined"
 }
+
+proc matches_any {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}

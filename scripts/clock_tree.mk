@@ -29,7 +29,7 @@ CLOCK_TREE_ENV = FLOW_VIEWS=$(FLOW_VIEWS) CLOCK_DEF=$(DEF) CLOCK_PARASITICS=$(PA
                  CLOCK_SPEF_SLOW=$(SPEF_SLOW) CLOCK_SPEF_FAST=$(SPEF_FAST)
 CLOCK_TREE_RUN = $(OPENROAD) -no_splash -threads $(THREADS) -exit $(CLOCK_TREE_SCRIPT)
 
-.PHONY: clock-tree-report clock-tree-report-bad
+.PHONY: clock-tree-report clock-tree-report-bad trunk-budget
 
 # ----------------------------------------------------------------------------
 # Report
@@ -56,3 +56,17 @@ clock-tree-report-bad:
 	  grep -Eq "^CLOCKTREE .* $$figure .* FAIL$$" $(CLOCK_TREE_DIR)/bad/report.log || \
 	    { echo "clock-tree-report-bad: $$figure not failed"; exit 1; }; done
 	@echo "clock-tree-report-bad: failed as expected"
+
+# ----------------------------------------------------------------------------
+# Trunk budget
+# ----------------------------------------------------------------------------
+
+# Stage by stage at the slow corner in mode hr, on the parasitics that the
+# report above extracted, or on SPEF_SLOW
+TRUNK_SPEF = $(or $(SPEF_SLOW),$(CLOCK_TREE_DIR)/slow.spef)
+
+trunk-budget:
+	@test -f $(TRUNK_SPEF) || { echo "trunk-budget: no parasitics $(TRUNK_SPEF)"; exit 1; }
+	@FLOW_VIEWS=$(FLOW_VIEWS) TRUNK_DEF=$(DEF) TRUNK_SPEF=$(TRUNK_SPEF) \
+	  $(OPENROAD) -no_splash -threads $(THREADS) -exit scripts/trunk_budget.tcl > $(CLOCK_TREE_DIR)/trunk.log 2>&1; \
+	status=$$?; grep '^TRUNK' $(CLOCK_TREE_DIR)/trunk.log || tail -20 $(CLOCK_TREE_DIR)/trunk.log; exit $$status
