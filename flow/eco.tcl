@@ -42,10 +42,12 @@ proc lock_placed_cells {} {
   return $locked
 }
 
-# The padding keeps new cells off the tie cells. Diodes that the router put
-# beside them earlier are left where they are.
+# The padding keeps new cells off the tie cells, and new cells inside the
+# fence of the sys and ring registers join it rather than being pushed out.
+# Diodes that the router put beside them earlier are left where they are.
 proc place_new_cells {locked} {
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  settle_fence
   detailed_placement
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
   set block [ord::get_db_block]
@@ -79,20 +81,34 @@ for {set round 0} {$round < $trim_rounds} {incr round} {
 # Repair
 # ----------------------------------------------------------------------------
 
-set locked [lock_placed_cells]
-global_route -start_incremental
-hold_clock_nets 1
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin 0.0
-repair_timing -hold -hold_margin $eco_hold_margin
-hold_clock_nets 0
+# Timing is repaired once. Slew is repaired again on the routed result,
+# since the router takes some new nets around the macros, up to 2 mm for a
+# 0.2 mm connection through the channel between R0 and G0.
+for {set round 0} {$round < $slew_rounds} {incr round} {
+  set locked [lock_placed_cells]
+  global_route -start_incremental
+  hold_clock_nets 1
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  if {$round == 0} {
+    repair_timing -setup -setup_margin 0.0
+    repair_timing -hold -hold_margin $eco_hold_margin
+  }
+  hold_clock_nets 0
 
-place_new_cells $locked
-global_route -end_incremental
+  place_new_cells $locked
+  global_route -end_incremental
 
-detailed_route -output_drc [file join $report_dir eco_drc.rpt] \
-  -droute_end_iter $route_end_iteration -verbose 1
-repair_routed_antennas $report_dir eco
+  detailed_route -output_drc [file join $report_dir eco_drc.rpt] \
+    -droute_end_iter $route_end_iteration -verbose 1
+  repair_routed_antennas $report_dir eco
+
+  extract_corners $spef_prefix
+  set violations [sta::max_slew_violation_count]
+  puts "eco: repair round $round leaves $violations slew violations"
+  if {!$violations} {
+    break
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Checks and reports
@@ -101,7 +117,6 @@ repair_routed_antennas $report_dir eco
 connect_supplies
 check_supply_pins
 
-extract_corners $spef_prefix
 report_scene_timing
 report_clock_figures
 report_utilization

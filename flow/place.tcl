@@ -19,6 +19,56 @@ connect_supplies
 global_placement -incremental -density $place_density -random_seed $place_seed {*}$timing_option
 
 # ----------------------------------------------------------------------------
+# Cells at the ports
+# ----------------------------------------------------------------------------
+
+# These ports connect to logic far from their pins. Each input gets a
+# buffer at its pin and each output has its driving gate moved there, and
+# both are held, so that the long wire is driven by a cell and repair adds
+# stages along it. Left to the placer, such cells went to the logic and the
+# port or a small gate drove the long wire. The scan output gates take
+# scan_mode, which repair leaves alone as a constant in the flow's timing.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set edge_clearance [expr {round(10.0 * [$block getDbUnitsPerMicron])}]
+set port_cells {}
+foreach bterm [$block getBTerms] {
+  set input [matches_any [$bterm getName] $port_buffer_inputs]
+  if {!$input && ![matches_any [$bterm getName] $port_driver_outputs]} {
+    continue
+  }
+  set net [$bterm getNet]
+  set box [$bterm getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - $edge_clearance)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - $edge_clearance)}]
+  if {$input} {
+    set name port_buffer_[string map {[ _ ] _} [$bterm getName]]
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer_cell] $name]
+    set buffered [odb::dbNet_create $block ${name}_net]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $buffered
+    }
+    [$cell findITerm A] connect $net
+    [$cell findITerm X] connect $buffered
+  } else {
+    set cell ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set cell [$iterm getInst]
+      }
+    }
+    if {$cell eq "" || [llength [$net getITerms]] != 1} {
+      flow_error "output [$bterm getName] is not driven by a single cell alone"
+    }
+  }
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+  lappend port_cells $cell
+}
+puts "place: [llength $port_cells] cells moved to their ports"
+
+# ----------------------------------------------------------------------------
 # Repair and legalization
 # ----------------------------------------------------------------------------
 
@@ -35,6 +85,9 @@ settle_fence
 # Tie cells abutting some gates break the npc.2 rule
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
+foreach cell $port_cells {
+  $cell setPlacementStatus FIRM
+}
 improve_placement
 check_placement -verbose
 

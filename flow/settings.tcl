@@ -186,3 +186,8 @@ set scan_enable_fanout     24
 set place_density        0.60
 set place_timing_driven  1
 set place_seed           1
+
+# Inputs buffered at their pins, and outputs whose gate is moved there
+set port_buffer_cell     sky130_fd_sc_hd__buf_8
+set port_buffer_inputs   {m_axis_tready rate_sel sample_rst_n ring_in_*}
+set port_driver_outputs  {scan_out*}
