@@ -22,10 +22,10 @@ global_placement -incremental -density $place_density -random_seed $place_seed {
 # Cells at the ports
 # ----------------------------------------------------------------------------
 
-# These ports connect to logic far from their pins. Each input gets a
-# buffer at its pin and each output has its driving gate moved there, and
-# both are held, so that the long wire is driven by a cell and repair adds
-# stages along it. Left to the placer, such cells went to the logic and the
+# These ports connect to logic far from their pins. Each gets a buffer at
+# its pin, and an output has its driving gate moved there too, all held,
+# so that the long wire is driven by a cell and repair adds stages along
+# it. Left to the placer, such cells went to the logic and the
 # port or a small gate drove the long wire. The scan output gates take
 # scan_mode, which repair leaves alone as a constant in the flow's timing.
 set block [ord::get_db_block]
@@ -52,15 +52,25 @@ foreach bterm [$block getBTerms] {
     [$cell findITerm A] connect $net
     [$cell findITerm X] connect $buffered
   } else {
-    set cell ""
+    set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm getIoType] eq "OUTPUT"} {
-        set cell [$iterm getInst]
+        set driver [$iterm getInst]
       }
     }
-    if {$cell eq "" || [llength [$net getITerms]] != 1} {
+    if {$driver eq "" || [llength [$net getITerms]] != 1} {
       flow_error "output [$bterm getName] is not driven by a single cell alone"
     }
+    $driver setLocation $x $y
+    $driver setPlacementStatus PLACED
+    lappend port_cells $driver
+    set name port_buffer_[string map {[ _ ] _} [$bterm getName]]
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer_cell] $name]
+    set buffered [odb::dbNet_create $block ${name}_net]
+    $bterm disconnect
+    $bterm connect $buffered
+    [$cell findITerm A] connect $net
+    [$cell findITerm X] connect $buffered
   }
   $cell setLocation $x $y
   $cell setPlacementStatus PLACED
@@ -76,6 +86,12 @@ puts "place: [llength $port_cells] cells moved to their ports"
 # repair would buffer it as data and put those buffers into the shift
 # clock's latency
 set_dont_touch [get_nets scan_clk]
+
+# Each tied pin gets a tie cell beside it. Synthesis leaves one tie-high
+# cell for the whole design, and its net reached the reset synchronizers
+# 2 mm away through repair buffers.
+repair_tie_fanout -separation $tie_separation sky130_fd_sc_hd__conb_1/HI
+repair_tie_fanout -separation $tie_separation sky130_fd_sc_hd__conb_1/LO
 
 settle_fence
 estimate_parasitics -placement

@@ -191,3 +191,4 @@ set place_seed           1
 set port_buffer_cell     sky130_fd_sc_hd__buf_8
 set port_buffer_inputs   {m_axis_tready rate_sel sample_rst_n ring_in_*}
 set port_driver_outputs  {scan_out*}
+set tie_separation       5.0
