@@ -426,5 +426,7 @@ P memory read and write-back on one word       The read is served first, and
 
 ``scan_out`` is 0 while ``scan_mode`` is 0. With ``scan_mode`` = 1 and
 ``scan_en`` = 1 the eight chains shift: chains 0 to 5 on scan_clk through
-the mux's test leg, chain 6 on clk_sys and chain 7 on clk_ring. The clock
+the mux's test leg, chain 6 on clk_sys and chain 7 on clk_ring. With
+``scan_mode`` = 1 and ``scan_en`` = 0 the flops capture their functional
+inputs. ``scan_en`` has no effect while ``scan_mode`` is 0. The clock
 mux's own flops are not scanned.

@@ -385,8 +385,12 @@ Scan uses eight chains: six in the sample domain, one in the sys domain
 and one in the ring domain. No chain crosses a domain or ends on a
 synchronizer's first stage. In mode shift the sample domain shifts on
 scan_clk through the mux's test leg, while the sys and ring chains shift on
-their own clocks. The clock mux's own flops are not scanned. Clock gates
-are the kit's sdlclkp cell with its test enable on scan_en.
+their own clocks. The clock mux's own flops are not scanned.
+
+The shift enable is scan_mode AND scan_en, formed by one kit and2_4
+(``u_scan_enable_gate``) next to the scan pins, so scan_en has no effect
+while scan_mode is 0. It drives the SCE pin of every scan flop and the test
+enable of every clock gate (the kit's sdlclkp cell).
 
 8 Design status
 ===============
@@ -395,3 +399,10 @@ The RTL is frozen at commit 904b119, which holds the four-stage input
 ramp and the reset, hold, restart and threshold retiming per latency
 region. A later change to the RTL needs a reason from a report, a review
 finding or a failing test, and is recorded with it.
+
+One change has been made since. The shift enable of section 7 replaced the
+scan_en port at the clock gates and, in layout, at the SCE pins. The
+four-state run on the routed netlist had failed, because scan_en = 1 with
+scan_mode = 0 shifted the chains and m_axis_tuser[0] took an unknown bit,
+while the Afognak-DEMOD interface specification (section 10) lets the
+chains shift only with scan_mode = 1.

@@ -136,6 +136,20 @@ module demod #(
   );
 
   // --------------------------------------------------------------------------
+  // Scan shift enable
+  // --------------------------------------------------------------------------
+
+  // scan_en acts only in scan mode. Layout roots the SCE tree of the scan
+  // flops at this gate, so it is a kit cell with a fixed name.
+  logic scan_shift_en;
+
+  sky130_fd_sc_hd__and2_4 u_scan_enable_gate (
+    .A (scan_mode),
+    .B (scan_en),
+    .X (scan_shift_en)
+  );
+
+  // --------------------------------------------------------------------------
   // Restart and configuration
   // --------------------------------------------------------------------------
 
@@ -247,7 +261,7 @@ module demod #(
   ref_tracker #(.LANES(LANES)) u_ref_tracker (
     .clk       (clk_sample),
     .rst_n     (body_rst_n),
-    .scan_en   (scan_en),
+    .scan_en   (scan_shift_en),
     .restart   (restart),
     .cfg_d     (cfg_d),
     .in_valid  (in_valid),
@@ -271,7 +285,7 @@ module demod #(
   gauge_diff #(.LANES(LANES)) u_gauge_diff (
     .clk       (clk_sample),
     .rst_n     (body_rst_n),
-    .scan_en   (scan_en),
+    .scan_en   (scan_shift_en),
     .restart   (restart),
     .cfg_g     (cfg_g),
     .in_valid  (tr_valid),
