@@ -390,7 +390,13 @@ their own clocks. The clock mux's own flops are not scanned.
 The shift enable is scan_mode AND scan_en, formed by one kit and2_4
 (``u_scan_enable_gate``) next to the scan pins, so scan_en has no effect
 while scan_mode is 0. It drives the SCE pin of every scan flop and the test
-enable of every clock gate (the kit's sdlclkp cell).
+enable of every clock gate (the kit's sdlclkp cell). Layout builds its
+buffer tree from the gate's output, and repair leaves the tree alone, so
+the tree is sized for slew where it is built. A leaf buf_8 drives at most
+16 SCE pins of 3.2 to 4.0 fF within a 200 um box. A load more than 350 um
+from its buf_16 is reached through a chain of repeaters, which passes a
+macro on its flank. Leaves and trunk stay near 0.3 ns of slew at ss,
+against the 0.5 ns limit.
 
 8 Design status
 ===============

@@ -26,6 +26,11 @@ detailed_placement
 
 set clock_groups [build_sample_tree]
 rule_trunk_nets
+
+# Gates and their copies now sit at the taps and the input stage by its
+# pins, so the scan enable tree is built again for them
+build_scan_enable_tree
+settle_fence
 detailed_placement
 foreach buffer $mux_trunk_buffers {
   $buffer setPlacementStatus FIRM
@@ -70,9 +75,11 @@ estimate_parasitics -placement
 report_scene_timing
 
 hold_clock_nets 1
+hold_scan_enable_tree 1
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 hold_clock_nets 0
+hold_scan_enable_tree 0
 detailed_placement
 improve_placement
 check_placement -verbose

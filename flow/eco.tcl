@@ -82,10 +82,12 @@ for {set round 0} {$round < $trim_rounds} {incr round} {
 set locked [lock_placed_cells]
 global_route -start_incremental
 hold_clock_nets 1
+hold_scan_enable_tree 1
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin 0.0
 repair_timing -hold -hold_margin $eco_hold_margin
 hold_clock_nets 0
+hold_scan_enable_tree 0
 
 place_new_cells $locked
 global_route -end_incremental

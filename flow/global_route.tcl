@@ -35,10 +35,12 @@ report_scene_timing
 # ----------------------------------------------------------------------------
 
 hold_clock_nets 1
+hold_scan_enable_tree 1
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 hold_clock_nets 0
+hold_scan_enable_tree 0
 detailed_placement
 check_placement -verbose
 

@@ -30,6 +30,31 @@ proc flow_error {message} {
   exit 1
 }
 
+# The scan enable tree is sized for slew where it is built. Its nets and
+# cells are held while repair runs, since repair would buffer it again and,
+# seeing no timed path through it, shrink its buffers to the smallest.
+proc hold_scan_enable_tree {held} {
+  global scan_enable_gate
+  set block [ord::get_db_block]
+  set gate [$block findInst $scan_enable_gate]
+  set nets [list [[$gate findITerm X] getNet]]
+  set cells [list $gate]
+  foreach net [$block getNets] {
+    if {[string match scan_enable_* [$net getName]]} {
+      lappend nets $net
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[string match scan_enable_buffer_* [$inst getName]]} {
+      lappend cells $inst
+    }
+  }
+  foreach object [concat $nets $cells] {
+    $object setDoNotTouch $held
+  }
+  puts "scan enable tree: [llength $nets] nets and [llength $cells] cells [expr {$held ? {held} : {released}}]"
+}
+
 # Technology, cells and the run-time SRAM views
 proc read_libraries {with_liberty} {
   global tech_lef cell_lef slow_liberty sram_masters

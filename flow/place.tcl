@@ -16,6 +16,10 @@ set timing_option [expr {$place_timing_driven ? "-timing_driven" : ""}]
 global_placement -density $place_density -random_seed $place_seed {*}$timing_option
 stitch_scan_chains
 connect_supplies
+
+# Timing-driven placement buffers nets as repair does, so the scan enable
+# tree is held from here to its rebuild below
+hold_scan_enable_tree 1
 global_placement -incremental -density $place_density -random_seed $place_seed {*}$timing_option
 
 # ----------------------------------------------------------------------------
@@ -34,6 +38,13 @@ settle_fence
 
 # Tie cells abutting some gates break the npc.2 rule
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+
+# Legalization moves some fence registers by a few hundred um, so the scan
+# enable tree is built again on the legal places. Its buffers inside the
+# fence then join it.
+build_scan_enable_tree
+settle_fence
 detailed_placement
 improve_placement
 check_placement -verbose

@@ -37,9 +37,9 @@ proc is_buffer {inst} {
 # The master cannot be swapped in place because the scan flop has two more
 # pins, so each flop is rebuilt under its own name and wired as before.
 proc swap_scan_flops {} {
-  global clock_mux_path scan_enable_port
+  global clock_mux_path
   set block [ord::get_db_block]
-  set enable [[$block findBTerm $scan_enable_port] getNet]
+  set enable [scan_enable_net]
   set swapped 0
   foreach inst [$block getInsts] {
     set scan [scan_master [$inst getMaster]]
@@ -303,15 +303,151 @@ proc stitch_scan_chains {} {
 # Scan enable tree
 # ----------------------------------------------------------------------------
 
-# Buffers that placement already put on scan_en are taken out first, so
-# that the tree built here is the only one.
-proc build_scan_enable_tree {} {
-  global scan_enable_port scan_enable_leaf_cell scan_enable_trunk_cell scan_enable_fanout
+# The shift enable is scan_mode AND scan_en, from one gate of the RTL. Every
+# SCE pin hangs on the output of that gate.
+proc scan_enable_net {} {
+  global scan_enable_gate
+  set gate [[ord::get_db_block] findInst $scan_enable_gate]
+  if {$gate eq "NULL"} {
+    flow_error "no scan enable gate $scan_enable_gate"
+  }
+  return [[$gate findITerm X] getNet]
+}
+
+proc scan_dbu {microns} {
+  return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc pin_point {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Half perimeter of the box around the points, in database units
+proc point_span {points} {
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+# Two halves of equal count, cut across the longer side of their box
+proc halves {points} {
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                  >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$wide ? 0 : 1}] $points]
+  set middle [expr {[llength $sorted] / 2}]
+  return [list [lrange $sorted 0 [expr {$middle - 1}]] [lrange $sorted $middle end]]
+}
+
+proc leaf_group {points} {
+  global scan_enable_fanout scan_enable_leaf_span
+  return [expr {[llength $points] <= $scan_enable_fanout
+                && [point_span $points] <= [scan_dbu $scan_enable_leaf_span]}]
+}
+
+# A point inside a macro or its halo moves to the nearest edge of it, so
+# that legalization does not carry a buffer far from its place. A repeater
+# on a chain that runs across the macro moves to one of its flanks instead.
+# Repeaters on the far edges would leave a wire over the macro, which the
+# router takes round it, too long for one buffer.
+proc clear_of_macros {x y {axis {}}} {
+  global scan_enable_macros
+  foreach box $scan_enable_macros {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      set flanks {}
+      if {$axis ne "y"} {
+        lappend flanks [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y]
+      }
+      if {$axis ne "x"} {
+        lappend flanks [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]
+      }
+      lassign [lindex [lsort -integer -index 0 $flanks] 0] distance x y
+    }
+  }
+  return [list $x $y]
+}
+
+# A buffer at the centre of its loads, or at the given point. A load further
+# away than the link length is reached through a chain of repeaters, the
+# first beside the buffer and the rest spaced evenly on the line to the
+# load. Each long wire, such as one across a macro, then has a net and a
+# driver of its own. Each point is {x y iterm}, and so is the result, for
+# the buffer's input.
+proc enable_buffer {master_name points {at {}}} {
+  global scan_enable_count scan_enable_link_length scan_enable_trunk_cell
   set block [ord::get_db_block]
   set db [ord::get_db]
-  set root [[$block findBTerm $scan_enable_port] getNet]
+  if {[llength $at]} {
+    lassign $at x y
+  } else {
+    set x [expr {round(double([::tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]]) / [llength $points])}]
+    set y [expr {round(double([::tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]]) / [llength $points])}]
+    lassign [clear_of_macros $x $y] x y
+  }
+  set link [scan_dbu $scan_enable_link_length]
+
+  set buffer [odb::dbInst_create $block [$db findMaster $master_name] scan_enable_buffer_[incr scan_enable_count]]
+  set source [odb::dbNet_create $block scan_enable_$scan_enable_count]
+  [$buffer findITerm X] connect $source
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+
+  foreach point $points {
+    lassign $point load_x load_y iterm
+    set steps [expr {int(ceil(double(abs($load_x - $x) + abs($load_y - $y)) / $link))}]
+    if {$steps < 2} {
+      set steps 0
+    }
+    set axis [expr {abs($load_y - $y) >= abs($load_x - $x) ? "x" : "y"}]
+    set net $source
+    for {set step 0} {$step < $steps} {incr step} {
+      set repeater [odb::dbInst_create $block [$db findMaster $scan_enable_trunk_cell] \
+        scan_enable_buffer_[incr scan_enable_count]]
+      [$repeater findITerm A] connect $net
+      set net [odb::dbNet_create $block scan_enable_$scan_enable_count]
+      [$repeater findITerm X] connect $net
+      $repeater setLocation {*}[clear_of_macros [expr {$x + ($load_x - $x) * $step / $steps}] \
+                                                [expr {$y + ($load_y - $y) * $step / $steps}] $axis]
+      $repeater setPlacementStatus PLACED
+    }
+    if {[$iterm getNet] ne "NULL"} {
+      $iterm disconnect
+    }
+    $iterm connect $net
+  }
+  return [list $x $y [$buffer findITerm A]]
+}
+
+# Leaf groups are cut by count and by distance. Above them every buffer
+# drives the two halves of its loads, or their four quarters where the
+# whole group is small enough for one short net.
+proc enable_subtree {points} {
+  global scan_enable_leaf_cell scan_enable_trunk_cell scan_enable_quarter_span
+  if {[leaf_group $points]} {
+    return [enable_buffer $scan_enable_leaf_cell $points]
+  }
+  set parts [halves $points]
+  if {[point_span $points] <= [scan_dbu $scan_enable_quarter_span]} {
+    set parts [concat {*}[lmap part $parts {expr {[leaf_group $part] ? [list $part] : [halves $part]}}]]
+  }
+  set children [lmap part $parts {enable_subtree $part}]
+  return [enable_buffer $scan_enable_trunk_cell $children]
+}
+
+# Buffers already on the enable, from placement or an earlier tree, are
+# taken out first, so that the tree built here is the only one. The gate
+# is drawn to the scan_en pin and drives one buffer beside it.
+proc build_scan_enable_tree {} {
+  global scan_enable_gate scan_enable_trunk_cell scan_enable_count scan_enable_macros macro_halo
+  set block [ord::get_db_block]
+  set root [scan_enable_net]
 
   # Loads behind existing buffers and inverter pairs
+  hold_scan_enable_tree 0
   set loads {}
   set spent {}
   set nets [list $root 0]
@@ -332,7 +468,7 @@ proc build_scan_enable_tree {} {
         lappend nets [$output getNet] [expr {$inverted ^ $flip}]
         lappend spent $inst
       } elseif {$inverted} {
-        flow_error "scan_en reaches [$inst getName] inverted"
+        flow_error "scan enable reaches [$inst getName] inverted"
       } else {
         lappend loads $iterm
       }
@@ -341,57 +477,45 @@ proc build_scan_enable_tree {} {
   foreach iterm $loads {
     $iterm disconnect
   }
+  set spent_nets {}
   foreach inst $spent {
     set output [$inst findITerm X]
     if {$output eq "NULL"} {
       set output [$inst findITerm Y]
     }
-    set net [$output getNet]
+    lappend spent_nets [$output getNet]
     odb::dbInst_destroy $inst
+  }
+  foreach net $spent_nets {
     if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
       odb::dbNet_destroy $net
     }
   }
-  foreach iterm $loads {
-    $iterm connect $root
-  }
 
-  # Tree by location, leaves first
-  set level 0
-  set master [$db findMaster $scan_enable_leaf_cell]
-  while {[llength $loads] > $scan_enable_fanout} {
-    set insts {}
-    foreach iterm $loads {
-      lappend insts [$iterm getInst]
-      set by_inst([$iterm getInst]) $iterm
+  # Gate by the pin
+  set gate [$block findInst $scan_enable_gate]
+  set pin [[$block findBTerm scan_en] getBBox]
+  set gate_x [$pin xMin]
+  set gate_y [expr {[[$block getCoreArea] yMin] + [scan_dbu 10.0]}]
+  $gate setLocation $gate_x $gate_y
+  $gate setPlacementStatus PLACED
+
+  # Tree from the leaves up
+  set halo [scan_dbu $macro_halo]
+  set scan_enable_macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend scan_enable_macros [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                                       [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
     }
-    set ordered [serpentine_order $insts]
-    set next {}
-    for {set first 0} {$first < [llength $ordered]} {incr first $scan_enable_fanout} {
-      set group [lrange $ordered $first [expr {$first + $scan_enable_fanout - 1}]]
-      set index [llength $next]
-      set net [odb::dbNet_create $block scan_enable_${level}_$index]
-      set buffer [odb::dbInst_create $block $master scan_enable_buffer_${level}_$index]
-      [$buffer findITerm X] connect $net
-      set sum_x 0
-      set sum_y 0
-      foreach inst $group {
-        set iterm $by_inst($inst)
-        $iterm disconnect
-        $iterm connect $net
-        lassign [$inst getLocation] x y
-        incr sum_x $x
-        incr sum_y $y
-      }
-      $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
-      $buffer setPlacementStatus PLACED
-      [$buffer findITerm A] connect $root
-      lappend next [$buffer findITerm A]
-    }
-    array unset by_inst
-    set loads $next
-    set master [$db findMaster $scan_enable_trunk_cell]
-    incr level
   }
-  puts "scan: scan enable tree of [llength $spent] placement buffers replaced by $level levels"
+  set scan_enable_count 0
+  set points [lmap iterm $loads {concat [pin_point $iterm] [list $iterm]}]
+  set top [enable_subtree $points]
+  set first [enable_buffer $scan_enable_trunk_cell [list $top] [list $gate_x $gate_y]]
+  [lindex $first 2] connect $root
+
+  puts "scan: [llength $spent] buffers on the enable replaced by a tree of $scan_enable_count buffers\
+for [llength $loads] loads"
 }

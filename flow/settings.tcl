@@ -174,10 +174,18 @@ set scan_chains {
 }
 set scan_out_gate_pattern  g_scan_out*u_gate*
 set scan_stripe_height     40.0
-set scan_enable_port       scan_en
-set scan_enable_leaf_cell  sky130_fd_sc_hd__buf_4
-set scan_enable_trunk_cell sky130_fd_sc_hd__buf_8
-set scan_enable_fanout     24
+
+# Repair leaves the scan enable tree alone, so it is sized here for about
+# 0.3 ns of slew at ss against the 0.5 ns limit. A leaf drives at most 16
+# SCE pins (3.2 to 4.0 fF each) within 200 um, and no trunk wire runs
+# further than 350 um to a load before a repeater.
+set scan_enable_gate          u_scan_enable_gate
+set scan_enable_leaf_cell     sky130_fd_sc_hd__buf_8
+set scan_enable_trunk_cell    sky130_fd_sc_hd__buf_16
+set scan_enable_fanout        16
+set scan_enable_leaf_span     200.0
+set scan_enable_quarter_span  600.0
+set scan_enable_link_length   350.0
 
 # ----------------------------------------------------------------------------
 # Placement

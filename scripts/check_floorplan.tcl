@@ -665,7 +665,7 @@ foreach inst [$block getInsts] {
 report scan.coverage [expr {![llength $coverage_notes]}] \
   "$scan_count scan flops, every flop outside the clock mux on a chain [join [lrange $coverage_notes 0 3] {, }]"
 
-set enable_net [[$block findBTerm scan_en] getNet]
+set enable_net [[[$block findInst $scan_enable_gate] findITerm X] getNet]
 set enabled [dict create]
 foreach iterm [loads_through_buffers $enable_net] {
   if {[[$iterm getMTerm] getName] eq "SCE"} {
@@ -680,7 +680,7 @@ foreach name [dict keys $chained] {
 }
 set root_loads [llength [$enable_net getITerms]]
 report scan.enable [expr {!$missing && $root_loads <= $target(scan_fanout)}] \
-  "scan_en reaches [dict size $enabled] SCE pins through a buffer tree, $missing chained flops left out, $root_loads loads at the port"
+  "the scan enable gate reaches [dict size $enabled] SCE pins through a buffer tree, $missing chained flops left out, $root_loads loads at the gate"
 
 # ----------------------------------------------------------------------------
 # Layers
