@@ -17,7 +17,7 @@ OWN_SRAMS    := $(OWN_DIR)/models/sky130_sram_2kbyte_1rw1r_32x512_8.v \
 
 include tools/own_sim.mk
 
-.PHONY: clock-switch lanes1 four-state four-state-netlist scan-shift scan-shift-bad
+.PHONY: clock-switch lanes1 four-state four-state-netlist scan-shift scan-shift-bad scan-capture-bad
 
 # ----------------------------------------------------------------------------
 # Models, file lists and verdicts
@@ -111,6 +111,7 @@ SCAN_PLACED  := $(firstword $(wildcard $(SCAN_FLOW)/place.v) $(SCAN_FLOW)/place.
 SCAN_NETLIST  = $(if $(filter command line,$(origin NETLIST)),$(NETLIST),$(SCAN_PLACED))
 SCAN_DIR     := $(OWN_DIR)/scan-shift
 SCAN_BAD_DIR := $(OWN_DIR)/scan-shift-bad
+SCAN_STUCK_DIR := $(OWN_DIR)/scan-capture-bad
 
 # $(call scan_verilog,folder)
 scan_verilog = $(if $(filter %.odb,$(SCAN_NETLIST)),$(1)/netlist.v,$(SCAN_NETLIST))
@@ -144,3 +145,18 @@ scan-shift-bad: $(OWN_SRAMS)
 	if grep '^ERROR.*chain [0-24-7]:' $$log; then echo "scan-shift-bad: other chains failed"; exit 1; fi; \
 	grep -h '^ERROR' $$log | head -3; \
 	echo "scan-shift-bad: failed on chain 3 as expected"
+
+# scan_en is tied high at the shift enable gate, so the chains shift on the
+# capture edge. The run must fail the capture step on every chain and the
+# shift on none.
+scan-capture-bad: $(OWN_SRAMS)
+	$(call scan_prepare,$(SCAN_STUCK_DIR),--stuck-enable $(SCAN_STUCK_DIR)/stuck.v)
+	$(call own_list,$(SCAN_STUCK_DIR)/files.f,$(SCAN_STUCK_DIR)/stuck.v,tests/own/scan_shift.f)
+	@log=$(SCAN_STUCK_DIR)/sim.log; \
+	$(call own_simulate_netlist,$(SCAN_STUCK_DIR)/files.f,scan_shift_tb,+lengths=$(SCAN_STUCK_DIR)/lengths.txt) > $$log 2>&1; \
+	status=$$?; \
+	if $(own_passed); then echo "scan-capture-bad: the stuck netlist passed"; exit 1; fi; \
+	failed=$$(grep -c '^ERROR.*shifted on a capture edge' $$log); \
+	if [ "$$failed" != 8 ]; then echo "scan-capture-bad: $$failed of 8 chains failed the capture, log in $$log"; exit 1; fi; \
+	if grep '^ERROR' $$log | grep -v 'shifted on a capture edge'; then echo "scan-capture-bad: the shift failed too"; exit 1; fi; \
+	echo "scan-capture-bad: every chain failed the capture as expected"

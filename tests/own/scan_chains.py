@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ============================================================================
 # scan_chains.py
-# Scan chain lengths from a netlist, and a broken copy
+# Scan chain lengths from a netlist, and faulty copies
 # ============================================================================
 
 import argparse
@@ -10,6 +10,7 @@ import sys
 from collections import defaultdict
 
 CHAINS = 8
+ENABLE_GATE = "u_scan_enable_gate"
 
 INSTANCE = re.compile(r"^\s*(sky130_\w+)\s+(\\\S+|\S+)\s*\((.*?)\);", re.S | re.M)
 PIN = re.compile(r"\.(\w+)\(\s*(\\\S+\s|[^)]*?)\s*\)")
@@ -94,6 +95,7 @@ def main():
     parser.add_argument("--broken", help="write a copy with one link of --chain skipped")
     parser.add_argument("--chain", type=int, default=3)
     parser.add_argument("--position", type=int, default=100)
+    parser.add_argument("--stuck-enable", help="write a copy with scan_en tied high at the shift enable gate")
     arguments = parser.parse_args()
 
     with open(arguments.netlist) as source:
@@ -131,6 +133,17 @@ def main():
             output.write(netlist.text[:start] + block + netlist.text[end:])
         print(f"broken copy: {victim} in chain {arguments.chain} takes {new_net}, "
               f"chain now {len(members) - 1} flops")
+
+    # scan_en tied high at the gate leaves scan_mode alone to enable the
+    # shift, so the chains shift on capture edges too
+    if arguments.stuck_enable:
+        start, end = netlist.spans[ENABLE_GATE]
+        block, count = re.subn(r"\.B\(\s*scan_en\s*\)", ".B(1'b1)", netlist.text[start:end])
+        if count != 1:
+            raise SystemExit(f"scan_en is not on pin B of {ENABLE_GATE}")
+        with open(arguments.stuck_enable, "w") as output:
+            output.write(netlist.text[:start] + block + netlist.text[end:])
+        print(f"stuck copy: pin B of {ENABLE_GATE} tied high")
 
     return 1 if loose else 0
 

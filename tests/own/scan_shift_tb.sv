@@ -137,6 +137,14 @@ module scan_shift_tb;
   // Shift
   // ==========================================================================
 
+  task automatic chain_negedge(input int chain);
+    case (chain)
+      6:       @(negedge clk_sys);
+      7:       @(negedge clk_ring);
+      default: @(negedge scan_clk);
+    endcase
+  endtask
+
   int length   [CHAINS];
   int inverted [CHAINS];
   int matched  [CHAINS];
@@ -159,11 +167,7 @@ module scan_shift_tb;
     matched[chain] = 0;
 
     for (int edge_count = 0; edge_count < total + length[chain]; edge_count++) begin
-      case (chain)
-        6:       @(negedge clk_sys);
-        7:       @(negedge clk_ring);
-        default: @(negedge scan_clk);
-      endcase
+      chain_negedge(chain);
       observed = scan_out[chain];
       if (edge_count >= length[chain]) begin
         expected = pattern[edge_count - length[chain]] ^ inverted[chain][0];
@@ -180,6 +184,63 @@ module scan_shift_tb;
         scan_in[chain] = pattern[edge_count];
       else
         scan_in[chain] = 1'b0;
+    end
+  endtask
+
+  // ==========================================================================
+  // Capture
+  // ==========================================================================
+
+  function automatic logic fill_bit(input int chain, input int index, input int salt);
+    logic [31:0] hash;
+    hash = mix32(32'(salt * 65537 + chain * 7919 + index));
+    return hash[5];
+  endfunction
+
+  // Chains first..last share one clock. Each is filled, gets one rising
+  // edge with scan_en at 0 and is then shifted out. Had it shifted on that
+  // edge, every bit out would match the fill moved on by one place, so at
+  // least one bit must differ.
+  task automatic capture_group(input int first, input int last, input int salt);
+    int   total = 0;
+    int   differ [CHAINS];
+    logic expected;
+
+    for (int chain = first; chain <= last; chain++)
+      total = (length[chain] > total) ? length[chain] : total;
+
+    for (int index = 0; index < total; index++) begin
+      chain_negedge(first);
+      for (int chain = first; chain <= last; chain++)
+        scan_in[chain] = fill_bit(chain, index, salt);
+    end
+    chain_negedge(first);
+    for (int chain = first; chain <= last; chain++)
+      scan_in[chain] = 1'b0;
+    scan_en = 0;
+    chain_negedge(first);
+    scan_en = 1;
+
+    for (int chain = first; chain <= last; chain++)
+      differ[chain] = 0;
+    for (int index = 0; index < total; index++) begin
+      for (int chain = first; chain <= last; chain++) begin
+        if (index < length[chain] - 1)
+          expected = fill_bit(chain, total - length[chain] + 1 + index, salt) ^ inverted[chain][0];
+        else
+          expected = inverted[chain][0];
+        if (index < length[chain] && scan_out[chain] !== expected)
+          differ[chain]++;
+      end
+      chain_negedge(first);
+    end
+
+    for (int chain = first; chain <= last; chain++) begin
+      if (differ[chain] == 0)
+        report($sformatf("chain %0d: shifted on a capture edge with scan_en 0", chain));
+      else
+        $display("chain %0d: %0d of %0d bits differ from a shift after one capture edge", chain,
+                 differ[chain], length[chain]);
     end
   endtask
 
@@ -230,6 +291,11 @@ module scan_shift_tb;
       shift_chain(6);
       shift_chain(7);
     join
+
+    // Capture, one chain clock at a time
+    capture_group(0, 5, 31);
+    capture_group(6, 6, 37);
+    capture_group(7, 7, 41);
 
     // Outside scan mode with the chains full
     @(negedge scan_clk);
