@@ -13,6 +13,11 @@ set timing_option [expr {$place_timing_driven ? "-timing_driven" : ""}]
 # First placement and scan chains
 # ----------------------------------------------------------------------------
 
+# The scan clock reaches the mux as a plain input outside mode shift, so
+# repair, and timing-driven placement with it, would buffer it as data and
+# put those buffers into the shift clock's latency
+set_dont_touch [get_nets scan_clk]
+
 global_placement -density $place_density -random_seed $place_seed {*}$timing_option
 stitch_scan_chains
 connect_supplies
@@ -25,11 +30,6 @@ global_placement -incremental -density $place_density -random_seed $place_seed {
 # ----------------------------------------------------------------------------
 # Repair and legalization
 # ----------------------------------------------------------------------------
-
-# The scan clock reaches the mux as a plain input outside mode shift, so
-# repair would buffer it as data and put those buffers into the shift
-# clock's latency
-set_dont_touch [get_nets scan_clk]
 
 settle_fence
 estimate_parasitics -placement
