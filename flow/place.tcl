@@ -13,9 +13,18 @@ set timing_option [expr {$place_timing_driven ? "-timing_driven" : ""}]
 # First placement and scan chains
 # ----------------------------------------------------------------------------
 
+# The scan clock reaches the mux as a plain input outside mode shift, so
+# repair, and timing-driven placement with it, would buffer it as data and
+# put those buffers into the shift clock's latency
+set_dont_touch [get_nets scan_clk]
+
 global_placement -density $place_density -random_seed $place_seed {*}$timing_option
 stitch_scan_chains
 connect_supplies
+
+# Timing-driven placement buffers nets as repair does, so the scan enable
+# tree is held from here to its rebuild below
+hold_scan_enable_tree 1
 global_placement -incremental -density $place_density -random_seed $place_seed {*}$timing_option
 
 # ----------------------------------------------------------------------------
@@ -82,11 +91,6 @@ puts "place: [llength $port_cells] cells moved to their ports"
 # Repair and legalization
 # ----------------------------------------------------------------------------
 
-# The scan clock reaches the mux as a plain input outside mode shift, so
-# repair would buffer it as data and put those buffers into the shift
-# clock's latency
-set_dont_touch [get_nets scan_clk]
-
 # Each tied pin gets a tie cell beside it. Synthesis leaves one tie-high
 # cell for the whole design, and its net reached the reset synchronizers
 # 2 mm away through repair buffers.
@@ -104,6 +108,13 @@ detailed_placement
 foreach cell $port_cells {
   $cell setPlacementStatus FIRM
 }
+
+# Legalization moves some fence registers by a few hundred um, so the scan
+# enable tree is built again on the legal places. Its buffers inside the
+# fence then join it.
+build_scan_enable_tree
+settle_fence
+detailed_placement
 improve_placement
 check_placement -verbose
 
