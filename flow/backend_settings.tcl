@@ -123,6 +123,11 @@ set port_leaf_cell sky130_fd_sc_hd__clkbuf_8
 set ramp_leaf_cell sky130_fd_sc_hd__clkbuf_16
 set port_leaf_size 20
 
+# The first ramp stage is not padded, and its driver on 0.2 pF of leaf
+# wire made the first step 0.57 to 0.66 ns at ss. Two drivers, each for
+# half the stage, take about 0.1 ns off it.
+set split_ramp_groups {ramp0}
+
 # Leaf levels below the taps. A free group of up to twelve leaves hangs
 # them on its tap buffer. The tree builder gave such groups three levels
 # (1.15 ns at the slow corner for p_mid), which set the body target.

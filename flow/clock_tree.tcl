@@ -168,7 +168,7 @@ proc clone_clock_gate {gate name x y input_net} {
 proc build_sample_tree {} {
   global clock_trunk clock_taps clock_ramp trunk_cell tap_cell ramp_steps
   global trunk_pair trunk_inverters strong_first_cell strong_last_cell
-  global body_leaf_limit sink_cluster_size
+  global body_leaf_limit sink_cluster_size split_ramp_groups
   set ::leaf_groups {}
   set block [ord::get_db_block]
   set mux_net [mux_output_net]
@@ -254,6 +254,19 @@ proc build_sample_tree {} {
     $iterm disconnect
   }
 
+  # A split ramp stage gets two drivers, one for each half by x, so that
+  # each drives half the leaf wire
+  foreach ramp $split_ramp_groups {
+    set keyed {}
+    foreach iterm $members(ramp_$ramp) {
+      lappend keyed [list [lindex [pin_center $iterm] 0] $iterm]
+    }
+    set keyed [lsort -integer -index 0 $keyed]
+    set half [expr {[llength $keyed] / 2}]
+    set members(ramp_$ramp) [lmap item [lrange $keyed 0 [expr {$half - 1}]] {lindex $item 1}]
+    set members(ramp_${ramp}_east) [lmap item [lrange $keyed $half end] {lindex $item 1}]
+  }
+
   # The largest group behind each gate keeps the original cell
   set gates {}
   foreach key [array names members] {
@@ -280,7 +293,7 @@ proc build_sample_tree {} {
       # driver sits amid its leaves.
       set ramp [string range $key 5 end]
       foreach {name step patterns} $clock_ramp {
-        if {$name eq $ramp} {
+        if {$name eq [regsub {_east$} $ramp {}]} {
           break
         }
       }
@@ -857,7 +870,7 @@ proc trim_clock_groups {groups} {
       set latest $group
     }
     if {$step == 1 && ![llength $pads]} {
-      set first_step [dict get $arrival $group]
+      set first_step [expr {max($first_step, [dict get $arrival $group])}]
     }
   }
   set first_step [expr {max($first_step, $port + ($body - $port) / $ramp_steps)}]
