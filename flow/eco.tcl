@@ -81,11 +81,46 @@ for {set round 0} {$round < $trim_rounds} {incr round} {
 # Repair
 # ----------------------------------------------------------------------------
 
+# Drivers of nets that miss the slew limit are set free, since a locked
+# cell can't be resized, and a weak gate with its one load close by then
+# stays as it is (RSZ-9430)
+proc free_slew_drivers {} {
+  set block [ord::get_db_block]
+  with_output_to_variable report {report_check_types -max_slew -violators}
+  set freed 0
+  foreach line [split $report "\n"] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set split [string last / $name]
+    set inst [$block findInst [string range $name 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set iterm [$inst findITerm [string range $name [expr {$split + 1}] end]]
+    if {$iterm ne "NULL" && [$iterm getIoType] eq "INPUT" && [$iterm getNet] ne "NULL"} {
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other getIoType] eq "OUTPUT"} {
+          set inst [$other getInst]
+        }
+      }
+    }
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+      incr freed
+    }
+  }
+  puts "eco: $freed drivers of slew misses free to resize"
+}
+
 # Timing is repaired once. Slew is repaired again on the routed result,
 # since the router takes some new nets around the macros, up to 2 mm for a
 # 0.2 mm connection through the channel between R0 and G0.
 for {set round 0} {$round < $slew_rounds} {incr round} {
   set locked [lock_placed_cells]
+  if {$round > 0} {
+    free_slew_drivers
+  }
   global_route -start_incremental
   hold_clock_nets 1
   hold_scan_enable_tree 1

@@ -73,13 +73,15 @@ foreach bterm [$block getBTerms] {
     $driver setLocation $x $y
     $driver setPlacementStatus PLACED
     lappend port_cells $driver
+    # The port keeps its net, whose name a netlist gives to the port
     set name port_buffer_[string map {[ _ ] _} [$bterm getName]]
     set cell [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer_cell] $name]
-    set buffered [odb::dbNet_create $block ${name}_net]
-    $bterm disconnect
-    $bterm connect $buffered
-    [$cell findITerm A] connect $net
-    [$cell findITerm X] connect $buffered
+    set unbuffered [odb::dbNet_create $block ${name}_net]
+    set output [lindex [$net getITerms] 0]
+    $output disconnect
+    $output connect $unbuffered
+    [$cell findITerm A] connect $unbuffered
+    [$cell findITerm X] connect $net
   }
   $cell setLocation $x $y
   $cell setPlacementStatus PLACED
