@@ -86,3 +86,61 @@ R-5     medium    N = 16 with idle time between traces: bin 15    Bin N-1 leaves
                   change in the idle time cuts a complete trace,
                   and a receiver waits for tlast.
 ======  ========  ==============================================  ==================================  ============================
+
+3 Clock tree review
+===================
+
+The clock tree of section 6 of the specification changed in its structure
+after the RTL freeze: one leaf level on small free taps, inverter drivers
+and repeaters on the long trunk wires, a trim on propagated clock
+arrivals, port clock buffers held at their pins, and the shift enable
+qualified by scan_mode. The specification was reviewed against the
+requirements alone, with the cases below. Each finding is answered from
+the layout of run R05.
+
+======  ========  ==============================================  ==================================  ============================
+ID      Severity  Failing case                                    Answer                              Covered by
+======  ========  ==============================================  ==================================  ============================
+C-1     high      Ramp steps of (3.44 - 1.1) / 5 = 0.47 ns plus   The pair that binds is the port     clock-tree report,
+                  60 ps of trim tolerance on each neighbour       registers to the first ramp stage,  skew.sample in every mode
+                  leave 12 ps for the spread inside the groups    which is not padded. It has two
+                  against the 0.6 ns local skew limit.            drivers, each for half the stage,
+                                                                  and the port registers sit at
+                                                                  1.3 to 1.4 ns. Skew is measured
+                                                                  from launch to capture pin, spread
+                                                                  included.
+C-2     low       The 1.9 ns reach line of section 5.3 puts the   The body target is taken from the   clock-tree report,
+                  channel's east end and the middle band's        extracted layout, not the reach     insertion.sample
+                  north-east corner at 1.95 to 1.99 ns.           model, and every group is trimmed
+                                                                  to it. Insertion is measured on
+                                                                  every sink.
+C-3     low       Table 6.1 is cited but missing, the reach       Table 6.1 added, with the measured  make trunk-budget
+                  model of section 5.3 predates the inverter      stages. The flow stops if a tap
+                  drivers, and polarity holds only if no tap      hangs on an inverted trunk net.
+                  hangs between a cut inverter and its hub.
+C-4     low       The trim's mode, corner, group figure, the      Section 6 states them: the mean of  flow log of the trim rounds
+                  delay of an unplaced kind of delay cell and     the propagated arrivals at ss over
+                  the action after round five are not given.      all modes, a first guess for a
+                                                                  kind not yet placed, and the last
+                                                                  round's result stands.
+C-5     low       A gated group at x = 2.3 mm, y = 0.7 mm with    Gated groups are measured and       clock-tree report,
+                  a gate over 0.37 ns would pass 3.6 ns.          trimmed like the others, gate       insertion.sample
+                                                                  included.
+C-6     medium    The synthesized netlist would still shift with  Not a fault. The gate is in the     four-state-netlist on the
+                  scan_en = 1 and scan_mode = 0.                  RTL, and scan flops exist only      routed netlist
+                                                                  after layout inserts them, where
+                                                                  their SCE pins take the gate's
+                                                                  output.
+C-7     low       The shift enable tree is never timed from       scan_en is a static input. Section  interface section 10
+                  scan_en to the first shift or capture edge.     10 of the interface now says it
+                                                                  changes only with the clocks
+                                                                  stopped, a scan_clk period ahead
+                                                                  of the next edge.
+C-8     low       Read as a global skew, the sample domain spans  The limit is read as local skew,    clock-tree report
+                  2.3 ns and fails.                               as in section 6, since the ramp
+                                                                  exists to meet it.
+C-9     low       If clk_hr stops in mode lr, the mux cannot      Section 3 of the interface now      interface section 3
+                  switch back.                                    says that both converter clocks
+                                                                  must run while a switch may take
+                                                                  place.
+======  ========  ==============================================  ==================================  ============================

@@ -96,7 +96,9 @@ a pulse on ``rate_sel`` that is shorter than a switch leaves at most one
 switch pending and never turns both legs on. The active leg turns off
 first, and the other leg turns on only after it has seen the first leg off.
 The mux output stays low through the hand-over. Every high and low phase
-at the mux output is at least 5.5 ns long.
+at the mux output is at least 5.5 ns long. Both clk_hr and clk_lr must run
+while a switch may take place, because the request is synchronized on
+clk_hr and each leg turns on and off on its own clock.
 
 While ``sample_rst_n`` is asserted both functional legs are off. After its
 release the leg that the synchronized request names starts. Every start of
@@ -428,5 +430,6 @@ P memory read and write-back on one word       The read is served first, and
 ``scan_en`` = 1 the eight chains shift: chains 0 to 5 on scan_clk through
 the mux's test leg, chain 6 on clk_sys and chain 7 on clk_ring. With
 ``scan_mode`` = 1 and ``scan_en`` = 0 the flops capture their functional
-inputs. ``scan_en`` has no effect while ``scan_mode`` is 0. The clock
-mux's own flops are not scanned.
+inputs. ``scan_en`` has no effect while ``scan_mode`` is 0. ``scan_en``
+changes only while the clocks are stopped, at least one scan_clk period
+ahead of the next edge. The clock mux's own flops are not scanned.

@@ -332,8 +332,9 @@ target becomes about 3.4 ns.
 ============
 
 The sample tree is designed. A trunk runs from the mux along the south
-and middle bands, and the tree builder makes the leaf levels below its
-taps. The body of the sample domain, with every SRAM clock pin, the P
+and middle bands. A free tap group of up to 360 sinks gets one leaf level
+of clkbuf_16 on its tap buffer, and the tree builder makes the leaf levels
+below the other taps and below the clock gates. The body of the sample domain, with every SRAM clock pin, the P
 block and the phase unit, is balanced to one target latency. The converter
 port registers hang one leaf level below the first tap, at about 1.1 ns.
 The ramp of four pipeline stages in the input stage climbs from them to
@@ -357,7 +358,20 @@ the first ramp step stays narrow. Each ramp stage has a driver amid its
 own leaves on the root net, and the clock mux legs' flops hang on a small
 buffer and a driver on their clock pins, so that the port nets carry
 little more than the mux gates. clk_sys and clk_ring are buffered at
-their pins before their trees are built.
+their pins before their trees are built, and these buffers are held at the
+pins inside the fence of the sys and ring registers.
+
+The trunk wires of the mid and east risers and of the south line are 1.3
+to 3 mm long. On the extracted layout such a wire has about 0.35 ohm and
+0.13 fF per um, whatever its width, and a clkbuf_16 on 0.35 to 0.4 pF of
+it leaves 0.6 to 0.75 ns of slew. These wires are therefore driven by a
+clkinv_4 and a clkinv_16 in series, which drive about 1.5 times as hard as
+a clkbuf_16. The mid and east risers are each cut in two by a clkinv_16,
+and the hub and east buffers are clkinv_16 that invert back, so that every
+tap sees the clock as the mux gives it. A clkbuf_16 repeater would add
+about 0.45 ns, its own delay, where the inverter adds about 0.28 ns. The
+south line has a second pair of inverters for its two eastern taps. Table
+6.1 gives the trunk as extracted.
 
 The tree is balanced twice. After the leaf levels are built, each group
 (a tap with its gate, or a ramp stage) is padded with delay cells to its
@@ -367,7 +381,10 @@ wires make the long trunk wires too slow, so after detailed routing five
 further rounds measure every group on extracted parasitics and take out
 or add delay cells to bring each within 60 ps of its target, and the
 changed nets are routed again. The body target is then the latest arrival
-of any body group without its delay cells.
+of any body group without its delay cells. Each group is measured by the
+arrivals of the propagated clock at its sinks, since the clock also
+reaches them as data through the mux latches, and each delay cell counts
+with the delay that the cells of its kind already placed show.
 
 The scan chains of the sample domain pass through the input ramp in step
 order before they enter the body, so that no shift path spans more than
