@@ -166,11 +166,11 @@ own-checks: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v $(FLOW_BUILD)/place.de
 
 # From the sources to GDS, the whole sign-off run, then the own checks. The
 # own checks run whatever the verdict of the command, and the target fails
-# if either failed.
+# if either failed. SIGNOFF_FLAGS=--record writes runs/signoff.csv.
 signoff: gds
 	@mkdir -p $(SIGNOFF_DIR)
 	@status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_DIR)/demod || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/demod || status=1; \
 	$(MAKE) --no-print-directory own-checks THREADS=$(THREADS) || status=1; \
 	exit $$status
 
