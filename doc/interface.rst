@@ -114,16 +114,16 @@ The running leg selects which set of K, G and D registers a restart loads
 A word on ``adc_data`` is taken when ``adc_valid`` is 1. Each lane holds one
 sample of six 12-bit two's-complement fields. Lane 0 is the earlier sample.
 
-========  ==========  =========  =========================
-Bits      Field       Bits       Field
-========  ==========  =========  =========================
-11:0      X I, lane 0 83:72      X I, lane 1
-23:12     X Q, lane 0 95:84      X Q, lane 1
-35:24     Y I, lane 0 107:96     Y I, lane 1
-47:36     Y Q, lane 0 119:108    Y Q, lane 1
-59:48     R I, lane 0 131:120    R I, lane 1
-71:60     R Q, lane 0 143:132    R Q, lane 1
-========  ==========  =========  =========================
+========  ============  =========  =========================
+Bits      Field         Bits       Field
+========  ============  =========  =========================
+11:0      X I, lane 0   83:72      X I, lane 1
+23:12     X Q, lane 0   95:84      X Q, lane 1
+35:24     Y I, lane 0   107:96     Y I, lane 1
+47:36     Y Q, lane 0   119:108    Y Q, lane 1
+59:48     R I, lane 0   131:120    R I, lane 1
+71:60     R Q, lane 0   143:132    R Q, lane 1
+========  ============  =========  =========================
 
 X and Y are the two receiver polarizations and R is the reference
 interferometer. The converter has no back-pressure. Samples are numbered n
@@ -189,7 +189,7 @@ P_X(n)              X(n) conj X(n-G), 0 for n < G                  2 x s25
 P_Y(n)              Y(n) conj Y(n-G), 0 for n < G                  2 x s25
 S(n)                P_X(n) + P_Y(n)                                2 x s26
 psi(n)              phi(n) - phi(n-G), phi(n-G) is 0 for n < G     u16 angle
-C(n)                ROT(S(n), -psi(n)) >>> 3, each component      2 x s24
+C(n)                ROT(S(n), -psi(n)) >>> 3, each component       2 x s24
 B(t, b)             sum of C over the K samples of bin b of trace  2 x s32
                     t
 theta(t, b)         angle of VEC(B)                                u16 angle

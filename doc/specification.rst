@@ -273,12 +273,12 @@ to hold, and hold is checked at both corners.
 The core is sized for 45% utilization, counted as standard cells, taps and
 macros over the core area. The macros take 2.186 mm2.
 
-==============================  ======  ============  ===========
-Macro                           Count   Size (um)     Area (mm2)
-==============================  ======  ============  ===========
-sky130_sram_2kbyte_1rw1r_32x512_8  5    683.1 x 416.5 1.423
-sky130_sram_1kbyte_1rw1r_32x256_8  4    479.8 x 397.5 0.763
-==============================  ======  ============  ===========
+=================================  ======  =============  ===========
+Macro                              Count   Size (um)      Area (mm2)
+=================================  ======  =============  ===========
+sky130_sram_2kbyte_1rw1r_32x512_8  5       683.1 x 416.5  1.423
+sky130_sram_1kbyte_1rw1r_32x256_8  4       479.8 x 397.5  0.763
+=================================  ======  =============  ===========
 
 With about 0.55 mm2 of standard cells after scan, clock tree and repair,
 the core needs 2.74 / 0.45 = 6.1 mm2. At 1.5:1 with the long side
@@ -370,8 +370,38 @@ a clkbuf_16. The mid and east risers are each cut in two by a clkinv_16,
 and the hub and east buffers are clkinv_16 that invert back, so that every
 tap sees the clock as the mux gives it. A clkbuf_16 repeater would add
 about 0.45 ns, its own delay, where the inverter adds about 0.28 ns. The
-south line has a second pair of inverters for its two eastern taps. Table
-6.1 gives the trunk as extracted.
+south line has a second pair of inverters for its two eastern taps. No tap
+hangs between a cut inverter and the buffer that inverts back, and the
+flow stops if a tap would hang on an inverted trunk net. Table 6.1 gives
+the trunk as extracted in run R05, in mode hr at ss without derates
+(``make trunk-budget`` after ``make clock-tree-report``).
+
+==================  ==================  ========  ========  =========  ===========
+Trunk net           Driver              Load      Stage     Slew at    Arrival at
+                                        (pF)      (ns)      far end    far end
+                                                            (ns)       (ns)
+==================  ==================  ========  ========  =========  ===========
+root                clkbuf_16           0.232     0.543     0.365      0.917
+riser_west          clkbuf_16           0.233     0.557     0.378      0.931
+west                clkbuf_16           0.225     0.593     0.355      1.525
+g_strip             clkbuf_16           0.160     0.523     0.271      2.044
+riser_mid           clkinv_4+clkinv_16  0.253     0.510     0.293      0.885
+mid_repeat          clkinv_16           0.217     0.337     0.278      1.223
+hub                 clkinv_16           0.176     0.282     0.210      1.505
+p_block             clkbuf_16           0.214     0.514     0.343      2.018
+riser_east          clkinv_4+clkinv_16  0.280     0.558     0.364      0.933
+east_repeat         clkinv_16           0.222     0.372     0.306      1.305
+east                clkinv_16           0.204     0.319     0.244      1.624
+south               clkinv_4+clkinv_16  0.263     0.612     0.319      1.520
+south_east          clkinv_4+clkinv_16  0.152     0.479     0.183      2.000
+==================  ==================  ========  ========  =========  ===========
+
+Against the plan of section 5.3 the mux gives its output at 0.374 ns
+(0.24 planned), and the trunk reaches the P block taps at 2.02 ns and the
+east taps at 1.62 ns. Below the taps, the tree builder's levels take 1.05
+to 1.48 ns with the clock gate where there is one, against 0.8 ns planned,
+and a direct leaf level under a small tap 0.75 to 0.88 ns. The latest sink
+arrives at 3.30 to 3.33 ns in the three modes, 0.27 ns inside the limit.
 
 The tree is balanced twice. After the leaf levels are built, each group
 (a tap with its gate, or a ramp stage) is padded with delay cells to its
@@ -382,9 +412,12 @@ further rounds measure every group on extracted parasitics and take out
 or add delay cells to bring each within 60 ps of its target, and the
 changed nets are routed again. The body target is then the latest arrival
 of any body group without its delay cells. Each group is measured by the
-arrivals of the propagated clock at its sinks, since the clock also
-reaches them as data through the mux latches, and each delay cell counts
-with the delay that the cells of its kind already placed show.
+mean arrival of the propagated clock at its sinks, at ss over all three
+modes, since the clock also reaches them as data through the mux latches.
+Each delay cell counts with the mean delay that the cells of its kind
+already placed show, and with a first guess where none is placed. A group
+still outside 60 ps after the fifth round stays as it is, and the
+clock-tree report judges the result.
 
 The scan chains of the sample domain pass through the input ramp in step
 order before they enter the body, so that no shift path spans more than
