@@ -352,7 +352,7 @@ The trunk buffers and taps are placed by script at fixed points. The four
 buffers on the mux output are stacked in the rows beside the output gate
 and kept there, since the length of that net shortens the low phase. The
 port registers are drawn into a strip along the converter pins and hang
-in compact clusters of up to 20 on leaf buffers of the root, smaller than
+in compact clusters of up to 16 on leaf buffers of the root, smaller than
 those of the ramp, so that the port registers arrive a little later and
 the first ramp step stays narrow. Each ramp stage has a driver amid its
 own leaves on the root net, and the clock mux legs' flops hang on a small

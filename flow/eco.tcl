@@ -82,12 +82,15 @@ for {set round 0} {$round < $trim_rounds} {incr round} {
 # ----------------------------------------------------------------------------
 
 # Drivers of nets that miss the slew limit are set free, since a locked
-# cell can't be resized, and a weak gate with its one load close by then
-# stays as it is (RSZ-9430)
+# cell can't be resized, and each such signal net gets a buf_4 beside its
+# driver. A weak gate whose one load is close by was left as it was
+# (RSZ-9430), while the router had taken its net round the crowded
+# south-west corner.
 proc free_slew_drivers {} {
+  global slew_buffer_cell
   set block [ord::get_db_block]
   with_output_to_variable report {report_check_types -max_slew -violators}
-  set freed 0
+  set drivers {}
   foreach line [split $report "\n"] {
     if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> name]} {
       continue
@@ -98,19 +101,31 @@ proc free_slew_drivers {} {
       continue
     }
     set iterm [$inst findITerm [string range $name [expr {$split + 1}] end]]
-    if {$iterm ne "NULL" && [$iterm getIoType] eq "INPUT" && [$iterm getNet] ne "NULL"} {
-      foreach other [[$iterm getNet] getITerms] {
-        if {[$other getIoType] eq "OUTPUT"} {
-          set inst [$other getInst]
-        }
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other getIoType] eq "OUTPUT" && [lsearch -exact $drivers $other] < 0} {
+        lappend drivers $other
       }
     }
+  }
+  set buffered 0
+  foreach output $drivers {
+    set inst [$output getInst]
+    set net [$output getNet]
     if {[$inst getPlacementStatus] eq "LOCKED"} {
       $inst setPlacementStatus PLACED
-      incr freed
     }
+    if {[$net getSigType] eq "CLOCK" || [string match scan_enable_* [$net getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell $slew_buffer_cell -net [$net getName] \
+      -location [list [to_microns $x] [to_microns $y]] -buffer_name slew_drive -net_name slew_drive
+    incr buffered
   }
-  puts "eco: $freed drivers of slew misses free to resize"
+  puts "eco: [llength $drivers] drivers of slew misses free to resize, $buffered nets buffered at the driver"
 }
 
 # Timing is repaired once. Slew is repaired again on the routed result,

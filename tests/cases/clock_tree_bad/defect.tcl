@@ -31,3 +31,12 @@ if {[$leaf findITerm A] eq "NULL" || [$leaf findITerm X] eq "NULL"} {
 }
 $leaf swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkdlybuf4s50_1]
 puts "defect: [$leaf getName] swapped for a delay cell"
+
+# The new cell's pins miss the routed wires, which breaks the extraction, so
+# its two nets lose their wires
+foreach pin {A X} {
+  set wire [[[$leaf findITerm $pin] getNet] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
