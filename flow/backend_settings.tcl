@@ -120,10 +120,10 @@ set clock_taps {
 # and arrive a little later, which narrows the first ramp step, since the
 # first ramp driver already adds almost a whole step. A clkbuf_8 on 20
 # port registers gave 0.150 ns of clock-pin slew at tt, at the limit, so
-# each takes 16.
+# each takes 18.
 set port_leaf_cell sky130_fd_sc_hd__clkbuf_8
 set ramp_leaf_cell sky130_fd_sc_hd__clkbuf_16
-set port_leaf_size 16
+set port_leaf_size 18
 set ramp_leaf_size 20
 
 # The first ramp stage is not padded, and its driver on 0.2 pF of leaf
@@ -188,7 +188,7 @@ set cap_margin  20
 # On extracted parasitics only real misses are repaired, with a small
 # margin, since every new cell reroutes its nets
 set eco_hold_margin  0.03
-set slew_rounds      3
+set slew_rounds      4
 set slew_buffer_cell sky130_fd_sc_hd__buf_4
 
 # ----------------------------------------------------------------------------

@@ -383,12 +383,12 @@ proc bisect_sinks {keyed leaf_size} {
                  [bisect_sinks [lrange $keyed $split end] $leaf_size]]
 }
 
-# The input stage lies in the south-west corner by its pins. Its ramp
-# registers are cut into columns and each column into clusters, so that
-# each cluster is compact, and each cluster gets one leaf buffer on the
-# source net. The port registers and the tap groups are bisected instead,
-# since a column took a tap group's outlying sinks 200 um away into one
-# leaf (0.17 ns of clock-pin slew at tt against 0.15).
+# The input stage lies in the south-west corner by its pins. Its registers
+# are cut into columns and each column into clusters, so that each cluster
+# is compact, and each cluster gets one leaf buffer on the source net. The
+# tap groups are bisected instead, since a column took a tap group's
+# outlying sinks 200 um away into one leaf (0.17 ns of clock-pin slew at
+# tt against 0.15). Bisected port leaves crowded the south-west corner.
 proc hang_leaves {label loads source {leaf_size ""}} {
   global port_leaf_size ramp_leaf_size port_leaf_cell ramp_leaf_cell
   set leaf_cell [expr {$label eq "port" ? $port_leaf_cell : $ramp_leaf_cell}]
@@ -411,7 +411,7 @@ proc hang_leaves {label loads source {leaf_size ""}} {
 
   set clusters {}
   set columns 0
-  if {$label eq "port" || [string match tap_* $label]} {
+  if {[string match tap_* $label]} {
     set clusters [bisect_sinks $keyed $leaf_size]
   } else {
     set count [expr {([llength $keyed] + $leaf_size - 1) / $leaf_size}]

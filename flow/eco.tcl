@@ -139,7 +139,13 @@ for {set round 0} {$round < $slew_rounds} {incr round} {
   global_route -start_incremental
   hold_clock_nets 1
   hold_scan_enable_tree 1
-  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  # Later rounds repair only the real misses, since each new buffer
+  # reroutes nets in the crowded corners
+  if {$round == 0} {
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  } else {
+    repair_design
+  }
   if {$round == 0} {
     repair_timing -setup -setup_margin 0.0
     repair_timing -hold -hold_margin $eco_hold_margin
