@@ -333,8 +333,7 @@ target becomes about 3.4 ns.
 
 The sample tree is designed. A trunk runs from the mux along the south
 and middle bands. A free tap group of up to 360 sinks gets one leaf level
-of clkbuf_16 on its tap buffer, 20 sinks to a leaf in clusters formed by
-halving the group along its longer side, and the tree builder makes the leaf levels
+of clkbuf_16 on its tap buffer, and the tree builder makes the leaf levels
 below the other taps and below the clock gates. The body of the sample domain, with every SRAM clock pin, the P
 block and the phase unit, is balanced to one target latency. The converter
 port registers hang one leaf level below the first tap, at about 1.1 ns.
@@ -353,7 +352,7 @@ The trunk buffers and taps are placed by script at fixed points. The four
 buffers on the mux output are stacked in the rows beside the output gate
 and kept there, since the length of that net shortens the low phase. The
 port registers are drawn into a strip along the converter pins and hang
-in compact clusters of up to 18 on leaf buffers of the root, smaller than
+in compact clusters of up to 20 on leaf buffers of the root, smaller than
 those of the ramp, so that the port registers arrive a little later and
 the first ramp step stays narrow. Each ramp stage has a driver amid its
 own leaves on the root net, and the clock mux legs' flops hang on a small
@@ -374,7 +373,7 @@ about 0.45 ns, its own delay, where the inverter adds about 0.28 ns. The
 south line has a second pair of inverters for its two eastern taps. No tap
 hangs between a cut inverter and the buffer that inverts back, and the
 flow stops if a tap would hang on an inverted trunk net. Table 6.1 gives
-the trunk as extracted in run R06, in mode hr at ss without derates
+the trunk as extracted in run R05, in mode hr at ss without derates
 (``make trunk-budget`` after ``make clock-tree-report``).
 
 ==================  ==================  ========  ========  =========  ===========
@@ -382,27 +381,27 @@ Trunk net           Driver              Load      Stage     Slew at    Arrival a
                                         (pF)      (ns)      far end    far end
                                                             (ns)       (ns)
 ==================  ==================  ========  ========  =========  ===========
-root                clkbuf_16           0.277     0.592     0.430      0.983
-riser_west          clkbuf_16           0.235     0.562     0.383      0.952
-west                clkbuf_16           0.212     0.583     0.336      1.534
-g_strip             clkbuf_16           0.154     0.508     0.262      2.037
-riser_mid           clkinv_4+clkinv_16  0.242     0.500     0.277      0.891
-mid_repeat          clkinv_16           0.221     0.335     0.280      1.226
-hub                 clkinv_16           0.172     0.280     0.206      1.506
-p_block             clkbuf_16           0.221     0.523     0.355      2.028
-riser_east          clkinv_4+clkinv_16  0.273     0.554     0.356      0.945
-east_repeat         clkinv_16           0.230     0.377     0.313      1.321
-east                clkinv_16           0.220     0.336     0.258      1.657
-south               clkinv_4+clkinv_16  0.273     0.640     0.311      1.606
-south_east          clkinv_4+clkinv_16  0.156     0.479     0.192      2.085
+root                clkbuf_16           0.232     0.543     0.365      0.917
+riser_west          clkbuf_16           0.233     0.557     0.378      0.931
+west                clkbuf_16           0.225     0.593     0.355      1.525
+g_strip             clkbuf_16           0.160     0.523     0.271      2.044
+riser_mid           clkinv_4+clkinv_16  0.253     0.510     0.293      0.885
+mid_repeat          clkinv_16           0.217     0.337     0.278      1.223
+hub                 clkinv_16           0.176     0.282     0.210      1.505
+p_block             clkbuf_16           0.214     0.514     0.343      2.018
+riser_east          clkinv_4+clkinv_16  0.280     0.558     0.364      0.933
+east_repeat         clkinv_16           0.222     0.372     0.306      1.305
+east                clkinv_16           0.204     0.319     0.244      1.624
+south               clkinv_4+clkinv_16  0.263     0.612     0.319      1.520
+south_east          clkinv_4+clkinv_16  0.152     0.479     0.183      2.000
 ==================  ==================  ========  ========  =========  ===========
 
-Against the plan of section 5.3 the mux gives its output at 0.391 ns
-(0.24 planned), and the trunk reaches the P block taps at 2.03 ns and the
-east taps at 1.66 ns. Below the taps, the tree builder's levels take 1.05
-to 1.55 ns with the clock gate where there is one, against 0.8 ns planned,
-and a direct leaf level under a small tap 0.80 to 0.95 ns. The latest sink
-arrives at 3.40 to 3.42 ns in the three modes, 0.18 ns inside the limit.
+Against the plan of section 5.3 the mux gives its output at 0.374 ns
+(0.24 planned), and the trunk reaches the P block taps at 2.02 ns and the
+east taps at 1.62 ns. Below the taps, the tree builder's levels take 1.05
+to 1.48 ns with the clock gate where there is one, against 0.8 ns planned,
+and a direct leaf level under a small tap 0.75 to 0.88 ns. The latest sink
+arrives at 3.30 to 3.33 ns in the three modes, 0.27 ns inside the limit.
 
 The tree is balanced twice. After the leaf levels are built, each group
 (a tap with its gate, or a ramp stage) is padded with delay cells to its

@@ -118,28 +118,22 @@ set clock_taps {
 
 # The port leaves are smaller than the ramp leaves. They load the root less
 # and arrive a little later, which narrows the first ramp step, since the
-# first ramp driver already adds almost a whole step. A clkbuf_8 on 20
-# port registers gave 0.150 ns of clock-pin slew at tt, at the limit, so
-# each takes 18.
+# first ramp driver already adds almost a whole step.
 set port_leaf_cell sky130_fd_sc_hd__clkbuf_8
 set ramp_leaf_cell sky130_fd_sc_hd__clkbuf_16
-set port_leaf_size 18
-set ramp_leaf_size 20
+set port_leaf_size 20
 
 # The first ramp stage is not padded, and its driver on 0.2 pF of leaf
 # wire made the first step 0.57 to 0.66 ns at ss. Two drivers, each for
 # half the stage, take about 0.1 ns off it.
 set split_ramp_groups {ramp0}
 
-# Leaf levels below the taps. A free group of up to 360 sinks hangs its
-# leaves on its tap buffer. The tree builder gave such groups three levels
-# (1.15 ns at the slow corner for p_mid), which set the body target. A
-# clkbuf_16 on 30 of them gave up to 0.17 ns of clock-pin slew at tt
-# against 0.15, so each takes 20.
+# Leaf levels below the taps. A free group of up to twelve leaves hangs
+# them on its tap buffer. The tree builder gave such groups three levels
+# (1.15 ns at the slow corner for p_mid), which set the body target.
 set sink_cluster_size     30
 set sink_cluster_diameter 150.0
 set body_leaf_limit       360
-set tap_leaf_size         20
 
 # Each group is padded with delay cells until its mean arrival at the slow
 # corner lies within the tolerance of its target. The delays are first
@@ -187,9 +181,8 @@ set cap_margin  20
 
 # On extracted parasitics only real misses are repaired, with a small
 # margin, since every new cell reroutes its nets
-set eco_hold_margin  0.03
-set slew_rounds      4
-set slew_buffer_cell sky130_fd_sc_hd__buf_4
+set eco_hold_margin 0.03
+set slew_rounds     3
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -168,7 +168,7 @@ proc clone_clock_gate {gate name x y input_net} {
 proc build_sample_tree {} {
   global clock_trunk clock_taps clock_ramp trunk_cell tap_cell ramp_steps
   global trunk_pair trunk_inverters strong_first_cell strong_last_cell
-  global body_leaf_limit tap_leaf_size split_ramp_groups
+  global body_leaf_limit sink_cluster_size split_ramp_groups
   set ::leaf_groups {}
   set block [ord::get_db_block]
   set mux_net [mux_output_net]
@@ -314,7 +314,7 @@ proc build_sample_tree {} {
       # A small free group gets one leaf level on its tap buffer, which
       # sits amid its leaves, in place of the tree builder's three levels
       set driver [create_buffer $tap_cell clock_tap_$tap $x $y $source]
-      set info [hang_leaves tap_$tap $loads [[$driver findITerm X] getNet] $tap_leaf_size]
+      set info [hang_leaves tap_$tap $loads [[$driver findITerm X] getNet] $sink_cluster_size]
       place_at_centroid $driver [lindex $info 1]
       dict set groups $tap [list [lindex $info 0] [list $driver] $step]
       lappend ::leaf_groups $tap
@@ -366,34 +366,14 @@ proc place_at_centroid {inst others} {
   place_at $inst [expr {$sum_x / $count}] [expr {$sum_y / $count}]
 }
 
-# Sinks split in two along the longer side of their box, at a multiple of
-# the leaf size, until each part fits one leaf. Returns the parts.
-proc bisect_sinks {keyed leaf_size} {
-  if {[llength $keyed] <= $leaf_size} {
-    return [list $keyed]
-  }
-  set xs [lmap item $keyed {lindex $item 0}]
-  set ys [lmap item $keyed {lindex $item 1}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set keyed [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $keyed]
-  set pieces [expr {([llength $keyed] + $leaf_size - 1) / $leaf_size}]
-  set split [expr {(($pieces + 1) / 2) * $leaf_size}]
-  return [concat [bisect_sinks [lrange $keyed 0 [expr {$split - 1}]] $leaf_size] \
-                 [bisect_sinks [lrange $keyed $split end] $leaf_size]]
-}
-
 # The input stage lies in the south-west corner by its pins. Its registers
 # are cut into columns and each column into clusters, so that each cluster
-# is compact, and each cluster gets one leaf buffer on the source net. The
-# tap groups are bisected instead, since a column took a tap group's
-# outlying sinks 200 um away into one leaf (0.17 ns of clock-pin slew at
-# tt against 0.15). Bisected port leaves crowded the south-west corner.
+# is compact, and each cluster gets one leaf buffer on the source net.
 proc hang_leaves {label loads source {leaf_size ""}} {
-  global port_leaf_size ramp_leaf_size port_leaf_cell ramp_leaf_cell
+  global port_leaf_size port_leaf_cell ramp_leaf_cell
   set leaf_cell [expr {$label eq "port" ? $port_leaf_cell : $ramp_leaf_cell}]
   if {$leaf_size eq ""} {
-    set leaf_size [expr {$label eq "port" ? $port_leaf_size : $ramp_leaf_size}]
+    set leaf_size $port_leaf_size
   }
   set keyed {}
   set x_min 1e12
@@ -408,52 +388,43 @@ proc hang_leaves {label loads source {leaf_size ""}} {
     set y_min [expr {min($y_min, $y)}]
     set y_max [expr {max($y_max, $y)}]
   }
-
-  set clusters {}
-  set columns 0
-  if {[string match tap_* $label]} {
-    set clusters [bisect_sinks $keyed $leaf_size]
-  } else {
-    set count [expr {([llength $keyed] + $leaf_size - 1) / $leaf_size}]
-    set aspect [expr {double($x_max - $x_min + 1) / ($y_max - $y_min + 1)}]
-    set columns [expr {max(1, min($count, round(sqrt($count * $aspect))))}]
-    set keyed [lsort -integer -index 0 $keyed]
-    set per_column [expr {([llength $keyed] + $columns - 1) / $columns}]
-    for {set column 0} {$column < $columns} {incr column} {
-      set members [lsort -integer -index 1 \
-        [lrange $keyed [expr {$column * $per_column}] [expr {($column + 1) * $per_column - 1}]]]
-      if {![llength $members]} {
-        continue
-      }
-      set pieces [expr {([llength $members] + $leaf_size - 1) / $leaf_size}]
-      set size [expr {([llength $members] + $pieces - 1) / $pieces}]
-      for {set piece 0} {$piece < $pieces} {incr piece} {
-        lappend clusters [lrange $members [expr {$piece * $size}] [expr {($piece + 1) * $size - 1}]]
-      }
-    }
-  }
+  set count [expr {([llength $keyed] + $leaf_size - 1) / $leaf_size}]
+  set aspect [expr {double($x_max - $x_min + 1) / ($y_max - $y_min + 1)}]
+  set columns [expr {max(1, min($count, round(sqrt($count * $aspect))))}]
+  set keyed [lsort -integer -index 0 $keyed]
+  set per_column [expr {([llength $keyed] + $columns - 1) / $columns}]
 
   set nets {}
   set drivers {}
   set index 0
-  foreach cluster $clusters {
-    set sum_x 0
-    set sum_y 0
-    foreach item $cluster {
-      incr sum_x [lindex $item 0]
-      incr sum_y [lindex $item 1]
+  for {set column 0} {$column < $columns} {incr column} {
+    set members [lsort -integer -index 1 \
+      [lrange $keyed [expr {$column * $per_column}] [expr {($column + 1) * $per_column - 1}]]]
+    if {![llength $members]} {
+      continue
     }
-    set leaf [create_buffer $leaf_cell clock_${label}_leaf_$index \
-      [expr {$sum_x / [llength $cluster]}] [expr {$sum_y / [llength $cluster]}] $source]
-    set net [[$leaf findITerm X] getNet]
-    foreach item $cluster {
-      [lindex $item 2] connect $net
+    set pieces [expr {([llength $members] + $leaf_size - 1) / $leaf_size}]
+    set size [expr {([llength $members] + $pieces - 1) / $pieces}]
+    for {set piece 0} {$piece < $pieces} {incr piece} {
+      set cluster [lrange $members [expr {$piece * $size}] [expr {($piece + 1) * $size - 1}]]
+      set sum_x 0
+      set sum_y 0
+      foreach item $cluster {
+        incr sum_x [lindex $item 0]
+        incr sum_y [lindex $item 1]
+      }
+      set leaf [create_buffer $leaf_cell clock_${label}_leaf_$index \
+        [expr {$sum_x / [llength $cluster]}] [expr {$sum_y / [llength $cluster]}] $source]
+      set net [[$leaf findITerm X] getNet]
+      foreach item $cluster {
+        [lindex $item 2] connect $net
+      }
+      lappend nets $net
+      lappend drivers $leaf
+      incr index
     }
-    lappend nets $net
-    lappend drivers $leaf
-    incr index
   }
-  puts [format "clock group %-26s %5d sinks, %d leaf buffers" $label [llength $loads] $index]
+  puts [format "clock group %-26s %5d sinks, %d leaf buffers in %d columns" $label [llength $loads] $index $columns]
   return [list $nets $drivers]
 }
 

@@ -66,31 +66,6 @@ foreach {buffer x y} $port_clock_buffers {
   place_at $buffer $x $y
 }
 settle_fence
-
-# Every buffer of the clk_sys and clk_ring trees joins the fence, where all
-# their sinks lie. A leaf left outside it was legalized 0.5 mm from its
-# registers (0.25 ns of clock-pin slew at tt).
-set fence [[ord::get_db_block] findGroup reach_fence]
-set joined 0
-foreach port $port_clock_trees {
-  set queue [list [[[ord::get_db_block] findBTerm $port] getNet]]
-  while {[llength $queue]} {
-    set queue [lassign $queue net]
-    foreach iterm [input_iterms $net] {
-      set inst [$iterm getInst]
-      set output [$inst findITerm X]
-      if {$output eq "NULL" || [$output getNet] eq "NULL"} {
-        continue
-      }
-      if {[$inst getGroup] eq "NULL"} {
-        $fence addInst $inst
-        incr joined
-      }
-      lappend queue [$output getNet]
-    }
-  }
-}
-puts "clock tree: $joined buffers of the port clock trees joined the fence"
 detailed_placement
 foreach {buffer x y} $port_clock_buffers {
   $buffer setPlacementStatus FIRM

@@ -82,15 +82,12 @@ for {set round 0} {$round < $trim_rounds} {incr round} {
 # ----------------------------------------------------------------------------
 
 # Drivers of nets that miss the slew limit are set free, since a locked
-# cell can't be resized, and each such signal net gets a buf_4 beside its
-# driver. A weak gate whose one load is close by was left as it was
-# (RSZ-9430), while the router had taken its net round the crowded
-# south-west corner.
+# cell can't be resized, and a weak gate with its one load close by then
+# stays as it is (RSZ-9430)
 proc free_slew_drivers {} {
-  global slew_buffer_cell
   set block [ord::get_db_block]
   with_output_to_variable report {report_check_types -max_slew -violators}
-  set drivers {}
+  set freed 0
   foreach line [split $report "\n"] {
     if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> name]} {
       continue
@@ -101,31 +98,19 @@ proc free_slew_drivers {} {
       continue
     }
     set iterm [$inst findITerm [string range $name [expr {$split + 1}] end]]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    foreach other [[$iterm getNet] getITerms] {
-      if {[$other getIoType] eq "OUTPUT" && [lsearch -exact $drivers $other] < 0} {
-        lappend drivers $other
+    if {$iterm ne "NULL" && [$iterm getIoType] eq "INPUT" && [$iterm getNet] ne "NULL"} {
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other getIoType] eq "OUTPUT"} {
+          set inst [$other getInst]
+        }
       }
     }
-  }
-  set buffered 0
-  foreach output $drivers {
-    set inst [$output getInst]
-    set net [$output getNet]
     if {[$inst getPlacementStatus] eq "LOCKED"} {
       $inst setPlacementStatus PLACED
+      incr freed
     }
-    if {[$net getSigType] eq "CLOCK" || [string match scan_enable_* [$net getName]]} {
-      continue
-    }
-    lassign [$inst getLocation] x y
-    insert_buffer -buffer_cell $slew_buffer_cell -net [$net getName] \
-      -location [list [to_microns $x] [to_microns $y]] -buffer_name slew_drive -net_name slew_drive
-    incr buffered
   }
-  puts "eco: [llength $drivers] drivers of slew misses free to resize, $buffered nets buffered at the driver"
+  puts "eco: $freed drivers of slew misses free to resize"
 }
 
 # Timing is repaired once. Slew is repaired again on the routed result,
@@ -139,13 +124,7 @@ for {set round 0} {$round < $slew_rounds} {incr round} {
   global_route -start_incremental
   hold_clock_nets 1
   hold_scan_enable_tree 1
-  # Later rounds repair only the real misses, since each new buffer
-  # reroutes nets in the crowded corners
-  if {$round == 0} {
-    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-  } else {
-    repair_design
-  }
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   if {$round == 0} {
     repair_timing -setup -setup_margin 0.0
     repair_timing -hold -hold_margin $eco_hold_margin
