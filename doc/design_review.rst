@@ -96,7 +96,7 @@ and repeaters on the long trunk wires, a trim on propagated clock
 arrivals, port clock buffers held at their pins, and the shift enable
 qualified by scan_mode. The specification was reviewed against the
 requirements alone, with the cases below. Each finding is answered from
-the layout of run R06.
+the layout of run R05.
 
 ======  ========  ==============================================  ==================================  ============================
 ID      Severity  Failing case                                    Answer                              Covered by
@@ -106,7 +106,7 @@ C-1     high      Ramp steps of (3.44 - 1.1) / 5 = 0.47 ns plus   The pair that 
                   leave 12 ps for the spread inside the groups    which is not padded. It has two
                   against the 0.6 ns local skew limit.            drivers, each for half the stage,
                                                                   and the port registers sit at
-                                                                  1.45 to 1.48 ns. Skew is measured
+                                                                  1.39 to 1.43 ns. Skew is measured
                                                                   from launch to capture pin, spread
                                                                   included.
 C-2     low       The 1.9 ns reach line of section 5.3 puts the   The body target is taken from the   clock-tree report,

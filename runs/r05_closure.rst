@@ -10,7 +10,7 @@ R05: closure of the sign-off misses
 1 What was run
 ==============
 
-Eight trial layouts, R05a to R05h, were built with ``make gds THREADS=8``
+Trial layouts, R05a to R05l, were built with ``make gds THREADS=8``
 in the working tree, one after each round of fixes. Each was judged with
 ``make clock-tree-report``, ``make trunk-budget`` and ``signoff run
 signoff/demod.toml --only slack,electrical`` (equiv as well from R05g),
@@ -50,6 +50,16 @@ R05g   44de7af   shift enable gate and tree, a tie    3.363 / 3.343    0.662    
 R05h   5d8673b   two drivers for the first ramp       3.314 / 3.331    0.559    0      none
                  stage, free drivers of slew misses,
                  port kept on its net
+R05    33c79b1   sign-off from a clean checkout of    3.314 / 3.331    0.559    0      clock-pin slew
+                 the R05h sources (section 5)                                            0.170 ns at tt
+R05i   3bd0a7a   port and tap leaves bisected, port   3.347 / 3.340    0.587    2
+                 leaves of 16, tap leaves of 30
+R05j   3bd0a7a   a buf_4 beside the driver of each    3.348 / 3.341    0.587    0      clock-pin slew
+                 remaining slew miss                                                     0.173 ns at tt
+R05k   (none)    tap leaves of 20, port leaves still  not read         n/a      12     setup -3.956 ns
+                 bisected
+R05l   3bd0a7a   port leaves back in columns (18),    3.411 / 3.417    0.574    0      clock-pin slew
+                 later slew rounds without margin                                        0.255 ns at tt
 =====  ========  ===================================  ===============  =======  =====  ===============
 
 3 Causes and fixes
@@ -119,7 +129,61 @@ Worst trunk slew (ns)                   0.749            0.378
 Hold slack, ff (ns)                     +0.098           +0.084
 ======================================  ===============  ===============
 
-5 Sign-off run
-==============
+5 Sign-off run R05
+==================
 
-To be filled from the run.
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` ran in a fresh clone of
+commit 33c79b1 beside the lock folder. The verdict was SIGNOFF FAIL with
+28 checks passed and one failed: clocks, with 33 register clock pins over
+the 0.15 ns slew limit at tt (worst 170 ps). lock passed, DRC gave 0
+markers in 1,704 s, LVS passed, and slack, electrical, equivalence and
+every other check passed::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    FAIL  clocks       30 of 33 items passed, 372 s
+            fail slew/hr/tt_025C_1v80: 170.25 ps (at most 150), u_restart_control.cfg_d[0]$_DFFE_PP0P_/CLK; 33 of 7979 pins over
+    PASS  drc          3 of 3 items passed, 1704 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL demod (not signed off): 28 passed; failed: clocks; not applicable: frozen, rebuilt, levels, faults, record
+
+Of the own checks, all passed but clock-tree-report-bad: its planted slow
+port leaf no longer met the routed wires, so the extraction of the bad
+case broke before any figure was read. The planted defect now drops that
+leaf's wires. The pins over the slew limit hung on a tap leaf whose
+column took two sinks 200 um from the rest, and on a port leaf of 20
+registers (150.3 ps). R05i to R05l mended them, and R05l also found a
+clk_sys leaf legalized outside the fence of its registers.
+
+6 Sign-off run R06
+==================
+
+``make signoff THREADS=8`` ran in a fresh clone of commit 3bd0a7a (the
+flow of R05l with every buffer of the clk_sys and clk_ring trees joined
+to the fence). It ended SIGNOFF FAIL with two checks failed::
+
+    FAIL  clocks       30 of 33 items passed, 386 s
+            fail slew/hr/tt_025C_1v80: 257.47 ps (at most 150), u_stream_fifo.u_read_side.m_axis_tdata[18]$_DFFE_PP_/CLK; 9 of 7979 pins over
+    FAIL  electrical   25 of 28 items passed, 250 s
+            fail slew/hr/ss_100C_1v60: 2 pins over; worst slew_drive25655/A 0.5649 ns (at most 0.5), load_slew25650/X 0.5648 ns (at most 0.5)
+
+The clk_sys leaf drives registers of the stream's read side that lie in
+two parts of the fence, 0.44 mm apart, and the slew repair left two pins
+in the south-west corner after its fourth round. The clock-tree report
+on the same layout put the port registers at 1.513 ns in mode lr and
+1.503 ns in shift, over the 1.5 ns limit, since the ports' leaves of 18
+registers arrive earlier than those of 20 and the body target rose.
+DRC gave 0 markers and LVS passed. record failed on one figure, the
+count of excepted endpoints (2,410 against 2,404 written from R05l), so
+the record of R05 is kept with its flow.
+
+7 Outcome
+=========
+
+R05 missed one item, the clock-pin slew at tt under two leaves, and
+passed every other check and every own check. The three attempts at that
+item (bisected leaves of 16 and 30, leaves of 20 and 18, and the fence
+join of R06) each moved a miss elsewhere, so the flow of R05 was kept and
+its miss stands in signoff/pending. What was not run: a whole sign-off of
+the final commit, whose flow equals that of 33c79b1 and whose changes
+since are the planted defect of clock-tree-report-bad, run on R05's
+layout, and the documents.

@@ -7,19 +7,30 @@
 Run table
 =========
 
-Each run below was made from a clean checkout of the commit given. WNS and
-TNS are setup figures at the slow corner (ss_100C_1v60) in mode hr, with
-lr and shift in the run's record. Hold, overflow and DRC count are given
+Each run below was made from a clean checkout of the commit given, except
+the trial layouts of R05, which were built in the working tree and are
+listed in their record. Setup is the sign-off figure setup_slack at ss in
+modes hr, lr and shift. It is 0 in every run because the clock mux's
+enable latch borrows time, so the worst flop-to-flop slack is given
+after it. Hold is the worst hold slack, at ff. Recovery and removal are
+the worst of the two in modes hr and lr. Overflow and DRC count are given
 once the stage that produces them is reached.
 
-====  ========  ===========  =========  =========  ========  ========  ========  ===============  =======================
-Run   Commit    Stage        WNS (ns)   TNS (ns)   Hold      Overflow  DRC       Area             Record
-====  ========  ===========  =========  =========  ========  ========  ========  ===============  =======================
-R01   0c3d966   synthesis    +1.574     0          n/a       n/a       n/a       452,243 um2      r01_trial_netlist.rst
-R02   0c3d966   placement    +0.218     0          n/a       n/a       n/a       core 6.23 mm2,   r01_trial_netlist.rst
-                                                                                 44.8% utilized
-R03   db02cf9   signoff      0          0          +0.046    14 edges  34 (KL)   core 6.23 mm2,   r03_first_full_pass.rst
-                                                                                 45.9% utilized
-R04   6d8cfd2   signoff      0          0          +0.098    14 edges  0         core 6.23 mm2,   r04_clean_signoff.rst
-                                                                                 45.9% utilized
-====  ========  ===========  =========  =========  ========  ========  ========  ===============  =======================
+====  ========  ===========  ===================  ========  ===============  ========  ========  ===============  ======================
+Run   Commit    Stage        Setup, ss (ns)       Hold, ff  Recovery /       Overflow  DRC       Area             Record
+                             hr / lr / shift      (ns)      removal (ns)
+====  ========  ===========  ===================  ========  ===============  ========  ========  ===============  ======================
+R01   0c3d966   synthesis    +1.574               n/a       n/a              n/a       n/a       452,243 um2      r01_trial_netlist.rst
+R02   0c3d966   placement    +0.218               n/a       n/a              n/a       n/a       core 6.23 mm2,   r01_trial_netlist.rst
+                                                                                                 44.8% utilized
+R03   db02cf9   signoff      0 / 0 / 0            +0.046    met              14 edges  34 (KL)   core 6.23 mm2,   r03_first_full_pass.rst
+                                                                                                 45.9% utilized
+R04   6d8cfd2   signoff      0 / 0 / 0            +0.098    met              14 edges  0         core 6.23 mm2,   r04_clean_signoff.rst
+                                                                                                 45.9% utilized
+R05   33c79b1   signoff      0 / 0 / 0; flop to   +0.084    +4.68 / +0.168   32 edges  0         core 6.24 mm2,   r05_closure.rst
+                             flop +0.41 / +1.00                                                  46.0% utilized
+                             / +1.00
+R06   3bd0a7a   signoff      0 / 0 / 0; flop to   +0.100    +3.60 / +0.133   58 edges  0         core 6.24 mm2,   r05_closure.rst
+                             flop +0.30 / +1.17                                                  46.0% utilized
+                             / +1.17
+====  ========  ===========  ===================  ========  ===============  ========  ========  ===============  ======================
