@@ -1,6 +1,6 @@
 .. ============================================================================
 .. design_review.rst
-.. Review findings against the plan and their cover
+.. Review findings on the architecture and their cover
 .. ============================================================================
 
 =============================
@@ -10,9 +10,9 @@ Afognak-DEMOD design review
 1 Findings
 ==========
 
-The findings below come from the Afognak-DEMOD design review of the plan,
-made before design work. Each was shown with a failing case, fixed in the
-plan or the design, and is covered by a test or a run. Severity is high
+The findings below come from the Afognak-DEMOD design review of the
+Afognak-DEMOD architecture, made before design work. Each was shown with a
+failing case, fixed in the architecture or the design, and is covered by a test or a run. Severity is high
 where the block would give wrong data or miss a limit in normal use.
 
 ======  ========  ==============================================  ==================================  ============================
@@ -58,8 +58,9 @@ DR-10   high      The P memories' clock pins span 2.2 mm of       Body balanced 
 2 Second review
 ===============
 
-A second reading of the plan against the requirements gave the cases
-below. Each was checked on the design as it stands.
+A second reading of the architecture against the Afognak-DEMOD
+requirements gave the cases below. Each was checked on the design as it
+stands.
 
 ======  ========  ==============================================  ==================================  ============================
 ID      Severity  Failing case                                    Fix                                 Covered by
@@ -78,9 +79,9 @@ R-3     medium    N = 16, the seed trace ends early after bin 9:  A seed count, 
                   bins 10 to 15 are later unwrapped against       beats that the FIFO accepts; every  short_traces
                   power-up contents with no seed flag.            bin at or above it is seeded and
                                                                   flagged
-R-4     medium    The plan's own trunk figures put G3's read      G2 and G3 moved west of the P       floorplan check, clock-tree
-                  side (x = 2,900 um, y = 800 um) at 3.64 ns,     block; every sample-domain sink     script
-                  over the 3.6 ns insertion limit.                within 0.59 x + 0.48 y of 1.9 ns
+R-4     medium    The architecture's trunk figures put G3's       G2 and G3 moved west of the P       floorplan check, clock-tree
+                  read side (x = 2,900 um, y = 800 um) at         block; every sample-domain sink     script
+                  3.64 ns, over the 3.6 ns insertion limit.       within 0.59 x + 0.48 y of 1.9 ns
 R-5     medium    N = 16 with idle time between traces: bin 15    Bin N-1 leaves with tlast as soon   bench run short_traces
                   waits for the next trace start, so a range      as it is complete
                   change in the idle time cuts a complete trace,
@@ -95,7 +96,7 @@ after the RTL freeze: one leaf level on small free taps, inverter drivers
 and repeaters on the long trunk wires, a trim on propagated clock
 arrivals, port clock buffers held at their pins, and the shift enable
 qualified by scan_mode. The specification was reviewed against the
-requirements alone, with the cases below. Each finding is answered from
+Afognak-DEMOD requirements alone, with the cases below. Each finding is answered from
 the layout of run R05.
 
 ======  ========  ==============================================  ==================================  ============================

@@ -258,6 +258,9 @@ steps of 34 bits, a 12x12 multiplier in two stages or a 32-bit add with
 its multiplexers. An SRAM gives read data after the falling edge, so each
 read is captured within half a cycle by a register beside its dout pins.
 The SRAMs have only a typical timing view, which is derated by 10%.
+A trial netlist is taken on to layout when its worst setup slack at the
+slow corner, with ideal clocks, is no worse than 5% of the period
+(-0.56 ns for clk_hr).
 
 The converter inputs are timed against the clock at its pin. With 1.0 ns
 of minimum input delay and 1.1 ns (1.5 ns at most) of clock latency at the
@@ -396,7 +399,7 @@ south               clkinv_4+clkinv_16  0.263     0.612     0.319      1.520
 south_east          clkinv_4+clkinv_16  0.152     0.479     0.183      2.000
 ==================  ==================  ========  ========  =========  ===========
 
-Against the plan of section 5.3 the mux gives its output at 0.374 ns
+Against the budget of section 5.3 the mux gives its output at 0.374 ns
 (0.24 planned), and the trunk reaches the P block taps at 2.02 ns and the
 east taps at 1.62 ns. Below the taps, the tree builder's levels take 1.05
 to 1.48 ns with the clock gate where there is one, against 0.8 ns planned,

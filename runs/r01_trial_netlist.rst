@@ -38,15 +38,15 @@ other                390        89         0       5,792
 total                48,960     7,801      9       452,243
 ===================  =========  =========  ======  ==============
 
-The requirements estimate about 38,000 instances. The same synthesis with
+The Afognak-DEMOD requirements estimate about 38,000 instances. The same synthesis with
 ``LANES`` = 1 gave 31,800 cells, which is nearer to that estimate than the
 48,960 cells of ``LANES`` = 2. One lane, however, halves the throughput to
 one sample per cycle, below the two samples per cycle that the
 requirements state and the sign-off goals hold (hr_samples_per_cycle and
 lr_samples_per_cycle at least 2). ``LANES`` stays at 2. The count is above
 the estimate mainly because the combiner's rotation CORDIC (28 bits, 14
-steps, two lanes) and the phase CORDIC (34 bits) are larger than the plan
-assumed. No logic was added or removed to move the count.
+steps, two lanes) and the phase CORDIC (34 bits) are larger than the
+Afognak-DEMOD architecture (section 4) assumed. No logic was added or removed to move the count.
 
 3 Timing
 ========
@@ -62,8 +62,9 @@ lr     +3.012            +1.868            u_restart_control configuration regis
 shift  +3.012            +2.404            u_stream_fifo read side output register
 =====  ================  ================  =================================================
 
-Every mode is above the target of the task (within about 5% of the
-period, -0.56 ns for clk_hr), so no RTL change was made for timing. The
+Every mode is above the target for a trial netlist in the Afognak-DEMOD
+specification, section 4 (no worse than 5% of the period, -0.56 ns for
+clk_hr), so no RTL change was made for timing. The
 hr figure is tight for what the clock tree and wires will add: the gauge
 differentiator's phase difference and the reference tracker's vectoring
 CORDIC stage (8.9 ns of logic at synthesis) are the first paths to watch.

@@ -82,7 +82,7 @@ The clock-tree report on the routed layout gave the figures below (ns),
 with the limits of the specification.
 
 =====  ======  =========  ==========  ============  ==========  =========
-Mode   Corner  Insertion  Local skew  Port         Mux high    Mux low
+Mode   Corner  Insertion  Local skew  Port          Mux high    Mux low
                           (sample)    registers
 =====  ======  =========  ==========  ============  ==========  =========
 hr     ss      3.696      0.615       1.262         5.598       5.513
@@ -148,13 +148,13 @@ the ECO keeps its repair. Mutants that still survive are listed in the
 testbench README, section 6.
 
 6 Sign-off report excerpt
-========================
+=========================
 
 The verdict lines of the sign-off run, as printed::
 
     N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   frozen       the configuration freezes nothing
-    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   lock         there is no lock folder, so nothing was compared
     PASS  design       14 of 14 items passed, 2 s
     PASS  size         2 of 2 items passed, 13 s
     PASS  structure    7 of 7 items passed, 32 s

@@ -72,7 +72,7 @@ delay cell it added at a first guess (0.50 ns for a cell seen to add
 0.63 ns). It never settled: in R05a middle_6 stayed at 3.93 ns against a
 target of 3.70 ns through the last three rounds. It now reads only the
 propagated clock and the measured delay of the cells in place. The trunk
-itself was near the plan (1.91 ns to the P block's taps against 2.09 ns
+itself was near its budget in the Afognak-DEMOD architecture (1.91 ns to the P block's taps against 2.09 ns
 planned), but the tree builder gave every tap group three levels, 1.15 ns
 on p_mid, which set the body target. Free groups of up to 360 sinks now
 hang one leaf level on their tap buffer (0.75 to 0.88 ns).

@@ -425,7 +425,7 @@ if {[catch {
 
   # The constraints are read in their form before the tree, so the port
   # budgets stay on the ideal clock, which no figure here uses. The built
-  # form gives them reference pins, which the sign-off helper tracks by port
+  # form gives them reference pins, which the sign-off SDC procedures track by port
   # across all modes and refuses in the second one.
   set ::clock_tree_built 0
 
