@@ -70,3 +70,72 @@ trunk-budget:
 	@FLOW_VIEWS=$(FLOW_VIEWS) TRUNK_DEF=$(DEF) TRUNK_SPEF=$(TRUNK_SPEF) \
 	  $(OPENROAD) -no_splash -threads $(THREADS) -exit scripts/trunk_budget.tcl > $(CLOCK_TREE_DIR)/trunk.log 2>&1; \
 	status=$$?; grep '^TRUNK' $(CLOCK_TREE_DIR)/trunk.log || tail -20 $(CLOCK_TREE_DIR)/trunk.log; exit $$status
+
+# ----------------------------------------------------------------------------
+# Figures for the hand-off
+# ----------------------------------------------------------------------------
+
+# One session for each corner, on the parasitics given for that corner or
+# extracted from the routed wires
+TREE_DIR    := $(BUILD)/tree_figures
+TREE_SCRIPT := scripts/tree_figures.tcl
+TREE_OUTPUT ?= $(HANDOFF_DIR)
+TREE_LAYOUT ?= layout $(DEF)
+TREE_DEFECT ?=
+TREE_TABLE  := $(TREE_OUTPUT)/tree_figures.rst $(TREE_OUTPUT)/tree_figures.csv
+
+tree_spef = $(if $(filter slow,$(1)),$(SPEF_SLOW),$(SPEF_FAST))
+
+.PHONY: tree-figures tree-figures-bad
+
+$(TREE_DIR)/slow.csv $(TREE_DIR)/fast.csv: $(TREE_DIR)/%.csv: FORCE
+	@mkdir -p $(@D)
+	@rm -f $@ $(TREE_TABLE)
+	@test -z "$(SPEF_SLOW)$(SPEF_FAST)" || test -n "$(SPEF_SLOW)" -a -n "$(SPEF_FAST)" || \
+	  { echo "tree-figures: SPEF_SLOW and SPEF_FAST must be given together"; exit 1; }
+	@FLOW_VIEWS=$(FLOW_VIEWS) TREE_DEF=$(DEF) TREE_CORNER=$* TREE_SPEF=$(call tree_spef,$*) \
+	  TREE_DIR=$(@D) TREE_DEFECT=$(TREE_DEFECT) \
+	  $(OPENROAD) -no_splash -threads $(THREADS) -exit $(TREE_SCRIPT) > $(@D)/$*.log 2>&1; \
+	status=$$?; \
+	grep -E '^(TREEFIGURES \S+ +\S+ +\S+ +\S+ +none( |$$)|TREEFIGURES (PASS|FAIL)$$|clock tree:|defect:|\[ERROR)' $(@D)/$*.log; \
+	if [ $$status -ne 0 ] || ! grep -q '^TREEFIGURES PASS$$' $(@D)/$*.log || [ ! -s $@ ]; then \
+	  grep -Eq '^TREEFIGURES (PASS|FAIL)$$' $(@D)/$*.log || tail -20 $(@D)/$*.log; \
+	  rm -f $@; exit 1; fi
+
+tree-figures: $(TREE_DIR)/slow.csv $(TREE_DIR)/fast.csv
+	@mkdir -p $(TREE_OUTPUT)
+	@python3 scripts/tree_figures_table.py --slow $(TREE_DIR)/slow.csv --fast $(TREE_DIR)/fast.csv \
+	  --layout "$(TREE_LAYOUT)" --rst $(TREE_OUTPUT)/tree_figures.rst --csv $(TREE_OUTPUT)/tree_figures.csv
+
+# The defects of the clock tree report cut an SRAM clock pin and strip two
+# nets of their wires, so no insertion delay can be measured and the
+# figures must fail without a table. The table must also refuse the rows
+# of the R05 run with an unmeasured figure, a blank count, a dash for a
+# sample clock figure and a missing row planted in them.
+TREE_BAD := tests/cases/tree_figures_bad
+
+tree-figures-bad:
+	@mkdir -p $(TREE_DIR)/bad
+	@rm -f $(TREE_DIR)/bad/*.csv $(TREE_DIR)/bad/*.log $(TREE_DIR)/bad/tree_figures.rst
+	@if $(MAKE) --no-print-directory tree-figures TREE_DIR=$(TREE_DIR)/bad TREE_OUTPUT=$(TREE_DIR)/bad \
+	    TREE_DEFECT=$(CLOCK_TREE_BAD)/defect.tcl SPEF_SLOW= SPEF_FAST= > $(TREE_DIR)/bad/make.log 2>&1; then \
+	  echo "tree-figures-bad: the figures passed a broken tree"; exit 1; fi
+	@grep -q '^TREEFIGURES FAIL$$' $(TREE_DIR)/bad/slow.log || \
+	  { echo "tree-figures-bad: the figures ended without a verdict"; tail -20 $(TREE_DIR)/bad/make.log; exit 1; }
+	@grep -h '^defect:' $(TREE_DIR)/bad/slow.log
+	@for figure in insertion_min insertion_max; do \
+	  grep -Eq "^TREEFIGURES hr +clk_hr +slow +$$figure +none" $(TREE_DIR)/bad/slow.log || \
+	    { echo "tree-figures-bad: $$figure not refused"; exit 1; }; done
+	@grep -q 'clock nets without parasitics' $(TREE_DIR)/bad/slow.log || \
+	  { echo "tree-figures-bad: the stripped nets were not found"; exit 1; }
+	@test ! -e $(TREE_DIR)/bad/tree_figures.rst || { echo "tree-figures-bad: a table was written"; exit 1; }
+	@if python3 scripts/tree_figures_table.py --slow $(TREE_BAD)/slow.csv --fast $(TREE_BAD)/fast.csv \
+	    --layout "bad rows" --rst $(TREE_DIR)/bad/tree_figures.rst --csv $(TREE_DIR)/bad/tree_figures.csv \
+	    > $(TREE_DIR)/bad/table.log 2>&1; then \
+	  echo "tree-figures-bad: the table took rows with planted faults"; exit 1; fi
+	@cat $(TREE_DIR)/bad/table.log
+	@for fault in "hr clk_hr slow insertion_max not measured" "hr clk_sys fast buffers not measured" \
+	    "lr clk_lr slow port_latency given as not applicable" "shift clk_ring fast has no row"; do \
+	  grep -q "$$fault" $(TREE_DIR)/bad/table.log || { echo "tree-figures-bad: $$fault not found"; exit 1; }; done
+	@test ! -e $(TREE_DIR)/bad/tree_figures.rst || { echo "tree-figures-bad: a table was written"; exit 1; }
+	@echo "tree-figures-bad: failed as expected"
