@@ -161,24 +161,106 @@ check-floorplan-bad: $(FLOW_BUILD)/place.def
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-# Each corner's timing view and parasitics come from a session of their own,
+# Each corner's timing views and parasitics come from a session of their own,
 # so that no view takes another corner's delays. The typical session also
-# writes the abstract, the netlist and the constraints of each mode.
-HANDOFF_DIR     ?= $(BUILD)/handoff
-HANDOFF_CORNERS := slow fast typical
-HANDOFF_LIBS    := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/demod_$(corner).lib)
+# writes the abstract and both netlists. The constraints of each mode are
+# resolved on the hand-off parasitics, one mode a session.
+HANDOFF_DIR       ?= $(BUILD)/handoff
+HANDOFF_CHECK_DIR ?= $(BUILD)/handoff_checks
+HANDOFF_MODES     := hr lr shift
+HANDOFF_CORNERS   := slow fast typical
 
-.PHONY: handoff
+# Files that other rules add to the hand-off folder
+HANDOFF_EXTRA ?=
 
-$(HANDOFF_DIR)/demod_%.lib: $(FLOW_BUILD)/final.odb $(FLOW_DIR)/handoff.tcl $(MODE_SDCS)
+HANDOFF_LIBS     := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/demod_$(mode)_$(corner).lib))
+HANDOFF_SPEFS    := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/demod_$(corner).spef)
+HANDOFF_SDCS     := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/demod_$(mode).sdc)
+HANDOFF_NETLISTS := $(HANDOFF_DIR)/demod_without_fill.v $(HANDOFF_DIR)/demod_with_fill_power.v
+HANDOFF_VIEWS    := $(HANDOFF_DIR)/demod.gds $(HANDOFF_DIR)/demod.lef $(HANDOFF_NETLISTS) \
+                    $(HANDOFF_SPEFS) $(HANDOFF_LIBS) $(HANDOFF_SDCS)
+HANDOFF_INPUTS   := $(FLOW_BUILD)/final.odb $(MODE_SDCS) $(wildcard $(FLOW_SDC_DIR)*.tcl) \
+                    $(addprefix $(FLOW_DIR)/,settings.tcl backend_settings.tcl lib.tcl backend_lib.tcl)
+
+.PHONY: handoff handoff-check-bad
+.PRECIOUS: $(FLOW_BUILD)/handoff_%.done
+
+# ----------------------------------------------------------------------------
+# Sessions
+# ----------------------------------------------------------------------------
+
+$(FLOW_BUILD)/handoff_%.done: $(HANDOFF_INPUTS) $(FLOW_DIR)/handoff.tcl
 	@mkdir -p $(@D) $(FLOW_BUILD)/logs
 	@$(FLOW_ENV) HANDOFF_CORNER=$* HANDOFF_DIR=$(HANDOFF_DIR) $(PNR) $(PNR_BATCH) $(FLOW_DIR)/handoff.tcl \
-	  > $(FLOW_BUILD)/logs/handoff_$*.log 2>&1 || { grep -E 'ERROR|FLOW ERROR' $(FLOW_BUILD)/logs/handoff_$*.log | tail -20; rm -f $@; exit 1; }
+	  > $(FLOW_BUILD)/logs/handoff_$*.log 2>&1 || { grep -E 'ERROR|FLOW ERROR' $(FLOW_BUILD)/logs/handoff_$*.log | tail -20; exit 1; }
 	@grep -h '^handoff:' $(FLOW_BUILD)/logs/handoff_$*.log
+	@touch $@
+
+# Views of each session. The recipe makes make read their dates again.
+$(foreach corner,$(HANDOFF_CORNERS),$(eval \
+  $(HANDOFF_DIR)/demod_$(corner).spef $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/demod_$(mode)_$(corner).lib): \
+    $(FLOW_BUILD)/handoff_$(corner).done ; @test -f $$@))
+$(HANDOFF_DIR)/demod.lef $(HANDOFF_NETLISTS): $(FLOW_BUILD)/handoff_typical.done
+	@test -f $@
+
+$(HANDOFF_DIR)/demod_%.sdc: $(HANDOFF_INPUTS) $(FLOW_DIR)/handoff_sdc.tcl $(HANDOFF_DIR)/demod_slow.spef \
+                            $(HANDOFF_DIR)/demod_fast.spef
+	@$(FLOW_ENV) HANDOFF_MODE=$* HANDOFF_DIR=$(HANDOFF_DIR) $(PNR) $(PNR_BATCH) $(FLOW_DIR)/handoff_sdc.tcl \
+	  > $(FLOW_BUILD)/logs/handoff_sdc_$*.log 2>&1 || { grep -E 'ERROR|FLOW ERROR' $(FLOW_BUILD)/logs/handoff_sdc_$*.log | tail -20; rm -f $@; exit 1; }
+	@grep -h '^handoff:' $(FLOW_BUILD)/logs/handoff_sdc_$*.log
 
 $(HANDOFF_DIR)/demod.gds: $(FLOW_BUILD)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-handoff: $(HANDOFF_LIBS) $(HANDOFF_DIR)/demod.gds
-	@ls -1 $(HANDOFF_DIR)
+# ----------------------------------------------------------------------------
+# Read checks
+# ----------------------------------------------------------------------------
+
+# Each view is read once by the tool that the chip team would use. The
+# record is kept in the check folder whatever the verdict, and copied to
+# the hand-off folder only when every read passed.
+HANDOFF_CHECKS := scripts/handoff_checks.py scripts/liberty_arcs.py scripts/gds_read.py \
+                  $(wildcard scripts/handoff_*.tcl)
+HANDOFF_CHECK_ARGS = --work $(HANDOFF_CHECK_DIR) --sta $(STA) --openroad $(OPENROAD) --python-exe $(PYTHON_EXE) \
+                     --threads $(THREADS) --kit $(KIT_REF) --views $(FLOW_VIEWS) --layout-def $(FLOW_BUILD)/final.def \
+                     --constraints $(FLOW_SDC_DIR) --top-ports $(HANDOFF_DIR)/demod_without_fill.v
+
+$(HANDOFF_DIR)/read_checks.txt: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS) $(FLOW_BUILD)/final.def
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	@python3 scripts/liberty_arcs.py $(foreach mode,$(HANDOFF_MODES),$(mode)=$(HANDOFF_DIR)/demod_$(mode)_slow.lib) \
+	  > $(HANDOFF_CHECK_DIR)/mode_arcs.txt
+	@grep -h ' / ' $(HANDOFF_CHECK_DIR)/mode_arcs.txt
+	python3 scripts/handoff_checks.py $(HANDOFF_CHECK_ARGS) --output $(HANDOFF_CHECK_DIR)/read_checks.txt \
+	  --gds $(HANDOFF_DIR)/demod.gds --lef $(HANDOFF_DIR)/demod.lef \
+	  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),--liberty $(mode),$(corner),$(HANDOFF_DIR)/demod_$(mode)_$(corner).lib)) \
+	  --netlist without_fill,$(HANDOFF_DIR)/demod_without_fill.v --netlist with_fill_power,$(HANDOFF_DIR)/demod_with_fill_power.v \
+	  $(foreach corner,$(HANDOFF_CORNERS),--spef $(corner),$(HANDOFF_DIR)/demod_$(corner).spef) \
+	  $(foreach mode,$(HANDOFF_MODES),--sdc $(mode),$(HANDOFF_DIR)/demod_$(mode).sdc)
+	cp $(HANDOFF_CHECK_DIR)/read_checks.txt $@
+
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/read_checks.txt $(HANDOFF_EXTRA)
+	@ls -l $(HANDOFF_DIR)
+
+# A constraints file that sources a file of this machine, and an abstract
+# that lost a pin, must both fail their reads
+HANDOFF_BAD_DIR := $(BUILD)/handoff_bad
+
+handoff-check-bad: $(HANDOFF_DIR)/demod.lef $(HANDOFF_DIR)/demod_hr.sdc $(HANDOFF_DIR)/demod_hr_typical.lib \
+                   $(HANDOFF_DIR)/demod_without_fill.v
+	@rm -rf $(HANDOFF_BAD_DIR)
+	@mkdir -p $(HANDOFF_BAD_DIR)
+	@sed '/^current_design/i source /opt/signoff/sdc.tcl' $(HANDOFF_DIR)/demod_hr.sdc > $(HANDOFF_BAD_DIR)/demod_hr.sdc
+	@awk '/^  PIN adc_valid$$/ { skip = 1 } !skip { print } /^  END adc_valid$$/ { skip = 0 }' \
+	  $(HANDOFF_DIR)/demod.lef > $(HANDOFF_BAD_DIR)/demod.lef
+	@if python3 scripts/handoff_checks.py $(HANDOFF_CHECK_ARGS) --work $(HANDOFF_BAD_DIR)/work \
+	    --output $(HANDOFF_BAD_DIR)/read_checks.txt --lef $(HANDOFF_BAD_DIR)/demod.lef \
+	    --liberty hr,typical,$(HANDOFF_DIR)/demod_hr_typical.lib --sdc hr,$(HANDOFF_BAD_DIR)/demod_hr.sdc \
+	    > $(HANDOFF_BAD_DIR)/checks.log 2>&1; then \
+	  echo "handoff-check-bad: the read checks passed bad views"; exit 1; fi
+	@grep -q '^demod.lef  *FAIL .*adc_valid' $(HANDOFF_BAD_DIR)/read_checks.txt || \
+	  { echo "handoff-check-bad: the missing pin was not reported"; exit 1; }
+	@grep -q '^demod_hr.sdc  *FAIL .*source' $(HANDOFF_BAD_DIR)/read_checks.txt || \
+	  { echo "handoff-check-bad: the sourced file was not reported"; exit 1; }
+	@cat $(HANDOFF_BAD_DIR)/read_checks.txt
+	@echo "handoff-check-bad: failed as expected"

@@ -9,10 +9,11 @@ source $flow_dir/backend_settings.tcl
 source $flow_dir/lib.tcl
 source $flow_dir/backend_lib.tcl
 
-set corner     $::env(HANDOFF_CORNER)
-set output_dir $::env(HANDOFF_DIR)
+set corner             $::env(HANDOFF_CORNER)
+set output_dir         $::env(HANDOFF_DIR)
+set obstruction_layers {met1 met2 met3 met4}
 file mkdir $output_dir
-set_thread_count $backend_thread_count
+set_thread_count $thread_count
 
 foreach {name pvt rules} [concat $timing_corners $typical_corner] {
   if {$name eq $corner} {
@@ -42,12 +43,29 @@ foreach master $sram_masters {
 read_db [file join $::env(FLOW_BUILD) final.odb]
 
 # ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+set spef [file join $output_dir demod_$corner.spef]
+extract_parasitics -ext_model_file $rc_rules_dir/rules.openrcx.sky130A.$rules.calibre
+write_spef $spef
+
+foreach mode $timing_modes {
+  set_mode $mode
+}
+foreach mode $timing_modes {
+  define_scene ${mode}_$corner -mode $mode -liberty $libraries
+  read_spef -corner ${mode}_$corner $spef
+}
+
+# ----------------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------------
 
 # The driver cells of the constraints would go into every arc of the
 # timing view, where the next level adds its own drivers, so they are left
-# out while the constraints are read
+# out while the constraints are read. The parasitics are read first, since
+# the port budgets count from the clock arrival at a register.
 rename set_driving_cell constraints_set_driving_cell
 proc set_driving_cell {args} {}
 
@@ -57,44 +75,80 @@ foreach mode $timing_modes {
   set_mode $mode
   read_sdc_strict [mode_sdc $mode]
 }
-foreach mode $timing_modes {
-  define_scene ${mode}_$corner -mode $mode -liberty $libraries
-}
 
 rename set_driving_cell {}
 rename constraints_set_driving_cell set_driving_cell
 
 # ----------------------------------------------------------------------------
-# Parasitics
+# Timing views
 # ----------------------------------------------------------------------------
 
-set spef [file join $output_dir demod_$corner.spef]
-extract_parasitics -ext_model_file $rc_rules_dir/rules.openrcx.sky130A.$rules.calibre
-write_spef $spef
 foreach mode $timing_modes {
-  read_spef -corner ${mode}_$corner $spef
+  write_timing_model -scene ${mode}_$corner -library_name demod_${mode}_$corner \
+    [file join $output_dir demod_${mode}_$corner.lib]
 }
 
 # ----------------------------------------------------------------------------
-# Timing view
-# ----------------------------------------------------------------------------
-
-# The view is written for mode hr, the first mode
-set first_mode [lindex $timing_modes 0]
-write_timing_model -scene ${first_mode}_$corner -library_name demod_$corner \
-  [file join $output_dir demod_$corner.lib]
-
-# ----------------------------------------------------------------------------
-# Abstract, netlist and constraints
+# Abstract and netlists
 # ----------------------------------------------------------------------------
 
 if {$corner eq [lindex $typical_corner 0]} {
-  write_abstract_lef -bloat_occupied_layers [file join $output_dir demod.lef]
-  write_verilog -remove_cells [lsearch -all -inline -glob $filler_cells *] \
-    [file join $output_dir demod.v]
-  foreach mode $timing_modes {
-    write_sdc -mode $mode [file join $output_dir demod_$mode.sdc]
+  # The supply pins of the layout are cut where the straps meet the die
+  # edge. Each strap is added to its pin here, in this session only, so the
+  # abstract gives the chip the whole grid to strap onto, and met5 needs no
+  # obstruction.
+  set block [ord::get_db_block]
+  foreach net [list $power_net $ground_net] {
+    set bterm [$block findBTerm $net]
+    set straps 0
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia] || [[$wire getTechLayer] getName] ni $strap_layers} {
+          continue
+        }
+        set pin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $pin [$wire getTechLayer] [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]
+        $pin setPlacementStatus FIRM
+        incr straps
+      }
+    }
+    puts "handoff: $straps straps added to pin $net"
   }
+
+  set abstract [file join $output_dir demod.lef]
+  write_abstract_lef -bloat_occupied_layers $abstract
+
+  # Obstructions are kept on the signal layers only. The wells and li1 lie
+  # inside the cells, and met5 holds nothing but the straps.
+  set file [open $abstract]
+  set lines [split [read $file] \n]
+  close $file
+  set kept {}
+  set in_obstruction 0
+  set keep_layer 1
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set in_obstruction 1
+    } elseif {$in_obstruction && [regexp {^\s*END\s*$} $line]} {
+      set in_obstruction 0
+      set keep_layer 1
+    } elseif {$in_obstruction && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+      set keep_layer [expr {$layer in $obstruction_layers}]
+    }
+    if {$keep_layer} {
+      lappend kept $line
+    }
+  }
+  set file [open $abstract w]
+  puts -nonewline $file [join $kept \n]
+  close $file
+
+  # Logic only, for simulation and timing at the chip
+  write_verilog -remove_cells [concat $filler_cells $tap_master] \
+    [file join $output_dir demod_without_fill.v]
+
+  # Every cell with its supply pins, for the chip's LVS
+  write_verilog -include_pwr_gnd [file join $output_dir demod_with_fill_power.v]
 }
 
 puts "handoff: $corner views written to $output_dir"
