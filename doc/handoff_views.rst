@@ -119,10 +119,12 @@ block alone times as it was closed.
 6 Read checks
 =============
 
-Each view is read as the table below gives. The script that runs them
-stops at the first of these faults: a tool that does not start or exits
-non-zero, a report line that is missing, a warning or error while the view
-is read, or a figure outside its bound.
+Each view is read as the table below gives. A read fails when its tool
+does not start, exits non-zero or runs over 15 minutes, when a report line
+that it needs is missing, when a figure lies outside its bound, or when the
+view gives an error as it is read (for SPEF and SDC, a warning as well).
+Every verdict is kept in build/handoff_checks/read_checks.txt, and the copy
+in the hand-off folder is made only when all reads passed.
 
 ==================  ===================  =================================================
 View                Tool                 Check
