@@ -61,6 +61,10 @@ endef
 
 FORCE:
 
+# The clock-tree figures join the hand-off views, measured on the hand-off
+# parasitics
+HANDOFF_EXTRA = $(HANDOFF_DIR)/tree_figures.rst
+
 include tools/tools.mk
 include flow/flow.mk
 include tb/bench.mk

@@ -107,6 +107,11 @@ tree-figures: $(TREE_DIR)/slow.csv $(TREE_DIR)/fast.csv
 	@python3 scripts/tree_figures_table.py --slow $(TREE_DIR)/slow.csv --fast $(TREE_DIR)/fast.csv \
 	  --layout "$(TREE_LAYOUT)" --rst $(TREE_OUTPUT)/tree_figures.rst --csv $(TREE_OUTPUT)/tree_figures.csv
 
+$(HANDOFF_DIR)/tree_figures.rst: $(HANDOFF_DIR)/demod_slow.spef $(HANDOFF_DIR)/demod_fast.spef $(DEF)
+	@$(MAKE) --no-print-directory tree-figures SPEF_SLOW=$(HANDOFF_DIR)/demod_slow.spef \
+	  SPEF_FAST=$(HANDOFF_DIR)/demod_fast.spef TREE_OUTPUT=$(HANDOFF_DIR) \
+	  TREE_LAYOUT="hand-off layout of commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown)"
+
 # The defects of the clock tree report cut an SRAM clock pin and strip two
 # nets of their wires, so no insertion delay can be measured and the
 # figures must fail without a table. The table must also refuse the rows
