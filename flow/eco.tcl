@@ -148,6 +148,306 @@ for {set round 0} {$round < $slew_rounds} {incr round} {
 }
 
 # ----------------------------------------------------------------------------
+# Clock-pin slew at the typical corner
+# ----------------------------------------------------------------------------
+
+# The timer wants a corner for each library once there are several, so the
+# typical Liberty is read for the first scene. The typical scenes name their
+# own libraries, and the slow and fast scenes keep theirs.
+lassign $typical_corner typical_name typical_pvt typical_rules
+read_liberty -corner [[lindex [get_scenes] 0] name] $liberty_dir/sky130_fd_sc_hd__$typical_pvt.lib
+set typical_libraries [list sky130_fd_sc_hd__$typical_pvt]
+foreach master $sram_masters {
+  lappend typical_libraries ${master}_TT_1p8V_25C_lib
+}
+set typical_scenes {}
+foreach mode $timing_modes {
+  define_scene ${mode}_$typical_name -mode $mode -liberty $typical_libraries
+  lappend typical_scenes ${mode}_$typical_name
+}
+
+proc extract_typical {prefix} {
+  global typical_corner typical_scenes rc_rules_dir
+  lassign $typical_corner name pvt rules
+  extract_parasitics -ext_model_file $rc_rules_dir/rules.openrcx.sky130A.$rules.calibre
+  write_spef $prefix.$name.spef
+  foreach scene $typical_scenes {
+    read_spef -corner $scene $prefix.$name.spef
+  }
+}
+
+proc typical_slew {pin} {
+  with_output_to_variable report {report_slews -scenes $::typical_scenes -digits 4 $pin}
+  if {![regexp {\^ [0-9.]+:([0-9.]+) v [0-9.]+:([0-9.]+)} $report -> rise fall]} {
+    flow_error "no typical slew at [get_full_name $pin]"
+  }
+  return [expr {max($rise, $fall)}]
+}
+
+# Worst typical slew over the register clock pins of each net, as
+# net -> {slew pin pins over_target over_limit}. SRAM clock pins are left
+# out, as sign-off counts register clock pins only.
+proc clock_pin_slews {} {
+  global clock_slew_target clock_slew_limit
+  set slews [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    set worst 0.0
+    set worst_pin ""
+    set pins 0
+    set over_target 0
+    set over_limit 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm getIoType] ne "INPUT" || [[$iterm getMTerm] getSigType] ne "CLOCK" ||
+          [[$inst getMaster] isBlock]} {
+        continue
+      }
+      set name [$inst getName]/[[$iterm getMTerm] getName]
+      set pin [sta::find_pin $name]
+      if {$pin eq "NULL" || $pin eq ""} {
+        flow_error "clock pin $name is unknown to the timer"
+      }
+      set slew [typical_slew $pin]
+      incr pins
+      incr over_target [expr {$slew > $clock_slew_target}]
+      incr over_limit [expr {$slew > $clock_slew_limit}]
+      if {$slew > $worst} {
+        set worst $slew
+        set worst_pin [plain_name $name]
+      }
+    }
+    if {$pins} {
+      dict set slews [$net getName] [list $worst $worst_pin $pins $over_target $over_limit]
+    }
+  }
+  if {![dict size $slews]} {
+    flow_error "no register clock pins found"
+  }
+  return $slews
+}
+
+proc report_clock_pin_slews {slews label} {
+  global clock_slew_target clock_slew_limit
+  set pins 0
+  set over_target 0
+  set over_limit 0
+  set worst 0.0
+  set worst_pin ""
+  foreach {net info} [lsort -stride 2 -index {1 0} -real -decreasing $slews] {
+    lassign $info slew pin count target limit
+    incr pins $count
+    incr over_target $target
+    incr over_limit $limit
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin $pin
+    }
+    if {$slew > $clock_slew_target} {
+      puts [format "clock slew %s: %-34s %3d pins, %3d over %.3f ns, worst %.4f ns at %s" \
+        $label $net $count $target $clock_slew_target $slew $pin]
+    }
+  }
+  puts [format "clock slew %s: %d register clock pins, worst %.4f ns at %s, %d over %.3f ns, %d over %.3f ns" \
+    $label $pins $worst $worst_pin $over_target $clock_slew_target $over_limit $clock_slew_limit]
+  return $over_limit
+}
+
+# The port and ramp leaves lie in rows that are full, where a wider driver
+# was legalized up to 142 um away and took the clock root's wire with it.
+# Logic cells beside a resized or new driver are therefore set free to make
+# room for it, and those that move are routed again. Registers stay, since
+# their clock nets would change, and so does the scan enable tree, which is
+# placed for slew where it is built.
+set neighbour_reach 20.0
+set neighbour_rows  2
+set freed_neighbours {}
+
+proc free_neighbours {inst} {
+  global neighbour_reach neighbour_rows
+  set block [ord::get_db_block]
+  set box [$inst getBBox]
+  set reach [to_dbu $neighbour_reach]
+  set height [expr {$neighbour_rows * [[$inst getMaster] getHeight]}]
+  set x_min [expr {[$box xMin] - $reach}]
+  set x_max [expr {[$box xMax] + $reach}]
+  set y_min [expr {[$box yMin] - $height}]
+  set y_max [expr {[$box yMax] + $height}]
+  foreach other [$block getInsts] {
+    if {$other eq $inst || [$other getPlacementStatus] ne "LOCKED"} {
+      continue
+    }
+    set other_box [$other getBBox]
+    if {[$other_box xMax] <= $x_min || [$other_box xMin] >= $x_max ||
+        [$other_box yMax] <= $y_min || [$other_box yMin] >= $y_max} {
+      continue
+    }
+    if {[[$other getMaster] getType] ne "CORE" || [on_clock_net $other] ||
+        [string match scan_enable_buffer_* [$other getName]]} {
+      continue
+    }
+    $other setPlacementStatus PLACED
+    lappend ::freed_neighbours [list $other {*}[$other getLocation]]
+  }
+}
+
+proc on_clock_net {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Signal nets of the freed cells that moved
+proc moved_neighbour_nets {} {
+  set nets {}
+  set moved 0
+  set farthest 0
+  foreach item $::freed_neighbours {
+    lassign $item inst x y
+    lassign [$inst getLocation] new_x new_y
+    if {$new_x == $x && $new_y == $y} {
+      continue
+    }
+    incr moved
+    set farthest [expr {max($farthest, abs($new_x - $x) + abs($new_y - $y))}]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend nets $net
+      }
+    }
+  }
+  puts [format "clock slew: %d of %d freed cells moved, the farthest by %.1f um" \
+    $moved [llength $::freed_neighbours] [to_microns $farthest]]
+  set ::freed_neighbours {}
+  return $nets
+}
+
+# A leaf driver becomes the next stronger leaf cell if there is one.
+# Otherwise a copy of it on the same parent net takes the half of the sinks
+# farther from it, split across the longer side of their box, and sits at
+# their centroid. Returns the nets whose pins changed.
+proc mend_clock_slew {net_name} {
+  global leaf_cells
+  set block [ord::get_db_block]
+  set net [$block findNet $net_name]
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      set driver [$iterm getInst]
+    } elseif {[$iterm getIoType] eq "INPUT"} {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || ![is_buffer $driver] || [$driver findITerm A] eq "NULL"} {
+    puts "clock slew: $net_name has no buffer driver and is left as it is"
+    return {}
+  }
+  set parent [[$driver findITerm A] getNet]
+  set master [[$driver getMaster] getName]
+  set index [lsearch -exact $leaf_cells $master]
+  if {$index >= 0 && $index < [llength $leaf_cells] - 1} {
+    set stronger [lindex $leaf_cells [expr {$index + 1}]]
+    $driver swapMaster [[ord::get_db] findMaster $stronger]
+    $driver setPlacementStatus PLACED
+    free_neighbours $driver
+    puts "clock slew: [$driver getName] from $master to $stronger"
+    return [list $net $parent]
+  }
+
+  if {[llength $loads] < 2} {
+    puts "clock slew: $net_name has a single sink and is left as it is"
+    return {}
+  }
+  set keyed {}
+  foreach iterm $loads {
+    lappend keyed [list {*}[pin_center $iterm] $iterm]
+  }
+  set xs [lmap item $keyed {lindex $item 0}]
+  set ys [lmap item $keyed {lindex $item 1}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set keyed [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $keyed]
+  set half [expr {[llength $keyed] / 2}]
+  lassign [$driver getLocation] driver_x driver_y
+  set far {}
+  set far_distance -1
+  foreach group [list [lrange $keyed 0 [expr {$half - 1}]] [lrange $keyed $half end]] {
+    set x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 0}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group]}]
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$distance > $far_distance} {
+      set far $group
+      set far_distance $distance
+      set far_x $x
+      set far_y $y
+    }
+  }
+  set copy [create_buffer $master [$driver getName]_split $far_x $far_y $parent]
+  free_neighbours $copy
+  set copy_net [[$copy findITerm X] getNet]
+  foreach item $far {
+    set iterm [lindex $item 2]
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  puts [format "clock slew: %s takes %d of %d sinks of %s at (%.1f, %.1f) um" [$copy getName] \
+    [llength $far] [llength $keyed] $net_name [to_microns $far_x] [to_microns $far_y]]
+  return [list $net $parent]
+}
+
+# Sign-off holds register clock pins to 0.15 ns at the typical corner. The
+# flow mends every leaf over 0.135 ns, since its extraction read the two
+# misses of R05 at 98% and 105% of the sign-off figures.
+set clock_slew_target 0.135
+set clock_slew_limit  0.150
+set clock_slew_rounds 2
+
+extract_typical $spef_prefix
+set slews [clock_pin_slews]
+report_clock_pin_slews $slews before
+for {set round 0} {$round < $clock_slew_rounds} {incr round} {
+  set over {}
+  dict for {net info} $slews {
+    if {[lindex $info 3]} {
+      lappend over $net
+    }
+  }
+  if {![llength $over]} {
+    break
+  }
+
+  set locked [lock_placed_cells]
+  global_route -start_incremental
+  set touched {}
+  foreach net $over {
+    lappend touched {*}[mend_clock_slew $net]
+  }
+  place_new_cells $locked
+  lappend touched {*}[moved_neighbour_nets]
+  foreach net [lsort -unique $touched] {
+    drop_wire $net
+  }
+  global_route -end_incremental
+
+  detailed_route -output_drc [file join $report_dir eco_drc.rpt] \
+    -droute_end_iter $route_end_iteration -verbose 1
+  repair_routed_antennas $report_dir eco
+
+  extract_corners $spef_prefix
+  extract_typical $spef_prefix
+  set slews [clock_pin_slews]
+  report_clock_pin_slews $slews "round $round"
+}
+if {[report_clock_pin_slews $slews after]} {
+  flow_error "register clock pins over $clock_slew_limit ns of slew at the typical corner"
+}
+
+# ----------------------------------------------------------------------------
 # Checks and reports
 # ----------------------------------------------------------------------------
 
