@@ -151,7 +151,7 @@ placed-equiv: $(FLOW_BUILD)/place.v
 # The project's own checks on the layout, each run to its verdict even where
 # an earlier one failed. A summary line for each goes to the summary file.
 OWN_SUMMARY := $(BUILD)/own/summary.txt
-OWN_CHECKS  := check-floorplan check-floorplan-bad clock-tree-report clock-tree-report-bad \
+OWN_CHECKS  := check-floorplan check-floorplan-bad clock-tree-report clock-tree-report-bad tree-figures-bad \
                scan-shift scan-shift-bad scan-capture-bad four-state four-state-netlist clock-switch
 OWN_ARGS    := NETLIST=$(FLOW_BUILD)/final.v FOUR_STATE_NETLIST=$(FLOW_BUILD)/final.v
 
