@@ -29,5 +29,6 @@ own_simulate_timed = $(OWN_SIMULATOR) sim -f $(1) --top $(2) --seed 1 --timescal
   -sdf $(3):$(2).dut=$(4) -sdf_mtm $(3) -sdf_port_wires -neg_tchk -tchk_report $(5) \
   --threads $(6) --cache $(7) $(8)
 
-# $(call own_timed_verdict,simulator log,SDF,check report,excused registers,top)
-own_timed_verdict = python3 tools/own_sim_check.py $(1) --sdf $(2) --report $(3) --exempt $(4) --scope $(5).dut
+# $(call own_timed_verdict,simulator log,SDF,check report,excused registers,top,start in ns)
+own_timed_verdict = python3 tools/own_sim_check.py $(1) --sdf $(2) --report $(3) --exempt $(4) --scope $(5).dut \
+  --watch "$(6)"

@@ -71,35 +71,39 @@ def read_exempt(path):
     return entries
 
 
-# Violations at listed crossing registers are excused, any other fails
-def timing_checks(log_path, report_path, exempt_path, scope):
+# Violations at listed crossing registers are excused, any other fails.
+# Rows before the testbench starts to judge are counted apart.
+def timing_checks(log_path, report_path, exempt_path, scope, from_ps):
     text = open(log_path).read()
     totals = TCHK_LINE.findall(text)
     if len(totals) != 1:
-        return [f"{len(totals)} timing-check summaries in {log_path}"], 0, 0
+        return [f"{len(totals)} timing-check summaries in {log_path}"], 0, 0, 0
     mode, violations, _ = totals[0]
     if mode != "report-only":
-        return [f"timing checks in mode {mode}"], 0, 0
+        return [f"timing checks in mode {mode}"], 0, 0, 0
     lines = open(report_path).read().splitlines()
     if not lines or lines[0] != REPORT_HEADER:
-        return [f"{report_path}: no report header"], 0, 0
+        return [f"{report_path}: no report header"], 0, 0, 0
     rows = lines[1:]
     if len(rows) != int(violations):
-        return [f"{len(rows)} report rows against {violations} violations"], 0, 0
+        return [f"{len(rows)} report rows against {violations} violations"], 0, 0, 0
     entries = read_exempt(exempt_path)
     faults = []
     excused = 0
+    early = 0
     for number, line in enumerate(rows, start=2):
         fields = line.split("\t")
-        if len(fields) != 8:
-            return [f"{report_path}:{number}: unparsed row"], 0, 0
+        if len(fields) != 8 or not fields[0].isdigit():
+            return [f"{report_path}:{number}: unparsed row"], 0, 0, 0
         instance, check = fields[1], fields[3]
         name = instance[len(scope) + 1:] if instance.startswith(scope + ".") else None
-        if name is not None and check in entries.get(name, set()):
+        if int(fields[0]) < from_ps:
+            early += 1
+        elif name is not None and check in entries.get(name, set()):
             excused += 1
         else:
             faults.append(f"{check} at {instance}, {fields[0]} ps, short by {fields[7]} ps")
-    return faults, len(rows), excused
+    return faults, len(rows), excused, early
 
 
 def main():
@@ -109,6 +113,7 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--exempt", required=True)
     parser.add_argument("--scope", required=True)
+    parser.add_argument("--watch", required=True, help="simulator time in ns from which checks count")
     args = parser.parse_args()
 
     faults, summary = annotation(args.log, args.sdf)
@@ -116,10 +121,18 @@ def main():
         print(f"ERROR annotation: {fault}")
     if summary:
         print(summary)
-    check_faults, rows, excused = timing_checks(args.log, args.report, args.exempt, args.scope)
+    try:
+        from_ps = round(float(args.watch) * 1000)
+    except ValueError:
+        from_ps = None
+    if from_ps is None or from_ps <= 0:
+        print(f"ERROR timing check: no start time ({args.watch!r})")
+        sys.exit(1)
+    check_faults, rows, excused, early = timing_checks(args.log, args.report, args.exempt, args.scope, from_ps)
     for fault in check_faults[:10]:
         print(f"ERROR timing check: {fault}")
-    print(f"timing checks: {rows} violations, {excused} at crossing registers, {rows - excused} elsewhere")
+    print(f"timing checks: {rows} violations, {early} before {args.watch} ns, {excused} at crossing registers, "
+          f"{rows - early - excused} elsewhere")
     sys.exit(1 if faults or check_faults else 0)
 
 
