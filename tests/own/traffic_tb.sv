@@ -15,7 +15,10 @@ module traffic_tb #(
   localparam real SYS_HALF  = 13.333 / 2.0;
   localparam real RING_HALF = 20.0;
   localparam real MIN_PHASE = 5.5;
-  localparam real MAX_PHASE = LR_HALF + 0.01;
+
+  // Rise and fall through the timed mux differ, so a netlist run widens
+  // the longest phase allowed without a leg start (+phase_margin_ns)
+  real phase_margin = 0.01;
 
   localparam logic [7:0] CONTROL = 8'h01;
   localparam logic [7:0] STATUS  = 8'h02;
@@ -156,7 +159,12 @@ module traffic_tb #(
   logic         ring_out_valid;
   logic [7:0]   scan_out;
 
-  demod #(.LANES(LANES)) dut (
+  // A netlist has its parameters fixed and takes none
+`ifndef DUT_PARAMETERS
+  `define DUT_PARAMETERS #(.LANES(LANES))
+`endif
+
+  demod `DUT_PARAMETERS dut (
     .clk_hr          (clk_hr),
     .clk_lr          (clk_lr),
     .scan_clk        (scan_clk),
@@ -188,15 +196,58 @@ module traffic_tb #(
   // Probes inside the design
   // ==========================================================================
 
-  wire clk_sample = dut.u_clock_mux.clk_out;
-  wire hr_on      = dut.u_clock_mux.hr_on;
-  wire lr_on      = dut.u_clock_mux.lr_on;
-  wire busy       = dut.u_restart_control.busy;
+  // A netlist run reads a file of these macros ahead of this one, with each
+  // probe on a cell pin, since the flat netlist keeps no RTL nets
+`ifndef PROBES_DEFINED
+  `define PROBE_CLK_OUT          dut.u_clock_mux.clk_out
+  `define PROBE_HR_ON            dut.u_clock_mux.hr_on
+  `define PROBE_LR_ON            dut.u_clock_mux.lr_on
+  `define PROBE_HR_GATE_ENABLE   dut.u_clock_mux.u_hr_leg.gate_enable
+  `define PROBE_LR_GATE_ENABLE   dut.u_clock_mux.u_lr_leg.gate_enable
+  `define PROBE_LEG_START_TOGGLE dut.u_clock_mux.leg_start_toggle
+  `define PROBE_RATE_SYNCED      dut.u_clock_mux.rate_synced
+  `define PROBE_REQUEST          dut.u_clock_mux.request
+  `define PROBE_HR_SYNC_SECOND   dut.u_clock_mux.u_hr_leg.sync_second
+  `define PROBE_LR_SYNC_SECOND   dut.u_clock_mux.u_lr_leg.sync_second
+  `define PROBE_BUSY             dut.u_restart_control.busy
+  `define PROBE_RESTART          dut.u_restart_control.restart
+  `define PROBE_CFG_RATE         dut.u_restart_control.cfg_rate
+  `define PROBE_CFG_K            dut.u_restart_control.cfg_k
+  `define PROBE_CFG_G            dut.u_restart_control.cfg_g
+  `define PROBE_CFG_D            dut.u_restart_control.cfg_d
+  `define PROBE_CFG_N            dut.u_restart_control.cfg_n
+  `define PROBE_PORT_VALID       dut.u_input_stage.port_valid
+  `define PROBE_PORT_HOLD        dut.u_input_stage.port_hold
+  `define PROBE_RAMP_START       dut.u_input_stage.ramp_start[1]
+`endif
+
+  wire        clk_sample       = `PROBE_CLK_OUT;
+  wire        hr_on            = `PROBE_HR_ON;
+  wire        lr_on            = `PROBE_LR_ON;
+  wire        hr_gate_enable   = `PROBE_HR_GATE_ENABLE;
+  wire        lr_gate_enable   = `PROBE_LR_GATE_ENABLE;
+  wire [1:0]  leg_start_toggle = `PROBE_LEG_START_TOGGLE;
+  wire        rate_synced      = `PROBE_RATE_SYNCED;
+  wire        request          = `PROBE_REQUEST;
+  wire        hr_sync_second   = `PROBE_HR_SYNC_SECOND;
+  wire        lr_sync_second   = `PROBE_LR_SYNC_SECOND;
+  wire        busy             = `PROBE_BUSY;
+  wire        restart          = `PROBE_RESTART;
+  wire        cfg_rate         = `PROBE_CFG_RATE;
+  wire [15:0] cfg_k            = `PROBE_CFG_K;
+  wire [15:0] cfg_g            = `PROBE_CFG_G;
+  wire [15:0] cfg_d            = `PROBE_CFG_D;
+  wire [15:0] cfg_n            = `PROBE_CFG_N;
+  wire        port_valid       = `PROBE_PORT_VALID;
+  wire        port_hold        = `PROBE_PORT_HOLD;
+  wire        ramp_start       = `PROBE_RAMP_START;
 
   // Mux output phases. Only a hand-over, which starts a leg, may hold the
   // output low for longer than a half period of clk_lr.
   realtime last_change    = 0;
   realtime shortest       = 1.0e9;
+  realtime shortest_high  = 1.0e9;
+  realtime shortest_low   = 1.0e9;
   int      phases         = 0;
   bit      watch_mux      = 0;
   int      leg_starts     = 0;
@@ -210,10 +261,14 @@ module traffic_tb #(
         report("sample clock is unknown");
       if (phases > 0 && width < shortest)
         shortest = width;
+      if (phases > 0 && !clk_sample && width < shortest_high)
+        shortest_high = width;
+      if (phases > 0 && clk_sample && width < shortest_low)
+        shortest_low = width;
       if (phases > 0 && width < MIN_PHASE)
         report($sformatf("sample clock %s phase of %0.3f ns, from %0.3f ns", clk_sample ? "low" : "high",
                          width, last_change));
-      if (phases > 0 && width > MAX_PHASE && (!clk_sample || leg_starts == starts_at_fall))
+      if (phases > 0 && width > LR_HALF + phase_margin && (!clk_sample || leg_starts == starts_at_fall))
         report($sformatf("sample clock %s for %0.3f ns from %0.3f ns, with no leg start",
                          clk_sample ? "low" : "high", width, last_change));
       if (!clk_sample)
@@ -223,11 +278,34 @@ module traffic_tb #(
     last_change = $realtime;
   end
 
-  always @(hr_on or lr_on or dut.u_clock_mux.u_hr_leg.gate_enable or dut.u_clock_mux.u_lr_leg.gate_enable) begin
+  // Phases at the clock pin of the latest sample register, for the record
+`ifdef PROBE_FAR_CLK
+  wire     clk_far        = `PROBE_FAR_CLK;
+  realtime far_change     = 0;
+  realtime far_short_high = 1.0e9;
+  realtime far_short_low  = 1.0e9;
+  int      far_phases     = 0;
+
+  always @(clk_far) begin
+    realtime width;
+    width = $realtime - far_change;
+    if (watch_mux) begin
+      if ($isunknown(clk_far))
+        report("far sample clock pin is unknown");
+      if (far_phases > 0 && !clk_far && width < far_short_high)
+        far_short_high = width;
+      if (far_phases > 0 && clk_far && width < far_short_low)
+        far_short_low = width;
+      far_phases++;
+    end
+    far_change = $realtime;
+  end
+`endif
+
+  always @(hr_on or lr_on or hr_gate_enable or lr_gate_enable) begin
     if (watch_mux && hr_on === 1'b1 && lr_on === 1'b1)
       report("both clock legs on");
-    if (watch_mux && dut.u_clock_mux.u_hr_leg.gate_enable === 1'b1
-        && dut.u_clock_mux.u_lr_leg.gate_enable === 1'b1)
+    if (watch_mux && hr_gate_enable === 1'b1 && lr_gate_enable === 1'b1)
       report("both clock leg gates enabled");
   end
 
@@ -236,7 +314,7 @@ module traffic_tb #(
   bit      start_seen  = 0;
   int      start_edges = 0;
 
-  always @(dut.u_clock_mux.leg_start_toggle) begin
+  always @(leg_start_toggle) begin
     if (watch_mux) begin
       leg_starts++;
       start_seen = 1;
@@ -367,21 +445,19 @@ module traffic_tb #(
   // Words taken, restarts and trace starts
   always @(negedge clk_sample) begin
     bit taken;
-    taken = dut.u_input_stage.port_valid === 1'b1 && dut.u_input_stage.port_hold === 1'b0;
+    taken = port_valid === 1'b1 && port_hold === 1'b0;
     if (watch_mux && taken != (port_word >= 0 && port_busy === 1'b0))
       report($sformatf("word %0d %s, restart %s four cycles before its edge", port_word,
                        taken ? "taken" : "not taken", port_busy ? "running" : "not running"));
     if (taken && port_word >= 0)
       $fdisplay(log_file, "W %0d %0d", port_word, port_start);
-    if (dut.u_restart_control.restart === 1'b1) begin
+    if (restart === 1'b1) begin
       restarts++;
-      $fdisplay(log_file, "R %0d %0d %0d %0d %0d %0.3f", dut.u_restart_control.cfg_rate,
-                config_k[dut.u_restart_control.cfg_rate], config_g[dut.u_restart_control.cfg_rate],
-                config_d[dut.u_restart_control.cfg_rate], config_n, $realtime);
-      $fdisplay(log_file, "C %0d %0d %0d %0d", dut.u_restart_control.cfg_k, dut.u_restart_control.cfg_g,
-                dut.u_restart_control.cfg_d, dut.u_restart_control.cfg_n);
+      $fdisplay(log_file, "R %0d %0d %0d %0d %0d %0.3f", cfg_rate, config_k[cfg_rate], config_g[cfg_rate],
+                config_d[cfg_rate], config_n, $realtime);
+      $fdisplay(log_file, "C %0d %0d %0d %0d", cfg_k, cfg_g, cfg_d, cfg_n);
     end
-    if (dut.u_input_stage.ramp_start[1] === 1'b1 && start_taken < busy_fall)
+    if (ramp_start === 1'b1 && start_taken < busy_fall)
       start_taken = $realtime;
   end
 
@@ -400,8 +476,14 @@ module traffic_tb #(
   int cuts            = 0;
 
   // tready is held at 1, so every beat presented at a falling edge of
-  // clk_sys is transferred at the next rising edge
-  always @(negedge clk_sys) begin
+  // clk_sys is transferred at the next rising edge. A timed netlist takes
+  // up to 7.3 ns from its clock pin to the stream pins, more than the half
+  // period, so its runs sample the beat at that rising edge.
+`ifndef STREAM_SAMPLE_EDGE
+  `define STREAM_SAMPLE_EDGE negedge
+`endif
+
+  always @(`STREAM_SAMPLE_EDGE clk_sys) begin
     if (sys_rst_n && watch_mux) begin
       if ($isunknown(m_axis_tvalid))
         report("m_axis_tvalid is unknown");
@@ -512,12 +594,12 @@ module traffic_tb #(
 
   function automatic bit mux_settled(input bit level);
     return rate_sel === level
-        && dut.u_clock_mux.rate_synced === level
-        && dut.u_clock_mux.request === level
+        && rate_synced === level
+        && request === level
         && hr_on === !level
         && lr_on === level
-        && dut.u_clock_mux.u_hr_leg.sync_second === hr_on
-        && dut.u_clock_mux.u_lr_leg.sync_second === lr_on;
+        && hr_sync_second === hr_on
+        && lr_sync_second === lr_on;
   endfunction
 
   // Legs settled, then restart end
@@ -692,6 +774,7 @@ module traffic_tb #(
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("log=%s", log_path));
+    void'($value$plusargs("phase_margin_ns=%f", phase_margin));
     events = 20;
     void'($value$plusargs("events=%d", events));
     log_file = $fopen(log_path, "w");
@@ -739,6 +822,7 @@ module traffic_tb #(
       ring_send(16'h0000, 0);
     write_config();
     watch_mux = 1;
+    $display("WATCH from %0.3f ns", $realtime);
     traffic = 1;
     #100.0;
     starts_before = leg_starts;
@@ -781,6 +865,12 @@ module traffic_tb #(
                         restarts, beats, cuts, leg_starts);
     $display("%s %0d review cases, %0d mux phases, shortest %0.3f ns, %0.1f us", summary, reviews, phases,
              shortest, $realtime / 1000.0);
+`ifdef PROBE_FAR_CLK
+    $display("PHASES seed %0d: mux high %0.3f low %0.3f ns, far pin high %0.3f low %0.3f ns, %0d far phases",
+             seed, shortest_high, shortest_low, far_short_high, far_short_low, far_phases);
+`else
+    $display("PHASES seed %0d: mux high %0.3f low %0.3f ns", seed, shortest_high, shortest_low);
+`endif
     if (errors == 0)
       $display("OWN PASS");
     else
