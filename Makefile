@@ -152,7 +152,8 @@ placed-equiv: $(FLOW_BUILD)/place.v
 # an earlier one failed. A summary line for each goes to the summary file.
 OWN_SUMMARY := $(BUILD)/own/summary.txt
 OWN_CHECKS  := check-floorplan check-floorplan-bad clock-tree-report clock-tree-report-bad tree-figures-bad \
-               scan-shift scan-shift-bad scan-capture-bad four-state four-state-netlist clock-switch
+               scan-shift scan-shift-bad scan-capture-bad four-state four-state-netlist clock-switch \
+               clock-switch-netlist clock-switch-netlist-bad
 OWN_ARGS    := NETLIST=$(FLOW_BUILD)/final.v FOUR_STATE_NETLIST=$(FLOW_BUILD)/final.v
 
 own-checks: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v $(FLOW_BUILD)/place.def
