@@ -40,15 +40,16 @@ DR-6    high      sys_rst_n alone with write pointer 20 and read  Each reset rea
                   and the write side never sees full.             are cleared only after both sides
                                                                   stop (R-2)
 DR-7    high      rate_sel high from 12 to 20 ns: the hr leg      Every start of a leg raises a       bench run clock_switch, own
-                  drops one edge and resumes with no restart,     restart                             clock-switch test
-                  and the tracker's history shifts for good.
+                  drops one edge and resumes with no restart,     restart                             clock-switch test on the RTL
+                  and the tracker's history shifts for good.                                          and routed netlist (ss, ff)
 DR-8    high      dlclkp, or2 and mux2 (0.86 ns), root (0.47 ns)  NAND output stage, port registers   clock-tree script (run R03
                   and one leaf level put the port registers at    one leaf below the first tap, no    onwards)
                   1.7 ns against 1.5; a sink at x + y = 4,000 um  sink beyond x + y = 3,800 um, P
                   arrives at 4.1 ns against 3.6.                  block near the die centre
-DR-9    medium    The planned mux cells pass a rising edge in     NAND stage sized for equal rise     timed check of the mux
-                  0.86 ns and a falling one in 1.35 ns, so each   and fall, phases checked at both    output phases, clock-switch
-                  low phase of clk_hr is 5.06 ns.                 corners                             test
+DR-9    medium    The planned mux cells pass a rising edge in     NAND stage sized for equal rise     mux phases in the clock-tree
+                  0.86 ns and a falling one in 1.35 ns, so each   and fall, phases checked at both    report at both corners, clock-
+                  low phase of clk_hr is 5.06 ns.                 corners                             switch test on the routed
+                                                                                                      netlist (ss, ff)
 DR-10   high      The P memories' clock pins span 2.2 mm of       Body balanced to one latency, a     clock-tree script, recovery
                   trunk, and the sample reset's release reaches   ramp from the port registers,       and removal in sign-off
                   both the input stage (1.45 ns) and the FIFO     reset release retimed per region    timing
@@ -144,4 +145,56 @@ C-9     low       If clk_hr stops in mode lr, the mux cannot      Section 3 of t
                   switch back.                                    says that both converter clocks
                                                                   must run while a switch may take
                                                                   place.
+======  ========  ==============================================  ==================================  ============================
+
+4 Clock-pin slew review
+=======================
+
+The clock leaves were mended after routing to meet the clock-pin slew
+limit at tt (specification, section 6). The specification was reviewed
+again against the Afognak-DEMOD requirements alone, with the cases below.
+Each finding is answered from the layout of run R07.
+
+======  ========  ==============================================  ==================================  ============================
+ID      Severity  Failing case                                    Answer                              Covered by
+======  ========  ==============================================  ==================================  ============================
+C-10    high      The mend runs after the tree is balanced, and   The mend is the last step of the    clock-tree report
+                  a copied ramp driver makes its far sinks        eco stage, after the trim rounds    skew.sample, sign-off slack
+                  earlier. A shift of 40 to 60 ps in one stage    and the routed repair. The clock-   (R07, R08)
+                  could push a ramp step past 0.6 ns of local     tree report and sign-off measure
+                  skew or cut hold at ff on step and shift        every sink after it. In R07 local
+                  paths.                                          skew is 0.555 ns at ss (0.559 in
+                                                                  R05) and hold at ff +0.063 ns.
+C-11    medium    Cells that must stay put near the SW corner     Only cells with no pin on a clock   clock-tree report mux
+                  (mux gates and their buffers, trunk buffers,    net are set free, so registers,     phases, clock-switch-netlist
+                  balance pads, hold cells on the converter       tree buffers, pads and mux gates
+                  inputs) could move up to 20 um and shorten the  stay, as do the shift enable tree
+                  mux low phase.                                  and the port cells. 64 of 481
+                                                                  freed cells moved, at most 33.6
+                                                                  um. The mux phases stay 5.598 and
+                                                                  5.513 ns.
+C-12    medium    It is not said whether the signal nets of       The nets of every cell that moved   sign-off routing, drc, lvs
+                  moved cells are routed again. If not, the       are routed again with the touched
+                  layout has opens; if so, the full port rows     clock nets. Sign-off routing, DRC
+                  are routed again unchecked.                     and LVS pass on R07.
+C-13    medium    The stage fails only over 0.15 ns on its own    Every net with a register clock     sign-off clocks, eco stage
+                  extraction, which read 98% of sign-off, and     pin is judged. A buffer driver is   log
+                  some leaf kinds might get no mend.              resized to the next leaf cell or
+                                                                  copied, and a net with another
+                                                                  driver is reported. In R07 the
+                                                                  stage left 0.135 ns at worst and
+                                                                  sign-off read 133 ps, 17 ps inside
+                                                                  the limit.
+C-14    low       A copied driver could be taken for a port       No balancing follows the mend, and  clock-tree report, run
+                  cluster or a group of its own by later          the reports judge sinks, not        records
+                  balancing or reports, and a rerun could split   groups. The split depends only on
+                  differently.                                    placement, which repeats at a
+                                                                  fixed thread count (R07 and R08
+                                                                  mended the same ten leaves).
+C-15    low       A centroid on a macro or its halo could push    The copies are legalized like       clock-tree report, sign-off
+                  the copy far away, and no bound is given for    other new cells. The arrival        clocks
+                  the arrival difference of the two halves.       difference is not bounded on its
+                                                                  own; local skew and slew are
+                                                                  measured on every sink after the
+                                                                  mend.
 ======  ========  ==============================================  ==================================  ============================

@@ -1,69 +1,496 @@
 .. ============================================================================
 .. integration.rst
-.. Notes for chip integration of demod
+.. Chip integration notes for demod
 .. ============================================================================
 
 ===============================
 Afognak-DEMOD integration notes
 ===============================
 
-1 Views
-=======
+The block ``demod`` is the coherent phase demodulator of a DAS
+interrogator. It takes two converter samples per cycle, forms phase and
+amplitude per range bin and sends them on a 64-bit AXI4-Stream. It is
+delivered as one flat hard macro on sky130hd, 3,080.16 x 2,061.76 um, with
+nine SRAMs, 48,640 cells at synthesis and 64,932 cells besides fill, decap
+and tap cells in the routed layout, and one supply pair (vccd1, vssd1).
+Figures in these notes come from run R08, the release (commit 419fd61);
+section 10 lists the items with small margins.
 
-The block is delivered as one flat hard macro. ``make handoff`` builds the
-views below from a clean checkout.
+1 Pin map
+=========
 
-=================  =====================================================
-View               Content
-=================  =====================================================
-GDS                layout with the nine SRAMs merged
-LEF                abstract with pins on met2 to met4 and supply pins on
-                   met5
-Liberty            timing views at ss_100C_1v60, tt_025C_1v80 and
-                   ff_n40C_1v95, one corner per session
-Verilog            final netlist, scan chains included
-SPEF               extracted parasitics at each corner
-SDC                one constraint set per mode (hr, lr, shift)
-=================  =====================================================
+Signal pins are 1.0 um long shapes at the die edge, on met3 (0.3 um wide)
+on the west and east edges and on met2 (0.14 um wide) on the south and
+north edges. The table below gives each group of pins in order along its edge,
+from south to north on the west and east edges and from west to east on the
+south and north edges. Positions are along the edge, from the die's lower
+left corner, and bits rise in the order shown.
+
+.. Written by scripts/pin_map.py from the layout of run R08; not edited by hand.
+
+=====  ===================  =====  ==================  ==========
+Edge   Pins                 Layer  Position (um)       Pitch (um)
+=====  ===================  =====  ==================  ==========
+west   clk_hr               met3   15.98
+west   clk_lr               met3   20.06
+west   scan_clk             met3   24.14
+west   rate_sel             met3   28.22
+west   sample_rst_n         met3   32.30
+west   adc_valid            met3   37.74
+west   adc_trace_start      met3   39.10
+west   adc_data[0:143]      met3   40.46 to 234.94     1.36
+south  scan_mode            met2   399.97
+south  scan_en              met2   404.57
+south  scan_in[0:7]         met2   409.17 to 441.37    4.60
+south  scan_out[0:7]        met2   445.97 to 478.17    4.60
+east   clk_sys              met3   1360.34
+east   sys_rst_n            met3   1363.06
+east   m_axis_tready        met3   1365.78
+east   m_axis_tvalid        met3   1368.50
+east   m_axis_tlast         met3   1371.22
+east   m_axis_tuser[0:3]    met3   1373.94 to 1382.10  2.72
+east   m_axis_tdata[0:63]   met3   1384.82 to 1556.18  2.72
+north  ring_in_valid        met2   2300.23
+north  ring_in_data[0:15]   met2   2303.91 to 2359.11  3.68
+north  clk_ring             met2   2362.79
+north  ring_rst_n           met2   2366.47
+north  ring_out_valid       met2   2370.15
+north  ring_out_data[0:15]  met2   2373.83 to 2429.03  3.68
+=====  ===================  =====  ==================  ==========
+
+Signal pins are in four groups so that each sits next to the logic it
+serves: converter inputs and the three sample-domain clocks on the west edge
+next to the south-west corner, scan at the south edge next to the scan enable
+gate, the stream on the east edge and the register ring on the north edge.
+The chip must keep the converter clock and data routes matched, since the
+converter inputs are timed against the clock at its pin (section 4).
+
+The supply pins are the ends of the grid's straps where they meet the die
+edge, on met4 at the north and south edges and on met5 at the east and west
+edges. The chip's ring joins them there, or drops onto the met5 straps from
+above. The table below counts the pin shapes.
+
+======  =====  ======
+Supply  Layer  Shapes
+======  =====  ======
+vccd1   met4   224
+vccd1   met5   300
+vssd1   met4   228
+vssd1   met5   300
+======  =====  ======
 
 2 Clocks
 ========
 
-clk_hr, clk_lr and scan_clk enter on the west edge near the south-west
-corner and must be driven from there. They are taken as having 50% duty.
-The block builds its own glitch-free mux, so the chip supplies both
-converter clocks free-running and switches ``rate_sel`` at any time. A
-switch costs a restart (about 2 us) and the open trace is closed with a
-cut beat. clk_sys enters on the east edge and clk_ring on the north edge.
-All five clocks are asynchronous to one another.
+2.1 Clock inputs
+----------------
 
-No generated clock exists at the mux output. A chip-level timing run uses
-the block's three modes as they stand, with the block's own case analysis.
+The block has five clock inputs, all asynchronous to one another. Each is
+taken as having 50% duty at the pin.
+
+==========  =========  ===========  ======  ===============================
+Clock       Frequency  Period (ns)  Edge    Drives
+==========  =========  ===========  ======  ===============================
+clk_hr      90 MHz     11.111       west    sample domain in mode hr
+clk_lr      62.5 MHz   16.000       west    sample domain in mode lr
+scan_clk    25 MHz     40.000       west    sample domain in mode shift
+clk_sys     75 MHz     13.333       east    stream output side
+clk_ring    25 MHz     40.000       north   register ring node
+==========  =========  ===========  ======  ===============================
+
+2.2 Clock mux
+-------------
+
+The sample domain runs on the output of the block's own glitch-free mux of
+clk_hr and clk_lr, with scan_clk on a test leg that ``scan_mode`` selects.
+Each functional leg has a two-stage enable synchronizer on its own clock's
+falling edge and an enable latch, and the output stage is a NAND stage
+sized for equal rise and fall. No generated clock exists at the mux output,
+so clk_hr, clk_lr and scan_clk reach the sample-domain registers under
+their own names, and a chip-level timing run uses the block's three modes
+with the block's own case analysis.
+
+The mux output's high and low phases stay at or above 5.5 ns at both
+corners. The timed figures are in section 7, and section 2.3 gives the
+clock-switch simulation on the routed netlist with routed delays.
+
+2.3 Range change
+----------------
+
+A range change is a change of ``rate_sel`` (0 selects clk_hr, 1 clk_lr),
+which is asynchronous and may come at any time. It runs as follows:
+
+1. The board keeps clk_hr and clk_lr running and changes ``rate_sel``. Both
+   clocks must run while a switch can take place, because the request is
+   synchronized on clk_hr and each leg turns on and off on its own clock.
+2. The block synchronizes ``rate_sel`` into one request, turns the active
+   leg off, and turns the other leg on only after it has seen the first one
+   off. The mux output stays low through the hand-over. A pulse on
+   ``rate_sel`` shorter than a switch leaves at most one switch pending.
+3. Every start of a leg causes a restart. The restart stops taking
+   converter words, closes an open trace on the stream with a cut beat
+   (``m_axis_tuser[2]``), loads the K, G and D registers of the new rate and
+   clears the history. STATUS.BUSY reads 1 until it ends, and STATUS.RATE
+   and ``m_axis_tuser[3]`` give the running rate.
+4. Output resumes with a beat carrying FIRST and SEED at the first trace
+   start on a sample n >= D + G after the restart.
+
+In the clock-switch simulation on the RTL (R08 own checks, 8 seeds, 116
+switches), the end of the restart was read over the ring 1.8 us after the
+switch at the earliest and 2.6 us after it on average.
+
+The same test was run on the routed netlist of R08 with the routed delays
+(SDF from extracted parasitics) at ss and ff, 8 seeds each, 20 clock events
+a seed under traffic on 16-bin traces. Every run passed: the stream matched
+the reference model, output resumed with a FIRST and SEED beat at the next
+trace start, and no phase at the mux output was under 5.5 ns. The table
+gives the shortest phases over the seeds, at the mux output and at the
+clock pin of the latest sample register (``u_phase_unit.u_vector.y_q[1][14]``).
+
+======  ==========  ==========  ==========  ==========  ============  ==========
+Corner  Mux high    Mux low     Far high    Far low     Restarts per  Leg starts
+        (ns)        (ns)        (ns)        (ns)        seed          per seed
+======  ==========  ==========  ==========  ==========  ============  ==========
+ss      5.595       5.515       5.614       5.496       19 to 21      29 to 37
+ff      5.547       5.563       5.563       5.547       19 to 21      31 to 39
+======  ==========  ==========  ==========  ==========  ============  ==========
+
+The shortest phases are those of the steady clk_hr. No switch made a
+shorter one. The far register's low phase at ss is measured, not judged.
 
 3 Resets
 ========
 
-The three resets are asynchronous and low active, and each may be
-asserted alone. Each is released through the block's own synchronizer.
-The block needs no reset order at power-up, but the sample clock only
-runs while ``sample_rst_n`` is high and a converter clock toggles.
+The three resets are asynchronous and low active, one per functional
+domain. Each is released through a two-flop synchronizer in its domain, so
+the chip needs no reset order and no clock during assertion. The table below
+gives the effect of each reset alone at the ports.
 
-4 Configuration
-===============
+=============  ========  =====================================================
+Reset          Domain    Effect of this reset alone at the ports
+=============  ========  =====================================================
+sample_rst_n   sample    The sample clock stops and the converter input is
+                         ignored until the restart that follows release ends.
+                         An open trace on the stream is closed with a cut
+                         beat. A beat presented on m_axis stays presented
+                         until it is accepted.
+sys_rst_n      clk_sys   m_axis_tvalid falls at once and the held beat is
+                         lost. The sample side drops bins until both sides
+                         are ready and then writes from the next trace start.
+ring_rst_n     clk_ring  Every register returns to its reset value and
+                         ring_out_valid is 0. The datapath keeps its running
+                         configuration until its next restart.
+=============  ========  =====================================================
 
-The node address on the register ring is set by the parameter ``NODE``
-(default 1) of ``ring_node``. Configuration writes take effect at the
-next restart, which the host requests by writing CONTROL.APPLY. Out of
-range values are clamped as they are written, and a read returns what is
-held.
+At power-up the three may be released in any order. The sample clock runs
+only while ``sample_rst_n`` is high and a converter clock toggles. After
+``ring_rst_n`` rises, the first ring word accepted is the one presented at
+the third rising edge of clk_ring. After ``sys_rst_n`` rises, the stream
+can present a beat from the third rising edge of clk_sys. In scan mode each
+synchronizer is bypassed and the domain's reset follows its port.
 
-5 Power and test
+4 Port timing
+=============
+
+The budgets below are those of the block's constraints, in ns, at every
+corner. The converter inputs are timed against the converter clock at its
+pin, with no latency, so the chip delivers data within the window after the
+clock edge at the block's pin. Every other interface is timed against its
+clock as it arrives at the block's port registers (a reference register of
+the interface), so the latency in the last column is the delay from the
+clock pin to those registers, and the chip adds it to its own clock
+latency at the pin.
+
+=================================  =====  ========  =====  =====  ================
+Ports                              Mode   Clock     Min    Max    Latency ss / ff
+=================================  =====  ========  =====  =====  ================
+adc_data, adc_valid,               hr     clk_hr    1.0    4.4    0 (at the pin)
+adc_trace_start (input)            lr     clk_lr    1.0    6.4    0 (at the pin)
+                                   shift  scan_clk  0.0    20.0   3.08 / 1.18
+m_axis_tready (input),             all    clk_sys   0.0    6.0    2.30 / 0.86
+m_axis_* (output)
+ring_in_* (input),                 all    clk_ring  0.0    20.0   1.41 / 0.54
+ring_out_* (output)
+scan_in[5:0], scan_en,             hr     clk_hr    0.0    5.556  3.10 / 1.17
+scan_mode (input),                 lr     clk_lr    0.0    8.0    3.12 / 1.19
+scan_out[5:0] (output)             shift  scan_clk  0.0    20.0   3.08 / 1.18
+scan_in[6], scan_out[6]            all    clk_sys   0.0    6.667  2.30 / 0.86
+scan_in[7], scan_out[7]            all    clk_ring  0.0    20.0   1.41 / 0.54
+=================================  =====  ========  =====  =====  ================
+
+For an input, Min and Max are the input delay (the data changes no earlier
+than Min and is stable no later than Max after the clock edge). For an
+output, they are the output delay (the receiver's hold and setup). The
+latencies are the mean arrival at the reference registers in run R08, from
+the sign-off port skew check, whose spread over an interface's registers
+stayed at or below 0.17 ns. The converter port registers see the converter
+clock 1.407 ns (hr) and 1.425 ns (lr) after the pin at ss, against the
+1.5 ns limit, and 0.532 and 0.543 ns at ff. Inputs drive as a buf_4 and
+each output sees 0.02 pF in the constraints. ``rate_sel`` and the three
+resets are asynchronous.
+
+5 Power
+=======
+
+The grid has met1 rails on every row and straps of 1.6 um on met4
+(vertical, 54.28 um pitch) and met5 (horizontal, 27.2 um pitch). The SRAMs
+have their own rings on met4, which the met5 straps cross. Signals use met1
+to met4, so met5 above the block carries only the block's own straps.
+
+The static IR drop of the block alone, fed from its pins at the die edge,
+was 0.630% (11.3 mV) on vccd1 and 0.644% (11.6 mV) on vssd1 in run R08,
+against the limit of 3% per rail, with 174 mW at tt from the workload_hr
+activity. The chip's own grid and ring may therefore drop about 2.3% per
+rail before the block's cells see more than 3% in all.
+
+6 Scan
+======
+
+The block has eight scan chains, stitched by location. Chains 0 to 5 shift
+on scan_clk through the mux's test leg, chain 6 on clk_sys and chain 7 on
+clk_ring. The table below gives the chains of run R08.
+
+=====  ========  ======  ==========================================
+Chain  Clock     Flops   Ports
+=====  ========  ======  ==========================================
+0      scan_clk  1,274   scan_in[0], scan_out[0]
+1      scan_clk  1,275   scan_in[1], scan_out[1]
+2      scan_clk  1,275   scan_in[2], scan_out[2]
+3      scan_clk  1,275   scan_in[3], scan_out[3]
+4      scan_clk  1,275   scan_in[4], scan_out[4]
+5      scan_clk  1,275   scan_in[5], scan_out[5]
+6      clk_sys   100     scan_in[6], scan_out[6]
+7      clk_ring  212     scan_in[7], scan_out[7]
+=====  ========  ======  ==========================================
+
+``scan_mode`` = 1 selects the test leg of the clock mux and bypasses the
+reset synchronizers. With ``scan_mode`` = 1, ``scan_en`` = 1 shifts the
+chains and ``scan_en`` = 0 captures. ``scan_en`` has no effect while
+``scan_mode`` is 0, and every ``scan_out`` bit is then 0. Both are static
+inputs: ``scan_en`` changes only while the clocks are stopped, at least one
+scan_clk period ahead of the next edge. The clock mux's own flops are not
+scanned.
+
+7 Clock tree
+============
+
+The clock-tree figures below are measured on the routed layout by ``make
+tree-figures``, which ``make handoff`` runs on the hand-off parasitics and
+writes to tree_figures.rst and tree_figures.csv in the hand-off folder. Each
+corner is timed in a session of its own with propagated clocks and no
+derates. Insertion delay runs from the clock pin to the earliest and the
+latest register or SRAM clock pin that the clock reaches. Local skew is the
+worst arrival difference between the launch and capture pins of a timed
+path within one domain. The worst slew is taken on every pin of the clock
+network. Delay cells are the balance pads of the tree, counted apart from
+the buffers and inverters. The mux phases are half the period plus the
+difference of the fall and rise arrivals at ``u_clock_mux.u_output/Y``,
+and the far register is the latest register of the sample domain
+(``u_gauge_diff.write_y[11]`` here). The table gives the figures of the
+release run R08.
+
+=====  ========  ============  =========  =========  =====  ========  =====  =========  =====  ===============  ===============
+Mode   Clock     Corner        Insertion  Insertion  Local  Port      Worst  Buffers    Delay  Mux output       Far register
+                               earliest   latest     skew   register  slew   and        cells  high / low       high / low
+                               (ns)       (ns)       (ns)   latency   (ns)   inverters         (ns)             (ns)
+                                                            (ns)
+=====  ========  ============  =========  =========  =====  ========  =====  =========  =====  ===============  ===============
+hr     clk_hr    ss_100C_1v60  0.086      3.392      0.550  1.454     0.453  483        47     5.596 / 5.515    5.498 / 5.613
+hr     clk_hr    ff_n40C_1v95  0.035      1.291      0.201  0.542     0.205  483        47     5.549 / 5.562    5.558 / 5.553
+hr     clk_lr    ss_100C_1v60  0.078      0.479      0.401  -         0.109  2          0      -                -
+hr     clk_lr    ff_n40C_1v95  0.032      0.177      0.145  -         0.046  2          0      -                -
+hr     clk_sys   ss_100C_1v60  2.137      2.291      0.154  -         0.263  30         0      -                -
+hr     clk_sys   ff_n40C_1v95  0.800      0.845      0.045  -         0.117  30         0      -                -
+hr     clk_ring  ss_100C_1v60  1.375      1.402      0.025  -         0.225  15         0      -                -
+hr     clk_ring  ff_n40C_1v95  0.525      0.538      0.011  -         0.102  15         0      -                -
+lr     clk_hr    ss_100C_1v60  0.086      0.558      0.471  -         0.160  2          0      -                -
+lr     clk_hr    ff_n40C_1v95  0.035      0.206      0.171  -         0.071  2          0      -                -
+lr     clk_lr    ss_100C_1v60  0.078      3.407      0.550  1.469     0.453  483        47     8.037 / 7.963    7.939 / 8.061
+lr     clk_lr    ff_n40C_1v95  0.032      1.301      0.201  0.552     0.205  483        47     7.985 / 8.015    7.994 / 8.006
+lr     clk_sys   ss_100C_1v60  2.137      2.291      0.154  -         0.263  30         0      -                -
+lr     clk_sys   ff_n40C_1v95  0.800      0.845      0.045  -         0.117  30         0      -                -
+lr     clk_ring  ss_100C_1v60  1.375      1.402      0.025  -         0.225  15         0      -                -
+lr     clk_ring  ff_n40C_1v95  0.525      0.538      0.011  -         0.102  15         0      -                -
+shift  scan_clk  ss_100C_1v60  1.407      3.371      0.550  1.433     0.453  481        47     20.055 / 19.945  19.957 / 20.043
+shift  scan_clk  ff_n40C_1v95  0.528      1.290      0.201  0.541     0.205  481        47     19.986 / 20.014  19.995 / 20.005
+shift  clk_sys   ss_100C_1v60  2.137      2.291      0.154  -         0.263  30         0      -                -
+shift  clk_sys   ff_n40C_1v95  0.800      0.845      0.045  -         0.117  30         0      -                -
+shift  clk_ring  ss_100C_1v60  1.375      1.402      0.025  -         0.225  15         0      -                -
+shift  clk_ring  ff_n40C_1v95  0.525      0.538      0.011  -         0.102  15         0      -                -
+=====  ========  ============  =========  =========  =====  ========  =====  =========  =====  ===============  ===============
+
+A dash marks a figure that does not apply. Only the clock that runs the
+sample domain in a mode reaches the converter port registers and passes the
+mux output. The earliest sink of clk_hr and clk_lr is the enable latch of
+their own mux leg, and in the mode of the other converter clock each of
+them clocks only its leg. The limits are 3.6 ns of insertion, 0.6 ns of
+local skew, 1.5 ns of port register latency and 5.5 ns for each mux output
+phase.
+
+The hand-off parasitics are extracted by the router. They read the sample
+tree slower than the extraction of sign-off and of the project's
+clock-tree report, which gave the figures below for the same layout at ss
+in run R08. The chip should take the larger figures of the two.
+
+=====  ================  ==================  ==========  ==================
+Mode   Extraction        Insertion, latest   Local skew  Port register
+                         (ns)                (ns)        latency (ns)
+=====  ================  ==================  ==========  ==================
+hr     hand-off          3.392               0.550       1.454
+hr     sign-off          3.314               0.555       1.407
+lr     hand-off          3.407               0.550       1.469
+lr     sign-off          3.331               0.555       1.425
+shift  hand-off          3.371               0.550       1.433
+shift  sign-off          3.299               0.555       1.392
+=====  ================  ==================  ==========  ==================
+
+The mux output phases agree within 2 ps. The far register's phases depend
+on the register. At the one that the sign-off extraction makes latest
+(``u_phase_unit.u_vector.y_q[1][14]``) the clock-switch simulation of
+section 2.3 measured 5.614 ns high and 5.496 ns low at ss.
+
+8 Hand-off views
 ================
 
-Supply pins on met5 lie along all four edges for the chip's ring to
-reach. The static IR-drop limit of 3% is the block's share. The drop of
-the chip's own grid comes on top of it and must be budgeted there.
+``make handoff`` writes the views below from the routed layout into
+build/handoff and reads each back once with the tool that the chip team
+would use. A view that is missing or fails its read fails the target. The
+sizes are those of the R08 views.
 
-``scan_mode`` and ``scan_en`` are static inputs on the south edge. With
-``scan_mode`` = 0 every ``scan_out`` bit is 0. Chains 0 to 5 shift on
-scan_clk, chain 6 on clk_sys and chain 7 on clk_ring.
+==========================  ========  ==============================================
+File                        Size      Content
+==========================  ========  ==============================================
+demod.gds                   122.3 MB  merged layout, top cell ``demod``
+demod.lef                   0.2 MB    abstract: pins, supply straps, obstructions
+demod_without_fill.v        9.0 MB    netlist without fill, decap and tap cells and
+                                      without supply pins, for simulation and timing
+demod_with_fill_power.v     50.8 MB   netlist with every cell and its supply pins,
+                                      for the chip's LVS
+demod_slow.spef             80.3 MB   parasitics, maximum RC
+demod_fast.spef             75.5 MB   parasitics, minimum RC
+demod_typical.spef          78.5 MB   parasitics, nominal RC
+demod_MODE_CORNER.lib       0.6 MB    timing view of one mode (hr, lr, shift) at one
+                                      corner (slow, fast, typical), nine files
+demod_hr.sdc                0.11 MB   constraints of mode hr
+demod_lr.sdc                0.11 MB   constraints of mode lr
+demod_shift.sdc             0.14 MB   constraints of mode shift
+tree_figures.rst, .csv      5 kB      clock-tree figures of section 7
+read_checks.txt             2.5 kB    verdict of each read
+==========================  ========  ==============================================
+
+The slow corner is ss_100C_1v60 with maximum RC, the fast corner
+ff_n40C_1v95 with minimum RC and the typical corner tt_025C_1v80 with
+nominal RC. The SRAMs have a typical view only, derated by 10% in the
+constraints. Each corner is written in a session of its own, because with
+several corners loaded a fast view takes slow delays and hides hold misses.
+Each mode has its own timing views, since the converter, reset and scan
+pins are timed against clk_hr, clk_lr or scan_clk by mode (hr and lr each
+have 305 arcs that the other lacks, and shift 317). The views are written
+without the constraints' ``set_driving_cell`` lines, because the chip puts
+its own drivers on the pins.
+
+The abstract has the signal pins of section 1 with their antenna areas.
+Each supply pin carries the grid above the rails, the met4 and met5 straps
+(1,518 shapes in all), so the chip can join the grid anywhere above the
+block. Obstructions cover the block on met1 to met4, and met5 holds only
+the straps.
+
+The constraints of each mode are written out by the router from the
+project's constraints with the built tree, so every port budget stands as
+a ``-reference_pin`` on a named register with every figure resolved. The
+files hold no ``source`` line, no path of the build machine and no tool
+header. They keep the ``set_driving_cell`` lines, so the block alone times
+as it was closed.
+
+The table below gives the reads and their results in run R08.
+
+=======================  =========  ============================================  ===========================================
+View                     Tool       Check                                         Result in R08
+=======================  =========  ============================================  ===========================================
+GDS                      KLayout    one top cell, box equal to the LEF SIZE,      pass, 3,080.160 x 2,061.760 um, 9 SRAMs,
+                                    every master of the layout present            215 kit masters
+LEF                      OpenROAD   read with the kit's technology LEF, supply    pass, 278 signal pins, 1,518 supply
+                                    shapes on met4 and met5, obstructions on      shapes
+                                    met1 to met4 only
+Liberty (9 views)        OpenROAD   linked under a test top with the LEF, a       pass, setup -0.088 ns (hr and lr, ss) and
+                                    setup and a hold path through the pins with   +5.462 ns (shift, ss), hold +0.326 ns
+                                    zero budgets outside                          at least
+Netlists                 OpenROAD   linked against the kit's and SRAMs' views,    pass, 64,941 and 411,651 instances, the
+                                    no unresolved cell                            second equal to the layout
+SPEF (3 corners)         OpenSTA    read onto the netlist without warnings,       pass, 67,186 nets
+                                    every loaded driver annotated
+SDC (3 modes)            OpenROAD   read alone from an empty folder, endpoints    pass, 19,008 endpoints in hr and lr and
+                                    and worst slack per path group equal to the   18,996 in shift, within 0.1 ps
+                                    project's constraints
+=======================  =========  ============================================  ===========================================
+
+The negative setup figure at the test top lies on ``sample_rst_n``, which
+the project bounds by one clock period with clock latency ignored. The
+timing view cannot carry that bound and gives the pin a setup arc to the
+falling edge of the sample clock instead. The chip must time
+``sample_rst_n`` as an asynchronous input. ``make handoff-check-bad``
+runs the same reads on an SDC with a ``source`` line and on a LEF without
+the pin ``adc_valid``, and both must fail. The hand-off GDS is the layout
+flow's, with no DRC or LVS of its own, and the timing views were read at
+a test top only, not compared with flat timing in a chip.
+
+The views are rebuilt from a clean checkout with::
+
+    make signoff THREADS=8
+    make handoff THREADS=8
+    make handoff-check-bad
+
+``make handoff`` alone builds the layout first if it is not there. The
+tools and their versions are listed in tools/README.rst.
+
+9 Configuration
+===============
+
+The node address on the register ring is 1. Configuration writes take
+effect at the next restart, which the host requests by writing
+CONTROL.APPLY or which a range change starts. Out of range values are
+clamped as they are written, and a read returns what is held.
+
+10 Open items
+=============
+
+Run R08, the release, gave SIGNOFF PASS with the release bars, and no
+item stands on the sign-off's pending list. The items below passed with a
+small margin, or were seen and left as they are. Each figure is from run
+R08 unless another run is named.
+
+==============================  ===============================================
+Item                            Figure and note
+==============================  ===============================================
+Mux output low phase            5.513 ns at ss in mode hr (limit 5.5 ns), and
+                                5.515 ns in the clock-switch simulation on the
+                                routed netlist. The far sample register sees
+                                5.496 ns, which is measured, not judged.
+Local skew, sample domain       0.555 ns at ss (limit 0.6 ns), between the port
+                                registers and the first ramp stage.
+Port register latency           1.425 ns at ss in mode lr by the sign-off
+                                extraction and 1.469 ns by the hand-off
+                                extraction (limit 1.5 ns, section 7).
+Hold at ff                      +0.063 ns, port_data[86] to ramp_data[0][86].
+Routing in the south-west       Global route reached 115 to 118% of capacity
+corner                          there in run R05. Further repair near the
+                                converter pins moves slew and setup misses.
+Clock root at the die edge      The router reported met3 of the clock root
+                                within 0.02 um of the south die edge near
+                                x = 119 to 136 um. DRC passes, but a block
+                                that abuts the south edge must keep its
+                                spacing.
+sample_rst_n in the timing      The views give the reset a setup arc to the
+views                           falling sample clock edge (section 8), so the
+                                chip must time it as an asynchronous input.
+Timed clock-switch runs         Timing checks run on every cell, and a
+                                violation is reported, not turned into an
+                                unknown value. Violations on 60 listed
+                                synchronizer and mux registers are allowed,
+                                and those before the testbench's checks start
+                                (about 1.2 us) are counted but not judged.
+Mutant of the shift enable      A mutant on the shift enable gate survives the
+gate                            RTL testbench and is caught on the netlist by
+                                scan-capture-bad.
+==============================  ===============================================
+

@@ -422,6 +422,25 @@ already placed show, and with a first guess where none is placed. A group
 still outside 60 ps after the fifth round stays as it is, and the
 clock-tree report judges the result.
 
+Sign-off holds every register clock pin to 0.15 ns of slew at tt. As the
+last step of the eco stage, after the trim rounds and the routed repair,
+the flow times tt on its own extraction and mends every net with a
+register clock pin over 0.135 ns, since its extraction read the misses at
+98% to 105% of the sign-off figures. A buffer driver smaller than
+clkbuf_16 (the port leaves' clkbuf_8) takes the next size. A clkbuf_16
+gets a copy on the same parent net, which takes the half of the
+sinks farther from the driver (split along the longer side of their box)
+and sits at their centroid, so that the latency of those sinks stays close
+to that of the others. The port rows are full, so logic cells within
+20 um and two rows of a new or resized driver are free to move while it
+is legalized. Cells with a pin on a clock net, the shift enable tree and
+the port cells stay in place. The touched clock nets and the nets of every
+cell that moved are routed again, and the stage fails if a register clock
+pin stays over 0.15 ns. A net with another kind of driver is reported and
+left as it is. In run R07 ten leaves were mended (four resized, six
+copied), the worst register clock pin at tt fell from 170 ps (run R05) to
+133 ps at sign-off, and the port registers' latency moved by 1 ps.
+
 The scan chains of the sample domain pass through the input ramp in step
 order before they enter the body, so that no shift path spans more than
 one step.
@@ -465,3 +484,11 @@ four-state run on the routed netlist had failed, because scan_en = 1 with
 scan_mode = 0 shifted the chains and m_axis_tuser[0] took an unknown bit,
 while the Afognak-DEMOD interface specification (section 10) lets the
 chains shift only with scan_mode = 1.
+
+Release 1.0 is tagged v1.0. Its layout is that of run R08 (commit
+419fd61), which gave SIGNOFF PASS with the release bars in modes hr, lr
+and shift at both corners, with every own check passed. The flow differs
+from that of the earlier layouts by the clock-pin slew mend of section 6,
+and the RTL by the shift enable above only. The Afognak-DEMOD integration
+notes give the pin map, port budgets, clock-tree figures, hand-off views
+and the items with small margins.

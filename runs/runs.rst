@@ -33,4 +33,10 @@ R05   33c79b1   signoff      0 / 0 / 0; flop to   +0.084    +4.68 / +0.168   32 
 R06   3bd0a7a   signoff      0 / 0 / 0; flop to   +0.100    +3.60 / +0.133   58 edges  0         core 6.24 mm2,   r05_closure.rst
                              flop +0.30 / +1.17                                                  46.0% utilized
                              / +1.17
+R07   2304541   signoff      0 / 0 / 0; flop to   +0.063    +4.71 / +0.168   32 edges  0         core 6.24 mm2,   r07_release.rst
+                             flop +0.39 / +1.00                                                  46.0% utilized
+                             / +1.00
+R08   419fd61   release      0 / 0 / 0; flop to   +0.063    +4.71 / +0.168   32 edges  0         core 6.24 mm2,   r07_release.rst
+                             flop +0.39 / +1.00                                                  46.0% utilized
+                             / +1.00
 ====  ========  ===========  ===================  ========  ===============  ========  ========  ===============  ======================
