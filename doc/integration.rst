@@ -237,8 +237,8 @@ The grid has met1 rails on every row and straps of 1.6 um on met4
 have their own rings on met4, which the met5 straps cross. Signals use met1
 to met4, so met5 above the block carries only the block's own straps.
 
-The static IR drop of the block alone, fed from its pins at the die edge,
-was 0.630% (11.3 mV) on vccd1 and 0.644% (11.6 mV) on vssd1 in run R08,
+The static IR drop of the block alone, fed at its 300 met5 pin shapes on
+the east and west edges of each rail, was 0.630% (11.3 mV) on vccd1 and 0.644% (11.6 mV) on vssd1 in run R08,
 against the limit of 3% per rail, with 174 mW at tt from the workload_hr
 activity. The chip's own grid and ring may therefore drop about 2.3% per
 rail before the block's cells see more than 3% in all.
@@ -286,7 +286,7 @@ network. Delay cells are the balance pads of the tree, counted apart from
 the buffers and inverters. The mux phases are half the period plus the
 difference of the fall and rise arrivals at ``u_clock_mux.u_output/Y``,
 and the far register is the latest register of the sample domain
-(``u_gauge_diff.write_y[11]`` here). The table gives the figures of the
+(``u_gauge_diff.write_y[11]`` in mode hr at ss). The table gives the figures of the
 release run R08.
 
 =====  ========  ============  =========  =========  =====  ========  =====  =========  =====  ===============  ===============
@@ -327,8 +327,8 @@ them clocks only its leg. The limits are 3.6 ns of insertion, 0.6 ns of
 local skew, 1.5 ns of port register latency and 5.5 ns for each mux output
 phase.
 
-The hand-off parasitics are extracted by the router. They read the sample
-tree slower than the extraction of sign-off and of the project's
+The hand-off parasitics are extracted by the router. At ss they read the
+sample tree slower than the extraction of sign-off and of the project's
 clock-tree report, which gave the figures below for the same layout at ss
 in run R08. The chip should take the larger figures of the two.
 
