@@ -278,6 +278,10 @@ sample side. When a bin cannot be written:
 * the bin and the rest of its trace are dropped, and
 * DROPPED advances by one for each bin dropped this way.
 
+DROPPED starts from 0 at sample reset and holds at 0xFFFF once it gets
+there, until the next sample reset. A reading of 0xFFFF therefore means
+that 65,535 or more bins were dropped.
+
 6.4 Cut beats
 -------------
 
@@ -350,13 +354,13 @@ The registers are 16 bits wide. Reset values are given in hexadecimal.
 ======  ===========  ===  =======  ==============================================
 Addr    Name         R/W  Reset    Content
 ======  ===========  ===  =======  ==============================================
-0x00    ID           R    0xD301   block identifier
+0x00    ID           R    0xD302   block identifier, revision 1.1
 0x01    CONTROL      R/W  0x0000   bit 0 APPLY: write 1 to request a restart,
                                    reads 1 until the restart fetches the values
 0x02    STATUS       R    0x0000   bit 0 RATE, bit 1 BUSY (restart in progress),
                                    bit 2 READY (stream FIFO ready on both sides)
 0x03    DROPPED      R    0x0000   bins dropped by overflow since sample reset,
-                                   modulo 2^16
+                                   saturating at 0xFFFF (section 6.3)
 0x04    K_HR         R/W  0x0010   samples per bin at clk_hr
 0x05    K_LR         R/W  0x000C   samples per bin at clk_lr
 0x06    G_HR         R/W  0x0040   gauge length in samples at clk_hr
@@ -365,6 +369,8 @@ Addr    Name         R/W  Reset    Content
 0x09    D_LR         R/W  0x002C   interferometer delay in samples at clk_lr
 0x0A    N            R/W  0x0100   bins per trace, both rates
 ======  ===========  ===  =======  ==============================================
+
+Revision 1.0 read ID as 0xD301 and wrapped DROPPED modulo 65,536.
 
 STATUS and DROPPED are synchronized from the other domains. They may lag
 the datapath by a few clk_ring cycles, and DROPPED may read any value in
