@@ -71,6 +71,7 @@ include tb/bench.mk
 include tools/simulate.mk
 include tests/own/own.mk
 include scripts/clock_tree.mk
+include eco/eco.mk
 
 # ----------------------------------------------------------------------------
 # Timing at synthesis

@@ -1,0 +1,100 @@
+# ============================================================================
+# eco.mk
+# Revision 1.1 functional ECO on the release 1.0 layout
+# ============================================================================
+
+ECO_NAME   := eco1
+ECO_BUILD  ?= $(BUILD)/$(ECO_NAME)
+ECO_SOURCE := $(ECO_BUILD)/source
+ECO_SYNTH  := $(ECO_BUILD)/synth
+ECO_FLOW   := $(ECO_BUILD)/flow
+ECO_CONFIG := signoff/demod_$(ECO_NAME).toml
+
+ECO_PATCHES := eco/rtl.patch eco/testbench.patch
+
+.PHONY: eco-source eco-synth eco-cones eco-layout eco-gds eco-signoff eco-own-checks eco-equiv eco-bench
+
+# ----------------------------------------------------------------------------
+# Patched copy of the sources
+# ----------------------------------------------------------------------------
+
+# The release sources are copied to the build folder and patched there, so
+# that the checkout keeps building release 1.0. The copy's file lists and
+# design file name the copy, by paths from the project's root.
+ECO_COPIED := rtl tb design.json
+ECO_SOURCE_INPUTS = $(ECO_PATCHES) $(shell find rtl tb -type f | sort) design.json eco/eco.mk
+
+$(ECO_SOURCE)/inputs.sha256: FORCE
+	$(call update_stamp,$(ECO_SOURCE_INPUTS),$(ECO_SOURCE))
+
+$(ECO_SOURCE)/patched: $(ECO_SOURCE)/inputs.sha256
+	rm -rf $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb $(ECO_SOURCE)/design.json $@
+	cp -r $(ECO_COPIED) $(ECO_SOURCE)/
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SOURCE) < $$patch || exit 1; done
+	sed -i 's|^rtl/|$(ECO_SOURCE)/rtl/|' $(ECO_SOURCE)/rtl/files.f
+	sed -i 's|^tb/|$(ECO_SOURCE)/tb/|' $(ECO_SOURCE)/tb/bench.f
+	sed -i -e 's|"rtl/|"$(ECO_SOURCE)/rtl/|' -e 's|"tb/|"$(ECO_SOURCE)/tb/|' $(ECO_SOURCE)/design.json
+	touch $@
+
+eco-source: $(ECO_SOURCE)/patched
+
+# ----------------------------------------------------------------------------
+# Synthesis of the patched copy
+# ----------------------------------------------------------------------------
+
+# The release synthesis script and constraints, on the patched file list.
+# The synthesis rule's own content stamp decides whether it runs.
+eco-synth: $(ECO_SOURCE)/patched
+	@$(MAKE) --no-print-directory synth RTL_LIST=$(ECO_SOURCE)/rtl/files.f SYNTH_DIR=$(ECO_SYNTH) THREADS=$(THREADS)
+
+# ----------------------------------------------------------------------------
+# Changed cones
+# ----------------------------------------------------------------------------
+
+# The release layout's netlist against the patched synthesis, register by
+# register. The points of the patched modules are proved one by one.
+ECO_CONES      := $(ECO_BUILD)/cones
+ECO_LIBERTY    := $(SLOW_LIB) $(MACRO_LIBS)
+ECO_SUSPECTS   := 'u_stream_fifo.u_write_side.*' 'u_ring_node.*'
+ECO_SOLVER     ?= z3
+
+$(ECO_CONES)/inputs.sha256: eco-synth FORCE
+	$(call update_stamp,$(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.def $(ECO_SYNTH)/demod.v scripts/eco_cones.py $(ECO_LIBERTY),$(ECO_SUSPECTS) $(ECO_SOLVER))
+
+$(ECO_CONES)/plan.tcl: $(ECO_CONES)/inputs.sha256
+	python3 scripts/eco_cones.py --old $(FLOW_BUILD)/final.v --layout $(FLOW_BUILD)/final.def --new $(ECO_SYNTH)/demod.v \
+	  --liberty $(ECO_LIBERTY) --prefix $(ECO_NAME) --ignore 'port:scan_out*' --suspect $(ECO_SUSPECTS) \
+	  --solver $(ECO_SOLVER) --plan $@ --report $(ECO_CONES)/report.txt
+
+eco-cones: $(ECO_CONES)/plan.tcl
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+# The ECO script works on the release database as make rebuilds it
+ECO_LAYOUT_INPUTS = $(ECO_CONES)/plan.tcl eco/eco1.tcl $(FLOW_BUILD)/final.odb $(FLOW_COMMON) \
+                    $(addprefix $(FLOW_DIR)/,backend_settings.tcl backend_lib.tcl)
+
+$(ECO_FLOW)/inputs.sha256: $(ECO_LAYOUT_INPUTS) FORCE
+	$(call update_stamp,$(sort $(ECO_LAYOUT_INPUTS)),$(PNR_VERSION))
+
+$(ECO_FLOW)/final.odb: $(ECO_FLOW)/inputs.sha256
+	@mkdir -p $(ECO_FLOW)/logs
+	@echo "eco layout: running, log in $(ECO_FLOW)/logs/eco1.log"
+	@FLOW_BUILD=$(ECO_FLOW) FLOW_VIEWS=$(FLOW_VIEWS) FLOW_SDC=$(FLOW_SDC) ECO_START=$(FLOW_BUILD)/final.odb \
+	  ECO_PLAN=$(ECO_CONES)/plan.tcl ECO_LOG=$(ECO_FLOW)/logs/eco1.log \
+	  $(PNR) $(PNR_BATCH) eco/eco1.tcl > $(ECO_FLOW)/logs/eco1.log 2>&1 || \
+	  { grep -E 'ERROR|FLOW ERROR' $(ECO_FLOW)/logs/eco1.log | tail -20; rm -f $@; exit 1; }
+	@grep -h '^eco:\|done in' $(ECO_FLOW)/logs/eco1.log
+
+$(ECO_FLOW)/final.def $(ECO_FLOW)/final.v: $(ECO_FLOW)/final.odb
+	@test -f $@
+
+$(ECO_FLOW)/final.gds: $(ECO_FLOW)/final.def $(FLOW_DIR)/gds.py
+	$(PYTHON_EXE) $(FLOW_DIR)/gds.py --def $< $(foreach lef,$(GDS_LEFS),--lef $(lef)) \
+	  $(foreach gds,$(GDS_CELLS),--gds $(gds)) --map $(GDS_MAP) --output $@ \
+	  > $(ECO_FLOW)/logs/gds.log 2>&1 || { tail -5 $(ECO_FLOW)/logs/gds.log; rm -f $@; exit 1; }
+
+eco-layout: $(ECO_FLOW)/final.odb
+eco-gds: $(ECO_FLOW)/final.gds
