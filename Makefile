@@ -170,17 +170,27 @@ own-checks: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v $(FLOW_BUILD)/place.de
 	echo "own checks: $$failed failed" | tee -a $(OWN_SUMMARY); \
 	test $$failed -eq 0
 
-# From the sources to GDS, the whole sign-off run, then the own checks. The
-# own checks run whatever the verdict of the command, and the target fails
-# if either failed. SIGNOFF_FLAGS=--record writes runs/signoff.csv.
+# From the sources to GDS, the whole sign-off run of release 1.0, then the
+# revision 1.1 ECO on that layout with its own sign-off run, and the own
+# checks on the 1.1 layout. Every part runs whatever the verdict of the one
+# before, and the target fails if any failed. SIGNOFF_FLAGS=--record writes
+# runs/signoff.csv.
 signoff: gds
+	@mkdir -p $(SIGNOFF_DIR)
+	@status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/demod || status=1; \
+	$(MAKE) --no-print-directory eco-signoff THREADS=$(THREADS) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" || status=1; \
+	exit $$status
+
+# The release 1.0 sign-off run and its own checks alone
+release-signoff: gds
 	@mkdir -p $(SIGNOFF_DIR)
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/demod || status=1; \
 	$(MAKE) --no-print-directory own-checks THREADS=$(THREADS) || status=1; \
 	exit $$status
 
-.PHONY: own-checks signoff
+.PHONY: own-checks signoff release-signoff
 
 # ----------------------------------------------------------------------------
 # Continuous integration

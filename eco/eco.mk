@@ -98,3 +98,68 @@ $(ECO_FLOW)/final.gds: $(ECO_FLOW)/final.def $(FLOW_DIR)/gds.py
 
 eco-layout: $(ECO_FLOW)/final.odb
 eco-gds: $(ECO_FLOW)/final.gds
+
+# ----------------------------------------------------------------------------
+# Own checks on the 1.1 layout
+# ----------------------------------------------------------------------------
+
+# The release checks, pointed at the patched sources and the ECO's layout,
+# with outputs of their own
+ECO_OWN_DIR  := $(ECO_BUILD)/own
+ECO_OWN_ARGS := FLOW_BUILD=$(ECO_FLOW) FLOW_VIEWS=$(FLOW_VIEWS) DEF=$(ECO_FLOW)/final.def \
+                OWN_DIR=$(ECO_OWN_DIR) OWN_RTL=$(ECO_SOURCE)/rtl/files.f \
+                NETLIST=$(ECO_FLOW)/final.v FOUR_STATE_NETLIST=$(ECO_FLOW)/final.v \
+                CLOCK_TREE_DIR=$(ECO_BUILD)/clock_tree TIMED_REPORT=$(ECO_BUILD)/clock_tree/report.log \
+                TIMED_LAYOUT=$(ECO_FLOW)/final.odb TIMED_NETLIST=$(ECO_FLOW)/final.v TIMED_SDF_DIR=$(ECO_BUILD)/sdf
+ECO_OWN_CHECKS := eco-check-floorplan eco-check-floorplan-bad clock-tree-report clock-tree-report-bad \
+                  scan-shift scan-shift-bad scan-capture-bad four-state four-state-netlist clock-switch \
+                  clock-switch-netlist clock-switch-netlist-bad
+ECO_OWN_SUMMARY := $(ECO_OWN_DIR)/summary.txt
+
+# The floorplan check reads a placed layout, so it gets the ECO's layout
+# without its filler cells
+ECO_FLOORPLAN_DEF := $(ECO_BUILD)/floorplan/layout.def
+ECO_CHECK_ENV      = FLOW_BUILD=$(ECO_FLOW) FLOW_VIEWS=$(FLOW_VIEWS) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) \
+                     CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)" CHECK_DEF=$(ECO_FLOORPLAN_DEF)
+
+$(ECO_FLOORPLAN_DEF): $(ECO_FLOW)/final.def scripts/strip_fill.py
+	@mkdir -p $(@D)
+	python3 scripts/strip_fill.py --def $< --masters 'sky130_fd_sc_hd__decap_*' 'sky130_fd_sc_hd__fill_*' --output $@
+
+eco-check-floorplan: $(ECO_FLOORPLAN_DEF)
+	$(ECO_CHECK_ENV) $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
+
+eco-check-floorplan-bad: $(ECO_FLOORPLAN_DEF)
+	@if $(ECO_CHECK_ENV) CHECK_DEFECT=tests/cases/floorplan_bad/defect.tcl \
+	    $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl > $(ECO_BUILD)/floorplan/check_bad.log 2>&1; then \
+	  echo "eco-check-floorplan-bad: the check passed a bad layout"; exit 1; fi
+	@for rule in $$(cat tests/cases/floorplan_bad/expected.txt); do \
+	  grep -q "FAIL $$rule" $(ECO_BUILD)/floorplan/check_bad.log || { echo "eco-check-floorplan-bad: $$rule not reported"; exit 1; }; done
+	@echo "eco-check-floorplan-bad: failed as expected"
+
+# Each check runs to its verdict even where an earlier one failed
+eco-own-checks: $(ECO_FLOW)/final.def $(ECO_FLOW)/final.v $(ECO_SOURCE)/patched
+	@mkdir -p $(ECO_OWN_DIR)
+	@: > $(ECO_OWN_SUMMARY)
+	@failed=0; \
+	for check in $(ECO_OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check $(ECO_OWN_ARGS) THREADS=$(THREADS) > $(ECO_OWN_DIR)/$$check.log 2>&1; then \
+	    verdict=PASS; else verdict=FAIL; failed=$$((failed + 1)); fi; \
+	  echo "$$check $$verdict" | tee -a $(ECO_OWN_SUMMARY); \
+	  tail -4 $(ECO_OWN_DIR)/$$check.log | sed 's/^/  /'; \
+	done; \
+	echo "own checks: $$failed failed" | tee -a $(ECO_OWN_SUMMARY); \
+	test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
+# Sign-off of the ECO
+# ----------------------------------------------------------------------------
+
+# From the release database that make rebuilds: the ECO, its whole sign-off
+# run and the own checks on the 1.1 layout
+eco-signoff: $(ECO_FLOW)/final.gds
+	@mkdir -p $(SIGNOFF_DIR)
+	@status=0; \
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/demod_eco1 || status=1; \
+	$(MAKE) --no-print-directory eco-own-checks THREADS=$(THREADS) || status=1; \
+	exit $$status
