@@ -854,11 +854,18 @@ def localize(old, edit, places):
             else:
                 estimate.setdefault(cell_name, centre)
 
+    # A port's own net is taken only where no buffer copies it, so that no
+    # load is added ahead of the port buffer
+    def distance(candidate, point):
+        if old.driver.get(candidate, ("",))[0] == "port":
+            return float("inf")
+        place = where(candidate, point)
+        return abs(place[0] - point[0]) + abs(place[1] - point[1])
+
     def nearest(net, point):
         if net not in old.driver or net in drivers:
             return net
-        return min(copies(net), key=lambda candidate: abs(where(candidate, point)[0] - point[0])
-                   + abs(where(candidate, point)[1] - point[1]))
+        return min(copies(net), key=lambda candidate: distance(candidate, point))
 
     moved = 0
     for cell_name, master, connections, _ in edit.new_cells:
