@@ -163,13 +163,16 @@ eco-own-checks: $(ECO_FLOW)/final.def $(ECO_FLOW)/final.v $(ECO_SOURCE)/patched
 # Sign-off of the ECO
 # ----------------------------------------------------------------------------
 
-# From the release database that make rebuilds: the ECO, its whole sign-off
-# run and the own checks on the 1.1 layout
-eco-signoff: $(ECO_FLOW)/final.gds
-	@mkdir -p $(SIGNOFF_DIR)
-	@status=0; \
+# From the release database that make rebuilds: the ECO, then its whole
+# sign-off run and the own checks on the 1.1 layout side by side, since
+# neither writes what the other reads
+eco-signoff: $(ECO_FLOW)/final.gds $(ECO_FLOW)/final.v $(ECO_SOURCE)/patched
+	@mkdir -p $(SIGNOFF_DIR) $(ECO_OWN_DIR)
+	@$(MAKE) --no-print-directory eco-own-checks THREADS=$(THREADS) > $(ECO_OWN_DIR)/all.log 2>&1 & own=$$!; \
+	status=0; \
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/demod_eco1 || status=1; \
-	$(MAKE) --no-print-directory eco-own-checks THREADS=$(THREADS) || status=1; \
+	wait $$own || status=1; \
+	cat $(ECO_OWN_DIR)/all.log; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
