@@ -492,3 +492,50 @@ from that of the earlier layouts by the clock-pin slew mend of section 6,
 and the RTL by the shift enable above only. The Afognak-DEMOD integration
 notes give the pin map, port budgets, clock-tree figures, hand-off views
 and the items with small margins.
+
+Revision 1.1 changes two registers of the ring node as a functional ECO on
+the release 1.0 layout. DROPPED saturates at 0xFFFF until sample reset,
+and ID reads 0xD302 (Afognak-DEMOD interface specification, sections 6.3
+and 8.2). The release RTL and scripts are unchanged, so that the build
+still makes the release 1.0 layout, and section 9 describes the ECO.
+
+9 Revision 1.1 ECO
+==================
+
+The RTL and testbench changes of revision 1.1 are patches that the build
+applies to a copy of the sources. The copy is synthesized with the release
+script, and its netlist is compared with the netlist of the release layout
+register by register. The next state of each register, macro input and
+output port is simulated on random words with several biases, and the
+points of the two patched modules are also proved one by one with an SMT
+solver. Of 10,902 points, 34 differ: dropped_count and dropped_gray (16
+bits each) and ring_out_data bits 0 and 1.
+
+The edit is kept small in two ways, and every changed point is proved
+equal to the new synthesis after the edit:
+
+- A register whose new next state is its old one or its own value, chosen
+  by a product of changed registers, keeps its old cone and gets a
+  multiplexer at D. All 32 dropped-count registers are of this kind, and
+  share one AND tree of their 16 count bits (0xFFFF).
+- Elsewhere the cone of the new synthesis is copied, from the register
+  back to the first net that the layout already has. An old gate that only
+  changed points read may take new inputs in place of a copy, and old gates
+  that nothing reads any more are removed. The ID read path of bits 0 and
+  1 takes 24 cells of this kind and frees 29.
+
+New cells go to the nearest free sites beside the nets that they join,
+the sites of removed gates first, and filler is taken out where a cell
+needs room. Every start cell is locked, and every wire of a net that keeps
+its pins is fixed while the changed nets are routed, so that the router
+moves no other net. A new pin with no way in under fixed metal sends its
+cell to the next site. Slew, load and timing are then repaired on the
+extracted layout, on the nets that new cells drive and on the nets that
+gained a pin, with start cells and all other nets held. A start cell's net
+over its limit keeps its own loads and hands the new ones to a buffer.
+
+The bounds of the ECO follow from the cone count: 61 new cells, 29
+removed gates and 212 nets whose pins change. Repair may buffer each of
+those nets once, which adds a cell and a net, so at most 273 cells are
+added and 424 nets rerouted, and no start cell may move or change size.
+

@@ -14,3 +14,18 @@ demod,setup_slack_ns,0
 demod,synth_cells,48640
 demod,timed_endpoints,56164
 demod,wire_length_um,2.64267e+06
+demod_eco1,bench_hr_samples_per_cycle,2
+demod_eco1,bench_lr_samples_per_cycle,2
+demod_eco1,cell_area_um2,621272
+demod_eco1,core_area_um2,6.24224e+06
+demod_eco1,die_area_um2,6.35055e+06
+demod_eco1,excepted_endpoints,2404
+demod_eco1,exceptions,38
+demod_eco1,hold_slack_ns,0.063311
+demod_eco1,max_delays_ns,80.444
+demod_eco1,period_ns,11.111
+demod_eco1,power_mw,174.192
+demod_eco1,setup_slack_ns,0
+demod_eco1,synth_cells,48694
+demod_eco1,timed_endpoints,56164
+demod_eco1,wire_length_um,2.6538e+06
