@@ -16,6 +16,15 @@ and tap cells in the routed layout, and one supply pair (vccd1, vssd1).
 Figures in these notes come from run R08, the release (commit 419fd61);
 section 10 lists the items with small margins.
 
+Revision 1.1 is the release 1.0 layout with a functional ECO: DROPPED
+saturates at 0xFFFF and ID reads 0xD302 (Afognak-DEMOD interface
+specification, sections 6.3 and 8.2). Its pins, outline, clock tree and
+scan chains are those of release 1.0. Its clock-tree figures, port
+latencies, hold and IR drop equal those given here, and it has 65,028
+routed cells and +0.99 ns of flop-to-flop setup in modes lr and shift
+(run R09). The hand-off views of section 8 are those of release 1.0,
+since none has yet been written from the 1.1 layout.
+
 1 Pin map
 =========
 
