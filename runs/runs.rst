@@ -8,8 +8,10 @@ Run table
 =========
 
 Each run below was made from a clean checkout of the commit given, except
-the trial layouts of R05, which were built in the working tree and are
-listed in their record. Setup is the sign-off figure setup_slack at ss in
+the trial layouts of R05 and the ECO run R09, which were built in the
+working tree and are listed in their records. R09 ran on the ECO layout
+of the working tree, whose layout inputs equal those of commit 1d6b355.
+The ECO routes incrementally, so it has no global-route overflow figure. Setup is the sign-off figure setup_slack at ss in
 modes hr, lr and shift. It is 0 in every run because the clock mux's
 enable latch borrows time, so the worst flop-to-flop slack is given
 after it. Hold is the worst hold slack, at ff. Recovery and removal are
@@ -39,4 +41,7 @@ R07   2304541   signoff      0 / 0 / 0; flop to   +0.063    +4.71 / +0.168   32 
 R08   419fd61   release      0 / 0 / 0; flop to   +0.063    +4.71 / +0.168   32 edges  0         core 6.24 mm2,   r07_release.rst
                              flop +0.39 / +1.00                                                  46.0% utilized
                              / +1.00
+R09   1d6b355   ECO signoff  0 / 0 / 0; flop to   +0.063    +4.71 / +0.169   n/a       0         core 6.24 mm2,   r09_eco1.rst
+                             flop +0.39 / +0.99                                                  46.0% utilized
+                             / +0.99
 ====  ========  ===========  ===================  ========  ===============  ========  ========  ===============  ======================

@@ -1,0 +1,144 @@
+.. ============================================================================
+.. r09_eco1.rst
+.. Revision 1.1 ECO on the release layout
+.. ============================================================================
+
+====================================
+R09 and R10: revision 1.1 ECO
+====================================
+
+1 What was run
+==============
+
+Revision 1.1 makes DROPPED saturate at 0xFFFF and has ID read 0xD302
+(Afognak-DEMOD design specification, section 9). The ECO works on the
+release 1.0 database as make rebuilds it, whose build/flow/final.def had
+sha256 497c2cbb34f8f825dfe667237f2e682aef70dda130cae1941afb5f78e81eb2a7 in
+every rebuild below, equal to that of R08.
+
+The trial layouts of section 2 were built in the working tree with
+``make eco-layout`` into a folder of their own and judged by the flow's
+own timing report and by partial sign-off runs (``--only``). R09 was
+``signoff run signoff/demod_eco1.toml -j 8 --record`` on the working
+tree's ECO layout (sha256 0a091c04c02c170d9cb77e58c08113ca3feb85c7eada84
+77680fb87446023e9d for build/eco1/flow/final.def), with ``make
+eco-own-checks THREADS=8`` beside it. The ECO layout was built twice from
+the same inputs and came out byte-equal. R10, the release run, was
+``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` from a clean checkout
+beside the lock, which rebuilds release 1.0, signs it off, builds the ECO
+and signs it off with the own checks of the 1.1 layout.
+
+2 Cause and fix
+===============
+
+The cone comparison found 34 changed registers of 10,902 compare points:
+dropped_count and dropped_gray (16 bits each) and ring_out_data bits 0
+and 1. Random words alone saw 31 of them, since a saturated count needs 16
+register bits at 1. The points of the two patched modules are therefore
+proved one by one, and the edited netlist is proved at every changed
+point before the layout is touched.
+
+The first layouts copied each changed register's cone from the new
+synthesis back to the first net the layout already had: 89 cells added
+and 85 removed. The copied gates kept the sizes of the new synthesis and
+joined signals from the phase unit and the FIFO write side in one
+nand4b_1, whose output crossed about 1 mm of the die::
+
+    setup/hr/ss_100C_1v60: -2.365 ns, u_stream_fifo.u_write_side.u_flush.state[0]
+      to u_stream_fifo.u_write_side.dropped_count[5]; 31 of 18134 endpoints miss
+    slew/hr/ss_100C_1v60: 91 pins over; worst eco1_cell_40/A 5.512 ns (at most 0.5)
+
+The router also moved 38 nets that the edit did not touch, among them
+clock_trunk_root_net, to make way for the new pins. The fixes, in the
+order they were found:
+
+- A register whose new next state is its old one or its own value, chosen
+  by a product of changed registers, keeps its old cone and gets a
+  multiplexer at D. All 32 dropped-count registers take this form, with
+  one AND tree of the 16 count bits. The copied cone is now only the ID
+  read path: 24 cells in, 29 out.
+- Each new input takes the nearest buffered copy of its signal, never a
+  port's own net ahead of the port buffer.
+- New cells go to the sites of removed gates first, and every other net's
+  wires are fixed while the changed nets route. A pin with no way in
+  under fixed metal moves its cell to the next site (3 cells in R09).
+- Slew, load and timing are repaired on the extracted layout, on the nets
+  of the edit only. New cells still over a limit take the next drive
+  strength, and a start cell's net over its limit hands its new loads to
+  a buffer, so that register outputs keep their scan connections.
+
+The table gives the figures before and after.
+
+========================  =====================  ======================
+Figure                    First cone copy        R09
+========================  =====================  ======================
+Cells added / removed     89 / 85                125 / 29
+Nets rerouted             339                    276
+Nets moved by the router  38                     0
+Setup, ss, hr             -2.365 ns              see section 3
+Slew over 0.5 ns, ss      91 pins                0
+========================  =====================  ======================
+
+3 Results of R09
+================
+
+R09 gave SIGNOFF PASS for demod_eco1, with 30 checks passed and rebuilt,
+levels, faults and record not applicable (record because the run wrote
+the figures). The frozen figures and the goals from the cone count::
+
+    PASS  frozen       7 of 7 items passed
+    PASS  goals        8 of 8 items passed
+    cells_added 125 (at most 273), cells_removed 29 (at most 29),
+    cells_resized 0 (at most 0), cells_moved 0 (at most 0),
+    nets_rerouted 276 (at most 424)
+
+The 125 added cells are 32 hold multiplexers, the AND tree of 5 cells,
+24 cells of the ID read path, 60 buffers of repair (load_slew and wire
+cells) and 4 buffers that split start nets (eco1_split). Repair and the
+last step gave some of the 61 new cells a larger drive than synthesis
+had. The 29 removed gates are listed,
+each by name, in the [frozen] table of the configuration. Filler is not
+counted by the check: the ECO took out 90 filler and decap cells and put
+40 in, as build/eco1/flow/eco1_changes.txt lists. No start cell moved,
+and no net outside the edit was freed for the router.
+
+==============================  ==================  ==================
+Figure                          R08 (release 1.0)   R09 (revision 1.1)
+==============================  ==================  ==================
+Hold at ff                      +0.063 ns           +0.063 ns
+Setup, flop to flop at ss,      +0.39 / +1.00 /     +0.39 / +0.99 /
+hr / lr / shift                 +1.00 ns            +0.99 ns
+Recovery / removal, hr          +4.71 / +0.168 ns   +4.71 / +0.169 ns
+Clock-pin slew at tt            133.21 ps           133.21 ps
+Insertion, hr / lr / shift      3.314 / 3.331 /     3.314 / 3.331 /
+                                3.299 ns            3.299 ns
+Static IR drop, vccd1 / vssd1   0.630 / 0.644%      0.630 / 0.644%
+Placed cells                    64,932              65,028
+Coverage, lines / branches      98.9 / 98.2%        98.9 / 98.2%
+Mutants, all / control          90 / 90%            90 / 90%
+DRC, LVS                        0, clean            0, clean
+==============================  ==================  ==================
+
+The own checks of the 1.1 layout passed beside R09: the floorplan check
+on the layout without filler (utilization 46.0%), the clock-tree report
+in every mode at both corners, scan shift and capture through the eight
+chains of the ECO netlist with their bad cases, four-state on the patched
+RTL and on the ECO netlist, and the clock-switch test on the patched RTL
+and on the routed netlist at ss and ff (8 seeds each, shortest mux phase
+5.515 ns at ss, as in R08). The floorplan bad case failed in that call
+because its planted short chain was not reported on the routed layout.
+It now reads the release's placed layout, whose floorplan the ECO keeps,
+and fails there as it should.
+
+The patched testbench was run once on release 1.0's RTL, where it must
+fail. It failed at the saturation reads and at every ID read, and passed
+the exact counts below 0xFFFF::
+
+    ERROR 1510944.900 ns bench: DROPPED reads 0000 after 65536 drops, expected ffff
+    ERROR 1525504.900 ns bench: DROPPED reads 0200 after 512 further drops, expected ffff
+    ERROR 44943.900 ns ring: word 4cc2 came out as d301, expected d302 under mask ffff
+    ERROR 35744.900 ns bench: register 00 reads 0000, expected d302 under mask ffff
+
+The backpressure run now simulates 1,540 us (49.6 us before) and takes
+2.6 s in Verilator, and the twelve runs together 4.1 s. The gate-level
+runs of sign-off passed within the check's time (gatesim, 24 of 24).
