@@ -142,3 +142,25 @@ the exact counts below 0xFFFF::
 The backpressure run now simulates 1,540 us (49.6 us before) and takes
 2.6 s in Verilator, and the twelve runs together 4.1 s. The gate-level
 runs of sign-off passed within the check's time (gatesim, 24 of 24).
+
+5 Not done and noticed
+======================
+
+- The first trial layout ran before any bound stood in the configuration.
+  Each later plan's bounds were written from its cone count before its
+  sign-off run, and those of R09 come from the final plan.
+- No hand-off view has been written from the 1.1 layout. ``make handoff``
+  writes those of release 1.0.
+- The failing run of the patched testbench on release 1.0's RTL was made
+  once by hand on a patched copy, and no make target repeats it.
+- The mutant draw of the patched sources left five survivors, none in the
+  changed logic: the read side's flush state (stream_flush.sv, line 70),
+  two scan_mode gates, scan_en at the enable gate, and the reset of
+  gauge_diff's partial_valid. The last four are among the known
+  survivors that the testbench README lists. The flush-state mutant has no
+  better test yet.
+- The floorplan check's bad case is not seen to fail on a routed layout,
+  since its planted short chain was not reported there.
+- The flow's own extraction reads slew higher than sign-off does: it saw
+  0.63 ns on a dropped-count register output where sign-off saw 0.59 ns,
+  and the split of start nets was added for it.
