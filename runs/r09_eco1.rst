@@ -155,10 +155,11 @@ runs of sign-off passed within the check's time (gatesim, 24 of 24).
   once by hand on a patched copy, and no make target repeats it.
 - The mutant draw of the patched sources left five survivors, none in the
   changed logic: the read side's flush state (stream_flush.sv, line 70),
-  two scan_mode gates, scan_en at the enable gate, and the reset of
-  gauge_diff's partial_valid. The last four are among the known
-  survivors that the testbench README lists. The flush-state mutant has no
-  better test yet.
+  the scan output gate's scan_mode, scan_en at the enable gate, the reset
+  of gauge_diff's partial_valid, and scan_mode held at 1 in the body
+  reset synchronizer (reset_sync.sv, line 49). The testbench README lists
+  the first four as changes that no port shows. The last has no better
+  test yet and stands as a miss.
 - The floorplan check's bad case is not seen to fail on a routed layout,
   since its planted short chain was not reported there.
 - The flow's own extraction reads slew higher than sign-off does: it saw
