@@ -44,4 +44,7 @@ R08   419fd61   release      0 / 0 / 0; flop to   +0.063    +4.71 / +0.168   32 
 R09   1d6b355   ECO signoff  0 / 0 / 0; flop to   +0.063    +4.71 / +0.169   n/a       0         core 6.24 mm2,   r09_eco1.rst
                              flop +0.39 / +0.99                                                  46.0% utilized
                              / +0.99
+R10   1d6b355   ECO release  0 / 0 / 0; flop to   +0.063    +4.71 / +0.169   n/a       0         core 6.24 mm2,   r09_eco1.rst
+                             flop +0.39 / +0.99                                                  46.0% utilized
+                             / +0.99
 ====  ========  ===========  ===================  ========  ===============  ========  ========  ===============  ======================
