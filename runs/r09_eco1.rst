@@ -143,6 +143,24 @@ The backpressure run now simulates 1,540 us (49.6 us before) and takes
 2.6 s in Verilator, and the twelve runs together 4.1 s. The gate-level
 runs of sign-off passed within the check's time (gatesim, 24 of 24).
 
+4 Results of R10, the release
+=============================
+
+R10 was ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` from a clean
+checkout of commit 1d6b355 beside the lock, and took 54 minutes. The
+rebuilt release database's build/flow/final.def had sha256
+497c2cbb34f8f825dfe667237f2e682aef70dda130cae1941afb5f78e81eb2a7, equal
+to R08's, and the ECO's build/eco1/flow/final.def had sha256
+0a091c04c02c170d9cb77e58c08113ca3feb85c7eada8477680fb87446023e9d, equal
+to R09's. The verdict lines, as printed::
+
+    SIGNOFF PASS demod: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS demod_eco1: 31 passed; not applicable: rebuilt, levels, faults
+
+Record passed in both (17 of 17 figures each), and nothing stood on the
+pending list. The twelve own checks of the 1.1 layout passed, the
+floorplan bad case among them on the release's placed layout.
+
 5 Not done and noticed
 ======================
 
@@ -165,21 +183,3 @@ runs of sign-off passed within the check's time (gatesim, 24 of 24).
 - The flow's own extraction reads slew higher than sign-off does: it saw
   0.63 ns on a dropped-count register output where sign-off saw 0.59 ns,
   and the split of start nets was added for it.
-
-4 Results of R10, the release
-=============================
-
-R10 was ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` from a clean
-checkout of commit 1d6b355 beside the lock, and took 54 minutes. The
-rebuilt release database's build/flow/final.def had sha256
-497c2cbb34f8f825dfe667237f2e682aef70dda130cae1941afb5f78e81eb2a7, equal
-to R08's, and the ECO's build/eco1/flow/final.def had sha256
-0a091c04c02c170d9cb77e58c08113ca3feb85c7eada8477680fb87446023e9d, equal
-to R09's. The verdict lines, as printed::
-
-    SIGNOFF PASS demod: 30 passed; not applicable: frozen, rebuilt, levels, faults
-    SIGNOFF PASS demod_eco1: 31 passed; not applicable: rebuilt, levels, faults
-
-Record passed in both (17 of 17 figures each), and nothing stood on the
-pending list. The twelve own checks of the 1.1 layout passed, the
-floorplan bad case among them on the release's placed layout.
