@@ -145,14 +145,15 @@ foreach {layer adjustment} $route_adjustments {
 }
 global_route -start_incremental
 
+# The listed nets keep their wires, so the router moves only what lies in a
+# band and the rest of each net, the clock root's above all, stays as it is.
+# With their wires taken out, the root came back with a new topology and
+# 57 ps less hold at the slow corner.
 set rerouted {}
 foreach name $eco_nets {
   set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    flow_error "eco: no net $name"
-  }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+    flow_error "eco: no routed net $name"
   }
   lappend rerouted $net
 }
