@@ -81,3 +81,60 @@ $(ECO2_FLOW)/final.gds: $(ECO2_FLOW)/final.def $(FLOW_DIR)/gds.py
 
 eco2-layout: $(ECO2_FLOW)/final.odb
 eco2-gds: $(ECO2_FLOW)/final.gds
+
+# ----------------------------------------------------------------------------
+# Own checks on the 1.2 layout
+# ----------------------------------------------------------------------------
+
+# The revision 1.1 checks, pointed at the ECO's layout, with the boundary
+# check and its bad case added. The RTL is that of revision 1.1.
+ECO2_OWN_DIR  := $(ECO2_BUILD)/own
+ECO2_OWN_ARGS := FLOW_BUILD=$(ECO2_FLOW) FLOW_VIEWS=$(FLOW_VIEWS) DEF=$(ECO2_FLOW)/final.def \
+                 OWN_DIR=$(ECO2_OWN_DIR) OWN_RTL=$(ECO_SOURCE)/rtl/files.f \
+                 NETLIST=$(ECO2_FLOW)/final.v FOUR_STATE_NETLIST=$(ECO2_FLOW)/final.v \
+                 CLOCK_TREE_DIR=$(ECO2_BUILD)/clock_tree TIMED_REPORT=$(ECO2_BUILD)/clock_tree/report.log \
+                 TIMED_LAYOUT=$(ECO2_FLOW)/final.odb TIMED_NETLIST=$(ECO2_FLOW)/final.v TIMED_SDF_DIR=$(ECO2_BUILD)/sdf
+ECO2_OWN_CHECKS := boundary-check boundary-check-bad eco2-check-floorplan eco2-check-floorplan-bad \
+                   clock-tree-report clock-tree-report-bad scan-shift scan-shift-bad scan-capture-bad \
+                   four-state four-state-netlist clock-switch clock-switch-netlist clock-switch-netlist-bad
+ECO2_OWN_SUMMARY := $(ECO2_OWN_DIR)/summary.txt
+
+.PHONY: eco2-own-checks eco2-signoff
+
+# Each check runs to its verdict even where an earlier one failed
+eco2-own-checks: $(ECO2_FLOW)/final.def $(ECO2_FLOW)/final.v $(ECO_SOURCE)/patched
+	@mkdir -p $(ECO2_OWN_DIR)
+	@: > $(ECO2_OWN_SUMMARY)
+	@failed=0; \
+	for check in $(ECO2_OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check $(ECO2_OWN_ARGS) THREADS=$(THREADS) > $(ECO2_OWN_DIR)/$$check.log 2>&1; then \
+	    verdict=PASS; else verdict=FAIL; failed=$$((failed + 1)); fi; \
+	  echo "$$check $$verdict" | tee -a $(ECO2_OWN_SUMMARY); \
+	  tail -4 $(ECO2_OWN_DIR)/$$check.log | sed 's/^/  /'; \
+	done; \
+	echo "own checks: $$failed failed" | tee -a $(ECO2_OWN_SUMMARY); \
+	test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
+# Sign-off of the ECO
+# ----------------------------------------------------------------------------
+
+# From the 1.1 database that make rebuilds: the ECO, then its sign-off run
+# and the own checks on the 1.2 layout side by side
+eco2-signoff: $(ECO2_FLOW)/final.gds $(ECO2_FLOW)/final.v $(ECO2_SOURCE)/patched
+	@mkdir -p $(SIGNOFF_DIR) $(ECO2_OWN_DIR)
+	@$(MAKE) --no-print-directory eco2-own-checks THREADS=$(THREADS) > $(ECO2_OWN_DIR)/all.log 2>&1 & own=$$!; \
+	status=0; \
+	$(SIGNOFF) run $(ECO2_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/demod_eco2 || status=1; \
+	wait $$own || status=1; \
+	cat $(ECO2_OWN_DIR)/all.log; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+
+eco2-image: $(ECO2_FLOW)/final.def $(FLOW_DIR)/image.tcl
+	FLOW_BUILD=$(ECO2_FLOW) FLOW_VIEWS=$(FLOW_VIEWS) FLOW_SDC=$(FLOW_SDC) IMAGE_STAGE=final QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_splash -exit $(FLOW_DIR)/image.tcl > $(ECO2_FLOW)/logs/image_final.log 2>&1
+	@ls -l $(ECO2_FLOW)/final.png
