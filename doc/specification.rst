@@ -539,3 +539,35 @@ removed gates and 212 nets whose pins change. Repair may buffer each of
 those nets once, which adds a cell and a net, so at most 273 cells are
 added and 424 nets rerouted, and no start cell may move or change size.
 
+
+10 Revision 1.2 ECO
+===================
+
+Revision 1.2 changes wires only. Its function, netlist and placement are
+those of revision 1.1, and ID still reads 0xD302. The change keeps every
+wire and via of the block out of a band along the die edge, as deep as the
+minimum spacing of its layer in the technology LEF (0.14 um on met1 and
+met2, 0.3 um on met3 and met4, 1.6 um on met5), so that a neighbour that
+abuts the block keeps its spacing. Pin shapes of the abstract stand in the
+band by nature: the signal pins, and the met4 and met5 supply straps that
+the abstract lists as pins.
+
+The boundary check reads a routed DEF, lists every wire and via shape
+inside the band by net, layer and position, and fails on any that is not
+a pin shape or a supply strap. On the revision 1.1 layout it finds 65
+shapes of 15 nets: the clock root and a ramp net along the south edge,
+two scan inputs, nine converter inputs whose via stacks stand 0.27 um
+from the west edge, a stream output at the east edge and a ring output at
+the north edge.
+
+The ECO reads the revision 1.1 database and blocks each routing layer
+along the four die edges, as deep as its spacing, except across the pins
+on that layer. The 15 nets keep their wires, and every other wire is
+fixed, so the router moves only the shapes in the band and the wires
+that join them. With their wires taken out, the clock root was routed
+with a new topology and the slow-corner hold at the converter port
+registers fell by 57 ps, so that way was not taken. Antenna misses of the
+moved wires are cured with metal bridges, since a metal-only change adds
+no diode. The blockages are then removed, so that the DEF differs from
+that of revision 1.1 in the 15 nets alone. No cell is added, removed,
+resized or moved, and fill stays as it is.
