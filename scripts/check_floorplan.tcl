@@ -611,7 +611,8 @@ foreach {chain domain} $target(chains) {
   if {[llength $functional] == 1 && [[[lindex $functional 0] getMTerm] getName] eq "D"} {
     set source_net [[$tail findITerm D] getNet]
     set source foreign
-    # Repair buffers between two flops of one domain are looked through
+    # Buffers and inverters between two flops are looked through. Repair
+    # after placement turns buffers into inverter pairs.
     for {set step 0} {$step < 16 && $source_net ne "NULL"} {incr step} {
       set driver ""
       foreach iterm [$source_net getITerms] {
@@ -628,7 +629,7 @@ foreach {chain domain} $target(chains) {
       }
       # A synchronizer's first stage takes its D straight from the other
       # domain, so logic in front of D makes the tail an ordinary register
-      if {![regexp {__(buf|clkbuf|dlygate|dlymetal)} [[$driver getMaster] getName]]} {
+      if {![is_buffer $driver]} {
         if {![[$driver getMaster] isSequential]} {
           set source $domain
         }
