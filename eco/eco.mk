@@ -120,29 +120,36 @@ ECO_OWN_CHECKS := eco-check-floorplan eco-check-floorplan-bad clock-tree-report 
                   clock-switch-netlist clock-switch-netlist-bad
 ECO_OWN_SUMMARY := $(ECO_OWN_DIR)/summary.txt
 
-# The floorplan check reads a placed layout, so it gets the ECO's layout
-# without its filler cells. The copy is made in the recipe, so that the
-# checks never rebuild the layout.
-ECO_FLOORPLAN_DEF := $(ECO_BUILD)/floorplan/layout.def
-ECO_CHECK_ENV      = FLOW_BUILD=$(ECO_FLOW) FLOW_VIEWS=$(FLOW_VIEWS) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) \
-                     CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)" CHECK_DEF=$(ECO_FLOORPLAN_DEF)
-eco_strip_fill = @mkdir -p $(ECO_BUILD)/floorplan && python3 scripts/strip_fill.py --def $(ECO_FLOW)/final.def \
-  --masters 'sky130_fd_sc_hd__decap_*' 'sky130_fd_sc_hd__fill_*' --output $(ECO_FLOORPLAN_DEF)
+# The floorplan check reads a placed layout, so it gets a routed layout
+# without its filler cells. The copies are made in the recipes, so that the
+# checks never rebuild the layout. ECO_CHECK_LAYOUT names the routed DEF,
+# and the copies and logs go to a floorplan folder beside its layout folder.
+ECO_CHECK_LAYOUT ?= $(ECO_FLOW)/final.def
+ECO_CHECK_DIR     = $(dir $(patsubst %/,%,$(dir $(ECO_CHECK_LAYOUT))))floorplan
+ECO_FLOORPLAN_DEF = $(ECO_CHECK_DIR)/layout.def
+ECO_CHECK_ENV     = FLOW_BUILD=$(ECO_FLOW) FLOW_VIEWS=$(FLOW_VIEWS) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) \
+                    CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)"
+# $(call eco_strip_fill,copy)
+eco_strip_fill = @mkdir -p $(ECO_CHECK_DIR) && python3 scripts/strip_fill.py --def $(ECO_CHECK_LAYOUT) \
+  --masters 'sky130_fd_sc_hd__decap_*' 'sky130_fd_sc_hd__fill_*' --output $(1)
 
 eco-check-floorplan:
-	$(eco_strip_fill)
-	$(ECO_CHECK_ENV) $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
+	$(call eco_strip_fill,$(ECO_FLOORPLAN_DEF))
+	$(ECO_CHECK_ENV) CHECK_DEF=$(ECO_FLOORPLAN_DEF) $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
 
-# The planted defects are made for a placed layout. On the routed ECO
-# layout the chain cut at a synchronizer was not reported, so the bad case
-# reads the release's placed layout, whose floorplan the ECO keeps.
+# The defects are planted in a second stripped copy of the layout that the
+# check judges, and every rule of the case must be reported
+ECO_FLOORPLAN_BAD = $(ECO_CHECK_DIR)/layout_bad.def
+
 eco-check-floorplan-bad:
-	@mkdir -p $(ECO_BUILD)/floorplan
-	@if $(ECO_CHECK_ENV) CHECK_DEF=$(RELEASE_FLOW)/place.def CHECK_DEFECT=tests/cases/floorplan_bad/defect.tcl \
-	    $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl > $(ECO_BUILD)/floorplan/check_bad.log 2>&1; then \
+	$(call eco_strip_fill,$(ECO_FLOORPLAN_BAD))
+	@if $(ECO_CHECK_ENV) CHECK_DEF=$(ECO_FLOORPLAN_BAD) CHECK_DEFECT=tests/cases/floorplan_bad/defect.tcl \
+	    $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl > $(ECO_CHECK_DIR)/check_bad.log 2>&1; then \
 	  echo "eco-check-floorplan-bad: the check passed a bad layout"; exit 1; fi
+	@grep '^defect:' $(ECO_CHECK_DIR)/check_bad.log || \
+	  { echo "eco-check-floorplan-bad: no defect planted"; tail -20 $(ECO_CHECK_DIR)/check_bad.log; exit 1; }
 	@for rule in $$(cat tests/cases/floorplan_bad/expected.txt); do \
-	  grep -q "FAIL $$rule" $(ECO_BUILD)/floorplan/check_bad.log || { echo "eco-check-floorplan-bad: $$rule not reported"; exit 1; }; done
+	  grep -q "FAIL $$rule" $(ECO_CHECK_DIR)/check_bad.log || { echo "eco-check-floorplan-bad: $$rule not reported"; exit 1; }; done
 	@echo "eco-check-floorplan-bad: failed as expected"
 
 # Each check runs to its verdict even where an earlier one failed
