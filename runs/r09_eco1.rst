@@ -183,3 +183,54 @@ to R09's. The verdict lines, as printed::
 Record passed in both (17 of 17 figures each), and nothing stood on the
 pending list. The twelve own checks of the 1.1 layout passed, the
 floorplan bad case among them on the release's placed layout.
+
+6 Floorplan bad case and picture after R10
+==========================================
+
+Both were reworked on the R10 layouts, which were not rebuilt. The checks
+below ran with THREADS=4, and check-floorplan and check-floorplan-bad with
+``-o build/flow/place.def`` as well. The synthesis stamp of R10 holds
+THREADS=8, so without it make would have rerun synthesis, and the layout
+too had the netlist come out different.
+
+On the routed layout the bad case cut chain 7 at u_busy_sync.stage1, but
+scan.tails passed. Going back from the tail's D, the check stopped at the
+first cell that was not a buffer. On the placed layout that D is driven by
+one buf_2 from u_restart_control.state[3], a register of another domain.
+Repair after placement replaced the buffer with an inverter pair
+(rebuffer14651, inv_2, then rebuffer14652, inv_6), which the check took
+for logic, so the tail passed as an ordinary register. The check now looks
+through inverters on the D side as it already did on the Q side. The bad
+case is planted in the routed 1.1 layout without filler, the layout that
+the check judges, and ``ECO_CHECK_LAYOUT`` names that layout for a later
+revision. With the old check, the new bad case stopped with
+``eco-check-floorplan-bad: scan.tails not reported``. It now reads::
+
+    FAIL scan.tails: no chain ends on a synchronizer's first stage chain 7
+      ends on u_ring_node.u_busy_sync.stage1$_DFF_PP0_
+
+The verdicts before and after the change of the check are listed below.
+
+========================  ==============================  ==============================
+Target                    Before                          After
+========================  ==============================  ==============================
+eco-check-floorplan       all passed                      all passed, same lines
+eco-check-floorplan-bad   passed on the release placed    failed as expected on the
+                          layout, scan.tails missed on    routed 1.1 layout, 5 rules
+                          the routed layout               (the 4 of the case and
+                                                          scan.coverage)
+check-floorplan           all passed                      all passed, same lines
+check-floorplan-bad       failed as expected, 5 rules     the same 5 rules
+========================  ==============================  ==============================
+
+The README's picture was drawn in part because the viewer fills every
+region over all layers. The reach fence, 77 columns of 20 um between the
+reach staircase and the core's top edge, covered the north-east of the
+die, and its column edges looked like straps. With the region hidden, and
+in a second session with the region removed instead, the two pictures came
+out byte-equal and whole. The picture now holds the cells and the met4 and
+met5 straps as well, at 2.5 um a pixel, since the viewer draws cells only
+where a row spans a pixel.
+
+The sign-off runs and the other own checks were not repeated, since only
+the floorplan check, the picture script and make rules changed.
