@@ -73,6 +73,7 @@ include tests/own/own.mk
 include scripts/clock_tree.mk
 include eco/eco.mk
 include eco/eco2.mk
+include scripts/image.mk
 
 # ----------------------------------------------------------------------------
 # Timing at synthesis

@@ -93,8 +93,9 @@ ECO2_OWN_ARGS := FLOW_BUILD=$(ECO2_FLOW) FLOW_VIEWS=$(FLOW_VIEWS) DEF=$(ECO2_FLO
                  OWN_DIR=$(ECO2_OWN_DIR) OWN_RTL=$(ECO_SOURCE)/rtl/files.f \
                  NETLIST=$(ECO2_FLOW)/final.v FOUR_STATE_NETLIST=$(ECO2_FLOW)/final.v \
                  CLOCK_TREE_DIR=$(ECO2_BUILD)/clock_tree TIMED_REPORT=$(ECO2_BUILD)/clock_tree/report.log \
-                 TIMED_LAYOUT=$(ECO2_FLOW)/final.odb TIMED_NETLIST=$(ECO2_FLOW)/final.v TIMED_SDF_DIR=$(ECO2_BUILD)/sdf
-ECO2_OWN_CHECKS := boundary-check boundary-check-bad eco2-check-floorplan eco2-check-floorplan-bad \
+                 TIMED_LAYOUT=$(ECO2_FLOW)/final.odb TIMED_NETLIST=$(ECO2_FLOW)/final.v TIMED_SDF_DIR=$(ECO2_BUILD)/sdf \
+                 ECO_CHECK_LAYOUT=$(ECO2_FLOW)/final.def
+ECO2_OWN_CHECKS := boundary-check boundary-check-bad eco-check-floorplan eco-check-floorplan-bad \
                    clock-tree-report clock-tree-report-bad scan-shift scan-shift-bad scan-capture-bad \
                    four-state four-state-netlist clock-switch clock-switch-netlist clock-switch-netlist-bad
 ECO2_OWN_SUMMARY := $(ECO2_OWN_DIR)/summary.txt
@@ -134,7 +135,5 @@ eco2-signoff: $(ECO2_FLOW)/final.gds $(ECO2_FLOW)/final.v $(ECO2_SOURCE)/patched
 # Picture
 # ----------------------------------------------------------------------------
 
-eco2-image: $(ECO2_FLOW)/final.def $(FLOW_DIR)/image.tcl
-	FLOW_BUILD=$(ECO2_FLOW) FLOW_VIEWS=$(FLOW_VIEWS) FLOW_SDC=$(FLOW_SDC) IMAGE_STAGE=final QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) -no_splash -exit $(FLOW_DIR)/image.tcl > $(ECO2_FLOW)/logs/image_final.log 2>&1
-	@ls -l $(ECO2_FLOW)/final.png
+eco2-image:
+	@$(MAKE) --no-print-directory layout-image IMAGE_LAYOUT=$(ECO2_FLOW)
