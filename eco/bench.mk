@@ -1,0 +1,72 @@
+# ============================================================================
+# bench.mk
+# Testbench runs on the revision 1.1 and 1.2 copies
+# ============================================================================
+
+# Include after tb/bench.mk and eco/eco.mk, whose run list and copy this uses.
+
+ECO2_BUILD   ?= $(BUILD)/eco2
+ECO2_SOURCE  := $(ECO2_BUILD)/source
+ECO2_PATCHES := $(ECO_PATCHES) eco/eco2_testbench.patch
+
+export ECO2_SOURCE
+
+ECO1_BENCH := $(ECO_BUILD)/bench
+ECO2_BENCH := $(ECO2_BUILD)/bench
+
+.PHONY: eco2-source eco-bench eco2-bench
+
+# ----------------------------------------------------------------------------
+# Revision 1.2 copy of the sources
+# ----------------------------------------------------------------------------
+
+# Made as the revision 1.1 copy is, with the 1.2 testbench patch applied last
+ECO2_SOURCE_INPUTS = $(ECO2_PATCHES) $(shell find rtl tb -type f | sort) design.json eco/bench.mk
+
+$(ECO2_SOURCE)/inputs.sha256: FORCE
+	$(call update_stamp,$(ECO2_SOURCE_INPUTS),$(ECO2_SOURCE))
+
+$(ECO2_SOURCE)/patched: $(ECO2_SOURCE)/inputs.sha256
+	rm -rf $(ECO2_SOURCE)/rtl $(ECO2_SOURCE)/tb $(ECO2_SOURCE)/design.json $@
+	cp -r $(ECO_COPIED) $(ECO2_SOURCE)/
+	for patch in $(ECO2_PATCHES); do patch -p1 -s -d $(ECO2_SOURCE) < $$patch || exit 1; done
+	sed -i 's|^rtl/|$(ECO2_SOURCE)/rtl/|' $(ECO2_SOURCE)/rtl/files.f
+	sed -i 's|^tb/|$(ECO2_SOURCE)/tb/|' $(ECO2_SOURCE)/tb/bench.f
+	sed -i -e 's|"rtl/|"$(ECO2_SOURCE)/rtl/|' -e 's|"tb/|"$(ECO2_SOURCE)/tb/|' $(ECO2_SOURCE)/design.json
+	touch $@
+
+eco2-source: $(ECO2_SOURCE)/patched
+
+# ----------------------------------------------------------------------------
+# Build and runs
+# ----------------------------------------------------------------------------
+
+# Each bench folder gets its own SRAM model copies, so that it stands alone.
+# $(call bench_build,folder,RTL file list,testbench folder)
+define bench_build
+	@mkdir -p $(1)/models
+	for macro in $(MACROS); do \
+	  sed 's/parameter VERBOSE = 1/parameter VERBOSE = 0/' $(SRAM_SOURCE)/$$macro.v > $(1)/models/$$macro.v || exit 1; \
+	done
+	verilator --binary --timing -Wno-fatal -Wno-MODDUP --timescale 1ns/1ps $(MODEL_DEFINES) \
+	  --top-module demod_tb -j $(BENCH_JOBS) -Mdir $(1)/obj -o ../demod_tb \
+	  $(3)/kit_cells.v -f $(2) $(foreach macro,$(MACROS),$(1)/models/$(macro).v) $(CELL_MODELS) -f $(3)/bench.f \
+	  > $(1)/build.log 2>&1 \
+	  || { tail -20 $(1)/build.log; rm -f $(1)/demod_tb; exit 1; }
+endef
+
+# $(call bench_runs,folder,expected failures)
+bench_runs = python3 scripts/bench_runs.py --binary $(1)/demod_tb --logs $(1) --runs $(BENCH_TESTS) \
+  --period $(BENCH_PERIOD) $(if $(2),--expected $(2))
+
+$(ECO1_BENCH)/demod_tb: $(ECO_SOURCE)/patched
+	$(call bench_build,$(ECO1_BENCH),$(ECO_SOURCE)/rtl/files.f,$(ECO_SOURCE)/tb)
+
+$(ECO2_BENCH)/demod_tb: $(ECO2_SOURCE)/patched
+	$(call bench_build,$(ECO2_BENCH),$(ECO2_SOURCE)/rtl/files.f,$(ECO2_SOURCE)/tb)
+
+eco-bench: $(ECO1_BENCH)/demod_tb
+	$(call bench_runs,$(ECO1_BENCH))
+
+eco2-bench: $(ECO2_BENCH)/demod_tb
+	$(call bench_runs,$(ECO2_BENCH))
