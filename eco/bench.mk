@@ -14,7 +14,7 @@ export ECO2_SOURCE
 ECO1_BENCH := $(ECO_BUILD)/bench
 ECO2_BENCH := $(ECO2_BUILD)/bench
 
-.PHONY: eco2-source eco-bench eco2-bench
+.PHONY: eco2-source eco-bench eco2-bench eco-bench-bad
 
 # ----------------------------------------------------------------------------
 # Revision 1.2 copy of the sources
@@ -70,3 +70,18 @@ eco-bench: $(ECO1_BENCH)/demod_tb
 
 eco2-bench: $(ECO2_BENCH)/demod_tb
 	$(call bench_runs,$(ECO2_BENCH))
+
+# ----------------------------------------------------------------------------
+# Revision 1.1 testbench on release 1.0
+# ----------------------------------------------------------------------------
+
+# It must fail at every read of ID and at the saturation of DROPPED, and
+# nowhere else
+ECO1_BENCH_BAD     := $(ECO_BUILD)/bench_bad
+ECO_BENCH_EXPECTED := tests/eco2/eco_bench_bad.txt
+
+$(ECO1_BENCH_BAD)/demod_tb: $(ECO_SOURCE)/patched rtl/files.f $(RTL_FILES)
+	$(call bench_build,$(ECO1_BENCH_BAD),rtl/files.f,$(ECO_SOURCE)/tb)
+
+eco-bench-bad: $(ECO1_BENCH_BAD)/demod_tb $(ECO_BENCH_EXPECTED)
+	$(call bench_runs,$(ECO1_BENCH_BAD),$(ECO_BENCH_EXPECTED))
