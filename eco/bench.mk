@@ -14,7 +14,7 @@ export ECO2_SOURCE
 ECO1_BENCH := $(ECO_BUILD)/bench
 ECO2_BENCH := $(ECO2_BUILD)/bench
 
-.PHONY: eco2-source eco-bench eco2-bench eco-bench-bad
+.PHONY: eco2-source eco-bench eco2-bench eco-bench-bad reset-check-bad
 
 # ----------------------------------------------------------------------------
 # Revision 1.2 copy of the sources
@@ -85,3 +85,35 @@ $(ECO1_BENCH_BAD)/demod_tb: $(ECO_SOURCE)/patched rtl/files.f $(RTL_FILES)
 
 eco-bench-bad: $(ECO1_BENCH_BAD)/demod_tb $(ECO_BENCH_EXPECTED)
 	$(call bench_runs,$(ECO1_BENCH_BAD),$(ECO_BENCH_EXPECTED))
+
+# ----------------------------------------------------------------------------
+# Reset checks on a bypassed synchronizer
+# ----------------------------------------------------------------------------
+
+# The revision 1.2 testbench on copies of the 1.1 RTL, each with a reset
+# synchronizer bypassed as in scan mode by a patch of tests/eco2: all of
+# them, then the ring's alone
+RESET_BAD_DIR        := $(ECO2_BUILD)/reset_bad
+RESET_PLANTS         := reset_bypass ring_reset_bypass
+RESET_CHECK_EXPECTED := tests/eco2/reset_check_bad.txt
+
+.PRECIOUS: $(RESET_BAD_DIR)/%/patched
+
+$(RESET_BAD_DIR)/%/patched: tests/eco2/%.patch $(ECO2_SOURCE)/patched
+	rm -rf $(@D)/rtl $@
+	@mkdir -p $(@D)
+	cp -r $(ECO2_SOURCE)/rtl $(@D)/
+	patch -p1 -s -d $(@D) < $<
+	sed -i 's|^$(ECO2_SOURCE)/rtl/|$(@D)/rtl/|' $(@D)/rtl/files.f
+	touch $@
+
+$(RESET_BAD_DIR)/%/demod_tb: $(RESET_BAD_DIR)/%/patched
+	$(call bench_build,$(@D),$(@D)/rtl/files.f,$(ECO2_SOURCE)/tb)
+
+reset-check-bad: $(foreach plant,$(RESET_PLANTS),$(RESET_BAD_DIR)/$(plant)/demod_tb) $(RESET_CHECK_EXPECTED)
+	@status=0; \
+	for plant in $(RESET_PLANTS); do \
+	  echo "planted: tests/eco2/$$plant.patch"; \
+	  $(call bench_runs,$(RESET_BAD_DIR)/$$plant,$(RESET_CHECK_EXPECTED)) || status=1; \
+	done; \
+	exit $$status
