@@ -74,6 +74,7 @@ include scripts/clock_tree.mk
 include eco/eco.mk
 include eco/eco2.mk
 include scripts/image.mk
+include eco/bench.mk
 
 # ----------------------------------------------------------------------------
 # Timing at synthesis
