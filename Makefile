@@ -72,9 +72,9 @@ include tools/simulate.mk
 include tests/own/own.mk
 include scripts/clock_tree.mk
 include eco/eco.mk
+include eco/bench.mk
 include eco/eco2.mk
 include scripts/image.mk
-include eco/bench.mk
 
 # ----------------------------------------------------------------------------
 # Timing at synthesis
@@ -200,6 +200,7 @@ release-signoff: gds
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: tool-check function-checks place place-timing placed-equiv early-checks check-floorplan check-floorplan-bad
+ci: tool-check function-checks place place-timing placed-equiv early-checks check-floorplan check-floorplan-bad \
+    eco-bench eco2-bench eco-bench-bad reset-check-bad
 
 .PHONY: ci
