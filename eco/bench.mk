@@ -55,9 +55,10 @@ define bench_build
 	  || { tail -20 $(1)/build.log; rm -f $(1)/demod_tb; exit 1; }
 endef
 
-# $(call bench_runs,folder,expected failures)
-bench_runs = python3 scripts/bench_runs.py --binary $(1)/demod_tb --logs $(1) --runs $(BENCH_TESTS) \
-  --period $(BENCH_PERIOD) $(if $(2),--expected $(2))
+# The runs are those that the copy's design file lists for sign-off
+# $(call bench_runs,folder,design file,expected failures)
+bench_runs = python3 scripts/bench_runs.py --binary $(1)/demod_tb --logs $(1) --design $(2) \
+  --period $(BENCH_PERIOD) $(if $(3),--expected $(3))
 
 $(ECO1_BENCH)/demod_tb: $(ECO_SOURCE)/patched
 	$(call bench_build,$(ECO1_BENCH),$(ECO_SOURCE)/rtl/files.f,$(ECO_SOURCE)/tb)
@@ -66,10 +67,10 @@ $(ECO2_BENCH)/demod_tb: $(ECO2_SOURCE)/patched
 	$(call bench_build,$(ECO2_BENCH),$(ECO2_SOURCE)/rtl/files.f,$(ECO2_SOURCE)/tb)
 
 eco-bench: $(ECO1_BENCH)/demod_tb
-	$(call bench_runs,$(ECO1_BENCH))
+	$(call bench_runs,$(ECO1_BENCH),$(ECO_SOURCE)/design.json)
 
 eco2-bench: $(ECO2_BENCH)/demod_tb
-	$(call bench_runs,$(ECO2_BENCH))
+	$(call bench_runs,$(ECO2_BENCH),$(ECO2_SOURCE)/design.json)
 
 # ----------------------------------------------------------------------------
 # Revision 1.1 testbench on release 1.0
@@ -84,7 +85,7 @@ $(ECO1_BENCH_BAD)/demod_tb: $(ECO_SOURCE)/patched rtl/files.f $(RTL_FILES)
 	$(call bench_build,$(ECO1_BENCH_BAD),rtl/files.f,$(ECO_SOURCE)/tb)
 
 eco-bench-bad: $(ECO1_BENCH_BAD)/demod_tb $(ECO_BENCH_EXPECTED)
-	$(call bench_runs,$(ECO1_BENCH_BAD),$(ECO_BENCH_EXPECTED))
+	$(call bench_runs,$(ECO1_BENCH_BAD),$(ECO_SOURCE)/design.json,$(ECO_BENCH_EXPECTED))
 
 # ----------------------------------------------------------------------------
 # Reset checks on a bypassed synchronizer
@@ -114,6 +115,6 @@ reset-check-bad: $(foreach plant,$(RESET_PLANTS),$(RESET_BAD_DIR)/$(plant)/demod
 	@status=0; \
 	for plant in $(RESET_PLANTS); do \
 	  echo "planted: tests/eco2/$$plant.patch"; \
-	  $(call bench_runs,$(RESET_BAD_DIR)/$$plant,$(RESET_CHECK_EXPECTED)) || status=1; \
+	  $(call bench_runs,$(RESET_BAD_DIR)/$$plant,$(ECO2_SOURCE)/design.json,$(RESET_CHECK_EXPECTED)) || status=1; \
 	done; \
 	exit $$status

@@ -6,6 +6,7 @@
 """Run a built testbench once for each run and judge every log."""
 
 import argparse
+import json
 import re
 import subprocess
 import sys
@@ -31,6 +32,18 @@ def read_expected(path):
             "pattern": re.compile(fields[2]),
         })
     return rows
+
+
+def design_runs(path):
+    runs = []
+    for plusarg in json.loads(Path(path).read_text())["bench"]["plusargs"]:
+        match = re.fullmatch(r"\+test=(\w+)", plusarg)
+        if not match:
+            sys.exit(f"{path}: unreadable bench plusarg: {plusarg}")
+        runs.append(match.group(1))
+    if not runs:
+        sys.exit(f"{path}: no bench runs")
+    return runs
 
 
 def passed(text):
@@ -68,20 +81,23 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--binary", required=True)
     parser.add_argument("--logs", required=True, help="folder for one log per run")
-    parser.add_argument("--runs", nargs="+", required=True)
+    source = parser.add_mutually_exclusive_group(required=True)
+    source.add_argument("--runs", nargs="+")
+    source.add_argument("--design", help="design file whose bench plusargs name the runs")
     parser.add_argument("--period", default="11.111", help="clk_hr period in ns")
     parser.add_argument("--expected", help="list of run, count and message of each expected failure")
     arguments = parser.parse_args()
 
+    runs = arguments.runs or design_runs(arguments.design)
     rows = read_expected(arguments.expected) if arguments.expected else []
-    unknown = sorted({row["run"] for row in rows} - set(arguments.runs) - {"*"})
+    unknown = sorted({row["run"] for row in rows} - set(runs) - {"*"})
     if unknown:
         sys.exit(f"{arguments.expected}: no such run: {' '.join(unknown)}")
 
     logs = Path(arguments.logs)
     logs.mkdir(parents=True, exist_ok=True)
     failed = 0
-    for name in arguments.runs:
+    for name in runs:
         log = logs / f"{name}.log"
         command = [arguments.binary, f"+test={name}", f"+period_ns={arguments.period}"]
         start = time.monotonic()
@@ -102,7 +118,7 @@ def main():
             print(f"  {problem}")
         failed += bool(problems)
 
-    print(f"runs: {len(arguments.runs)}, not as expected: {failed}")
+    print(f"runs: {len(runs)}, not as expected: {failed}")
     return 1 if failed else 0
 
 
