@@ -4,7 +4,7 @@
 # ============================================================================
 --- a/tb/demod_tb.sv
 +++ b/tb/demod_tb.sv
-@@ -1015,6 +1015,72 @@
+@@ -1015,6 +1015,215 @@
    endtask
  
    // ==========================================================================
@@ -74,21 +74,222 @@
 +  endtask
 +
 +  // ==========================================================================
++  // Sample reset release
++  // ==========================================================================
++
++  // Mode hr with D 16 and G 4, so that the tenth word after the restart is
++  // the first that may start a trace
++  localparam int  RELEASE_PHASES   = 16;
++  localparam real RING_PERIOD      = 40.0;
++  localparam int  FIRST_WORD_EDGE  = 137;
++  localparam int  RELEASE_D        = 16;
++  localparam int  RELEASE_G        = 4;
++  localparam int  FIRST_START_EDGE = FIRST_WORD_EDGE + (RELEASE_D + RELEASE_G) / 2;
++  localparam real RELEASE_LOW      = 200.0;
++  localparam real BEAT_WAIT        = 1500.0;
++  localparam int  RELEASE_WATCHDOG = 400;
++
++  bit      release_only     = 0;
++  realtime ring_rise        = 0.0;
++  bit      release_driving  = 0;
++  bit      release_counting = 0;
++  bit      trace_mark       = 0;
++  int      release_beats    = 0;
++  int      sample_releases  = 0;
++  int      early_exposed    = 0;
++
++  always @(posedge clk_ring)
++    ring_rise = $realtime;
++
++  always @(posedge clk_sys) begin
++    if (release_counting && m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1)
++      release_beats++;
++  end
++
++  // Time since the last clk_ring rising edge
++  function automatic real ring_phase(input realtime moment);
++    real since;
++    since = moment - ring_rise;
++    return since - RING_PERIOD * $floor(since / RING_PERIOD);
++  endfunction
++
++  // Valid words, trace start only on request
++  task automatic drive_release_words();
++    while (release_driving) begin
++      @(negedge clk_hr);
++      if (release_driving) begin
++        adc_data = {noise(), noise(), noise(), noise(), noise()[15:0]};
++        adc_valid = 1;
++        adc_trace_start = trace_mark;
++      end
++    end
++    adc_valid = 0;
++    adc_trace_start = 0;
++  endtask
++
++  // The release is placed so that sample edge 9 falls the given time after
++  // a clk_ring rising edge. One trace start is offered, at the first edge
++  // that may take it or, when early is set, at the edge before.
++  task automatic sample_release(input int number, input real phase, input bit early);
++    realtime eighth;
++    realtime ring_before;
++    real     offset;
++    real     tolerance;
++    bit      found;
++    int      start_edge;
++
++    sample_rst_n = 0;
++    #(RELEASE_LOW);
++
++    // Release point
++    found = 0;
++    tolerance = 0.5 * RING_PERIOD / RELEASE_PHASES;
++    for (int tries = 0; tries < 200 && !found; tries++) begin
++      @(negedge clk_hr);
++      offset = ring_phase($realtime + 13.5 * hr_period) - phase;
++      found = offset < tolerance && offset > -tolerance;
++    end
++    if (!found) begin
++      report($sformatf("sample release %0d: no release puts sample edge 9 %0.2f ns after clk_ring",
++                       number, phase));
++      return;
++    end
++    #(hr_period * (0.07 + 0.11 * (number % 8)));
++    sample_rst_n = 1;
++    release_beats = 0;
++    release_counting = 1;
++    release_driving = 1;
++    fork
++      drive_release_words();
++    join_none
++
++    // Sample edges 8 and 9, then the fetch on clk_ring
++    repeat (5) @(negedge clk_hr);
++    repeat (8) @(posedge clk_hr);
++    eighth = $realtime;
++    @(posedge clk_hr);
++    ring_before = ring_rise;
++    repeat (3) @(posedge clk_ring);
++
++    // Trace start
++    start_edge = early ? FIRST_START_EDGE - 1 : FIRST_START_EDGE;
++    repeat (start_edge - 1) @(posedge clk_hr);
++    trace_mark = 1;
++    @(posedge clk_hr);
++    trace_mark = 0;
++    #(BEAT_WAIT);
++    release_driving = 0;
++    release_counting = 0;
++
++    // A body reset released one edge early moves the fetch by a clk_ring
++    // cycle only when a clk_ring edge falls between sample edges 8 and 9
++    sample_releases++;
++    if (early && ring_before > eighth)
++      early_exposed++;
++    if (early && release_beats != 0)
++      report($sformatf("sample release %0d: trace start at edge %0d was taken, first allowed %0d",
++                       number, start_edge, FIRST_START_EDGE));
++    if (!early && release_beats != 1)
++      report($sformatf(
++        "sample release %0d: trace start at edge %0d, the first allowed, gave %0d beats, not 1",
++        number, start_edge, release_beats));
++  endtask
++
++  // Two releases at each of 16 phases over a clk_ring period
++  task automatic sample_release_sequence();
++    real phase;
++    ring_write(K_HR, 16'd4);
++    ring_write(G_HR, 16'(RELEASE_G));
++    ring_write(D_HR, 16'(RELEASE_D));
++    ring_write(N_BINS, 16'd1);
++    for (int step = 0; step < RELEASE_PHASES; step++) begin
++      phase = (step + 0.5) * RING_PERIOD / RELEASE_PHASES;
++      sample_release(2 * step, phase, 1);
++      sample_release(2 * step + 1, phase, 0);
++    end
++    sample_rst_n = 0;
++    $display(
++      "RESET sample: %0d releases checked, %0d early starts with a clk_ring edge after edge 8",
++      sample_releases, early_exposed);
++    if (sample_releases < 2 * RELEASE_PHASES || early_exposed < 2)
++      report($sformatf("%0d sample releases checked, %0d early starts exposed, expected %0d and 2",
++                       sample_releases, early_exposed, 2 * RELEASE_PHASES));
++  endtask
++
++  // ==========================================================================
    // Run
    // ==========================================================================
  
-@@ -1053,9 +1119,8 @@
+@@ -1026,20 +1235,28 @@
+     if ($value$plusargs("period_ns=%f", period))
+       hr_period = period;
+     source_period = hr_period;
+-    $readmemh({"tests/cases/", test, "_segments.hex"}, segment_table);
+-    $readmemh({"tests/cases/", test, "_schedule.hex"}, schedule);
+-    u_stream.load({"tests/cases/", test, "_bins.hex"});
+-    segment_count = segment_table[0];
+-    watchdog_us = segment_table[1];
+-    if (test == "backpressure")
+-      watchdog_us += int'(3.0 * SATURATION_BINS * hr_period / 1000.0);
+-    rate_sel = segment_table[2][0];
+-    running_rate = rate_sel;
+-    loaded = 1;
+-    $display("RUN %s: %0d segments, %0d records, clk_hr %0.3f ns", test, segment_count,
+-             segment_table[3], hr_period);
+-    if (segment_count == 0)
+-      report("no cases found");
++    release_only = test == "sample_release";
++    if (release_only) begin
++      watchdog_us = RELEASE_WATCHDOG;
++      loaded = 1;
++      $display("RUN %s: %0d sample reset releases, clk_hr %0.3f ns", test, 2 * RELEASE_PHASES,
++               hr_period);
++    end else begin
++      $readmemh({"tests/cases/", test, "_segments.hex"}, segment_table);
++      $readmemh({"tests/cases/", test, "_schedule.hex"}, schedule);
++      u_stream.load({"tests/cases/", test, "_bins.hex"});
++      segment_count = segment_table[0];
++      watchdog_us = segment_table[1];
++      if (test == "backpressure")
++        watchdog_us += int'(3.0 * SATURATION_BINS * hr_period / 1000.0);
++      rate_sel = segment_table[2][0];
++      running_rate = rate_sel;
++      loaded = 1;
++      $display("RUN %s: %0d segments, %0d records, clk_hr %0.3f ns", test, segment_count,
++               segment_table[3], hr_period);
++      if (segment_count == 0)
++        report("no cases found");
++    end
+ 
+     // Resets fall after time 0 so that every asynchronous reset sees an edge.
+     // A register whose reset path starts low from a random state only takes
+@@ -1051,11 +1268,12 @@
+     #0.5;
+     scan_check = 1;
      #200.0;
-     u_stream.enabled = 1;
+-    u_stream.enabled = 1;
++    u_stream.enabled = !release_only;
      u_ring.enabled = 1;
 -    ring_rst_n = 1;
      sys_rst_n = 1;
 -    ring_idle(4);
 +    ring_release_pair();
++    if (release_only)
++      sample_release_sequence();
  
      for (int number = 0; number < segment_count; number++) begin
        run_segment(number);
-@@ -1087,6 +1152,9 @@
+@@ -1066,7 +1284,8 @@
+     // Drain and close
+     offer(0, 0, '0);
+     #5000.0;
+-    u_stream.finish_check();
++    if (!release_only)
++      u_stream.finish_check();
+     for (int number = 0; number < segment_count; number++) begin
+       if (field(number, F_CHECK_DROP) != 0) begin
+         logic [15:0] count;
+@@ -1087,6 +1306,9 @@
      end
      if (test == "backpressure")
        saturate_dropped();
@@ -100,7 +301,7 @@
               $realtime / 1000.0);
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -217,6 +217,50 @@
+@@ -217,6 +217,74 @@
  time, and the run's watchdog grows by 1.5 times the time of its converter
  words.
  
@@ -122,8 +323,10 @@
 +              clk_sys                         the third at the earliest (3.3)
 +sample_rst_n  the converter input is          words offered through and after
 +              ignored until the restart       the sample resets of reset_sample,
-+              ends                            and once BUSY reads 1 in every
-+                                              restart, leave no trace (2.1)
++              ends, at a clk_hr edge fixed    and once BUSY reads 1 in every
++              by clk_hr and clk_ring          restart, leave no trace (2.1); the
++                                              first trace start is taken exactly
++                                              at that edge (3.6)
 +============  ==============================  ====================================
 +
 +Every run begins with two ring resets. The first is released 2.9 ns before
@@ -137,34 +340,61 @@
 +
 +  ERROR 263.900 ns bench: ring word 4104 presented at edge 1 after ring_rst_n rose was forwarded
 +
-+Only the ring domain has an edge that a bypassed synchronizer would move at
-+the ports. The stream side leaves its stop state only after the flush
-+handshake with the sample side (Afognak-DEMOD design specification,
++The stream side has no such edge. It leaves its stop state only after the
++flush handshake with the sample side (Afognak-DEMOD design specification,
 +section 3.4), and the sample side then writes from the next trace start,
 +so the first beat after a stream reset comes far later than the third
-+edge. In the sample domain the design specification gives the edge at
-+which each register of the reset chain is released (section 3.4, the port
-+registers at edge 3 and the body at edge 8), but none of them is seen at
-+the ports, and the restart that follows release has no fixed length there.
-+The release order assertion in ``demod`` checks the chain.
++edge.
++
++3.6 Sample reset release
++------------------------
++
++The run sample_release checks the edge at which the restart that follows
++the release of sample_rst_n ends, as the integration notes (section 3)
++give it for mode hr. Edges are rising edges of clk_hr, counted from the
++third rising edge of clk_ring after sample edge 9. With a valid word at
++every edge, the first word taken is that of edge 137, and with D 16 and
++G 4 the first trace start taken is that of edge 147.
++
++The configuration is K 4, G 4, D 16 and N 1, so a trace start that is
++taken gives one beat. sample_rst_n is held low for 200 ns and released so
++that sample edge 9 falls at one of 16 phases, 1.25 ns to 38.75 ns after a
++clk_ring edge in steps of 2.5 ns, each within 1.25 ns. At each phase there
++are two releases. The first offers a trace start at edge 146, which must
++give no beat, and the second at edge 147, which must give exactly one.
++Beats are counted for 1.5 us after the trace start, about three times the
++latency.
++
++A body reset released one edge early moves the end of the restart only
++when a clk_ring edge falls between sample edges 8 and 9, which 5 of the
++16 phases give at 11.111 ns. The run reports how many early releases fell
++so, and fails below 2. The stream checker is off in this run. A failure
++reads, for example::
++
++  ERROR 4939.364 ns bench: sample release 0: trace start at edge 146 was taken, first allowed 147
 +
  4 Runs
  ======
  
-@@ -301,10 +345,18 @@
+@@ -263,6 +331,9 @@
+                frames back to back, then traffic after APPLY = 0xFFFF
+ pmem           K 4 to 16 with N 5, 9, 13, 17 or 21, four back-to-back traces
+                each, and N 1 back to back with K 4, 5 and 6
++sample_release 32 releases of sample_rst_n with a trace start at the last
++               edge before the first allowed one or at that edge (3.6); no
++               case files
+ =============  ================================================================
+ 
+ The throughput figures count the samples of bins that reached the stream
+@@ -300,11 +371,10 @@
+                                  that time. A flag left over in scan mode
                                   reaches a decimator with no trace open and is
                                   dropped.
- body reset taken from the last   The restart begins one sample cycle earlier.
+-body reset taken from the last   The restart begins one sample cycle earlier.
 -ramp stage                       The interface fixes no cycle for it, and BUSY
 -                                 is seen only through a synchronizer. The
-+ramp stage, or u_body_reset      The interface fixes no cycle for it, and BUSY
-+bypassed as in scan mode         is seen only through a synchronizer. The
-                                  release order assertion in ``demod`` catches
-                                  it.
-+u_sample_reset bypassed as in    The whole reset chain and the restart begin
-+scan mode                        one sample cycle earlier, in the same order,
-+                                 so the release order assertion does not see
-+                                 it either.
+-                                 release order assertion in ``demod`` catches
+-                                 it.
 +u_sys_reset bypassed as in scan  The read side leaves reset two clk_sys edges
 +mode                             earlier, but its first beat still waits for
 +                                 the flush handshake and a new trace, and the
@@ -172,3 +402,15 @@
  read side flush sent back from   The handshake takes a few more cycles before
  LEAVE to PARK while the write    the sample side writes again. The interface
  side is parked                   gives no bound on that time.
+--- a/design.json
++++ b/design.json
+@@ -98,7 +98,8 @@
+       "+test=extremes",
+       "+test=short_traces",
+       "+test=ring",
+-      "+test=pmem"
++      "+test=pmem",
++      "+test=sample_release"
+     ]
+   },
+   "spec": "doc/interface.rst",
