@@ -42,13 +42,13 @@ eco2-source: $(ECO2_SOURCE)/patched
 # ----------------------------------------------------------------------------
 
 # Each bench folder gets its own SRAM model copies, so that it stands alone.
-# $(call bench_build,folder,RTL file list,testbench folder)
+# $(call bench_build,folder,RTL file list,testbench folder,extra flags)
 define bench_build
 	@mkdir -p $(1)/models
 	for macro in $(MACROS); do \
 	  sed 's/parameter VERBOSE = 1/parameter VERBOSE = 0/' $(SRAM_SOURCE)/$$macro.v > $(1)/models/$$macro.v || exit 1; \
 	done
-	verilator --binary --timing -Wno-fatal -Wno-MODDUP --timescale 1ns/1ps $(MODEL_DEFINES) \
+	verilator --binary --timing -Wno-fatal -Wno-MODDUP --timescale 1ns/1ps $(MODEL_DEFINES) $(4) \
 	  --top-module demod_tb -j $(BENCH_JOBS) -Mdir $(1)/obj -o ../demod_tb \
 	  $(3)/kit_cells.v -f $(2) $(foreach macro,$(MACROS),$(1)/models/$(macro).v) $(CELL_MODELS) -f $(3)/bench.f \
 	  > $(1)/build.log 2>&1 \
@@ -93,10 +93,18 @@ eco-bench-bad: $(ECO1_BENCH_BAD)/demod_tb $(ECO_BENCH_EXPECTED)
 
 # The revision 1.2 testbench on copies of the 1.1 RTL, each with a reset
 # synchronizer bypassed as in scan mode by a patch of tests/eco2: all of
-# them, then the ring's alone
+# them, the ring's, the sample domain's and the body's alone. A plant's own
+# list of failures, tests/eco2/<plant>.txt, is used where there is one.
 RESET_BAD_DIR        := $(ECO2_BUILD)/reset_bad
-RESET_PLANTS         := reset_bypass ring_reset_bypass
+RESET_PLANTS         := reset_bypass ring_reset_bypass sample_reset_bypass body_reset_bypass
 RESET_CHECK_EXPECTED := tests/eco2/reset_check_bad.txt
+
+# Built without assertions, as the sign-off mutant runs are, because the
+# release order assertion would stop the body plant before the testbench
+# judges it
+RESET_UNASSERTED := sample_reset_bypass body_reset_bypass
+
+reset_expected = $(or $(wildcard tests/eco2/$(1).txt),$(RESET_CHECK_EXPECTED))
 
 .PRECIOUS: $(RESET_BAD_DIR)/%/patched
 
@@ -109,12 +117,11 @@ $(RESET_BAD_DIR)/%/patched: tests/eco2/%.patch $(ECO2_SOURCE)/patched
 	touch $@
 
 $(RESET_BAD_DIR)/%/demod_tb: $(RESET_BAD_DIR)/%/patched
-	$(call bench_build,$(@D),$(@D)/rtl/files.f,$(ECO2_SOURCE)/tb)
+	$(call bench_build,$(@D),$(@D)/rtl/files.f,$(ECO2_SOURCE)/tb,$(if $(filter $*,$(RESET_UNASSERTED)),--no-assert))
 
 reset-check-bad: $(foreach plant,$(RESET_PLANTS),$(RESET_BAD_DIR)/$(plant)/demod_tb) $(RESET_CHECK_EXPECTED)
 	@status=0; \
-	for plant in $(RESET_PLANTS); do \
-	  echo "planted: tests/eco2/$$plant.patch"; \
-	  $(call bench_runs,$(RESET_BAD_DIR)/$$plant,$(ECO2_SOURCE)/design.json,$(RESET_CHECK_EXPECTED)) || status=1; \
-	done; \
+	$(foreach plant,$(RESET_PLANTS), \
+	  echo "planted: tests/eco2/$(plant).patch, expected: $(call reset_expected,$(plant))"; \
+	  $(call bench_runs,$(RESET_BAD_DIR)/$(plant),$(ECO2_SOURCE)/design.json,$(call reset_expected,$(plant))) || status=1;) \
 	exit $$status
