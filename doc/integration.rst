@@ -198,6 +198,32 @@ the third rising edge of clk_ring. After ``sys_rst_n`` rises, the stream
 can present a beat from the third rising edge of clk_sys. In scan mode each
 synchronizer is bypassed and the domain's reset follows its port.
 
+The release of ``sample_rst_n`` is followed by a restart, whose end is
+fixed by the edges of clk_hr and clk_ring at the ports. The rule below is
+given for mode hr, with ``rate_sel`` low, ``ring_rst_n`` high and no APPLY
+pending, and counts rising edges of clk_hr. After ``sample_rst_n`` rises,
+the sample clock starts at the first rising edge of clk_hr after the fifth
+falling edge, and the restart requests the configuration at the ninth
+rising edge of the sample clock. The rising edges of clk_hr are then
+numbered from the third rising edge of clk_ring that follows that ninth
+edge, the first after it being edge 1. The restart ignores
+the words presented up to edge 136, and the first word taken is the one
+presented at edge 137. With a valid word at every edge, the first trace
+start taken is the one presented at edge 137 + (D + G) / 2, rounded up,
+whose sample is the first at or after D + G (interface specification,
+section 4). With D 16 and G 4 this is edge 147.
+
+The rule was measured in RTL simulation of revision 1.1, at 32 releases
+spread over 16 phases of clk_ring, with the testbench run sample_release
+(demod testbench, section 3.6), which checks edges 146 and 147. Edge 137
+of the first word taken was read inside the design in a probe run of the
+same releases. The rule is exact at the ports of the RTL, where
+the clocks have no insertion delay. On the layout the sample tree and the
+clk_ring tree shift the comparison by the difference of their insertion
+delays, and an edge that falls within the setup and hold window of a
+synchronizer can be counted either way. The end of the restart then moves
+by one clk_ring cycle or one clk_hr cycle. Mode lr was not measured.
+
 4 Port timing
 =============
 
