@@ -137,6 +137,97 @@ foreach layer [$tech getLayers] {
 puts "eco: $band_count routing blockages along the die edges"
 
 # ----------------------------------------------------------------------------
+# Wire edits
+# ----------------------------------------------------------------------------
+
+# A wire is decoded into its steps and encoded again with some points moved,
+# which keeps its shape ids and every other step as they were
+proc wire_steps {net} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  set steps {}
+  while {1} {
+    set op [$decoder next]
+    switch $op {
+      0  { lappend steps [list path [$decoder getLayer] [$decoder getWireType]] }
+      1  { lappend steps [list junction [$decoder getJunctionValue] [$decoder getWireType]] }
+      4  { lappend steps [list point {*}[$decoder getPoint]] }
+      5  { lappend steps [list point {*}[$decoder getPoint_ext]] }
+      6  { lappend steps [list via [$decoder getVia]] }
+      7  { lappend steps [list techvia [$decoder getTechVia]] }
+      8  { lappend steps [list rect {*}[$decoder getRect]] }
+      9  { lappend steps [list iterm [$decoder getITerm]] }
+      10 { lappend steps [list bterm [$decoder getBTerm]] }
+      11 { lappend steps [list rule [$decoder getRule]] }
+      12 { break }
+      default { flow_error "eco: wire of [$net getName] holds step $op, which is not copied" }
+    }
+  }
+  return $steps
+}
+
+proc wire_encode {net steps} {
+  odb::dbWire_destroy [$net getWire]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin [odb::dbWire_create $net]
+  set count [llength $steps]
+  for {set i 0} {$i < $count} {incr i} {
+    set step [lindex $steps $i]
+    set rule {}
+    if {[lindex $steps [expr {$i + 1}] 0] eq "rule"} {
+      set rule [lindex $steps [expr {$i + 1}] 1]
+      incr i
+    }
+    switch [lindex $step 0] {
+      path -
+      junction {
+        $encoder newPath [lindex $step 1] [lindex $step 2] {*}$rule
+      }
+      point   { $encoder addPoint {*}[lrange $step 1 end] }
+      via     { $encoder addVia [lindex $step 1] }
+      techvia { $encoder addTechVia [lindex $step 1] }
+      rect    { $encoder addRect {*}[lrange $step 1 end] }
+      iterm   { $encoder addITerm [lindex $step 1] }
+      bterm   { $encoder addBTerm [lindex $step 1] }
+      rule    { flow_error "eco: wire of [$net getName] has a rule without a path" }
+    }
+  }
+  $encoder end
+}
+
+# The clock root is edited by hand. Left to the router, its 8 um run along
+# the south edge came back as 44 um of met1 on a new path, the converter
+# port registers saw the clock 1.4 ps later and hold at ff lost 3 ps. The
+# run keeps its layer, width and vias and moves 0.26 um north, so that its
+# lower edge meets the met3 clearance of 0.3 um.
+set point_moves {
+  clock_trunk_root_net {{136390 340} {136390 600} {144670 340} {144670 600}}
+}
+set edited {}
+dict for {name moves} $point_moves {
+  set net [$block findNet $name]
+  set steps {}
+  set moved 0
+  foreach step [wire_steps $net] {
+    if {[lindex $step 0] eq "point"} {
+      foreach {from to} $moves {
+        if {[lrange $step 1 2] eq $from} {
+          set step [list point {*}$to {*}[lrange $step 3 end]]
+          incr moved
+        }
+      }
+    }
+    lappend steps $step
+  }
+  if {$moved == 0} {
+    flow_error "eco: no point of $name moved"
+  }
+  wire_encode $net $steps
+  lappend edited $net
+  puts "eco: $moved points of $name moved"
+}
+
+# ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 
@@ -155,7 +246,9 @@ foreach name $eco_nets {
   if {$net eq "NULL" || [$net getWire] eq "NULL"} {
     flow_error "eco: no routed net $name"
   }
-  lappend rerouted $net
+  if {$net ni $edited} {
+    lappend rerouted $net
+  }
 }
 
 # Every other wire is fixed while the listed nets route
@@ -201,6 +294,25 @@ foreach obstruction [$block getObstructions] {
   }
 }
 
+# The router reports the wires beside the blockages too. Those are gone
+# once the blockages are, and every other marker is a miss.
+set report [open [file join $report_dir eco2_drc.rpt]]
+set markers 0
+set misses 0
+foreach line [split [read $report] "\n"] {
+  if {[regexp {^\s*srcs:} $line]} {
+    incr markers
+    if {![string match *obstruction* $line]} {
+      incr misses
+    }
+  }
+}
+close $report
+puts "eco: $markers router markers, $misses not beside a blockage"
+if {$misses > 0} {
+  flow_error "eco: $misses routing violations left"
+}
+
 set antenna_nets [check_antennas -report_file [file join $report_dir eco2_antennas.rpt]]
 puts "eco: $antenna_nets nets over the antenna ratio"
 
@@ -231,11 +343,15 @@ foreach net $rerouted {
 set record [open [file join $::env(FLOW_BUILD) eco2_changes.txt] w]
 puts $record "routing blockages     $band_count"
 puts $record "nets rerouted         [llength $rerouted]"
+puts $record "wires edited          [llength $edited]"
 puts $record "nets left unrouted    [llength $unrouted]"
 puts $record "cells changed         [llength $moved]"
 puts $record "antenna violations    $antenna_nets"
 foreach net $rerouted {
   puts $record "rerouted     [$net getName]"
+}
+foreach net $edited {
+  puts $record "edited       [$net getName]"
 }
 foreach entry $moved {
   puts $record "changed      $entry"

@@ -176,8 +176,11 @@ reason = "FIFO entries, written before the write pointer moves and loaded into t
 
 # Wires that came within their layer's spacing of the die edge are routed
 # again. Every cell, fill included, stays where revision 1.1 put it.
+# The start is the DEF that the 1.1 database wrote in its final stage, since
+# the sign-off tools cannot read the router's newer database schema
+# (0.139 against 0.129).
 [frozen]
-start = "build/eco1/flow/final.odb"
+start = "build/eco1/flow/final.def"
 keep  = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 
 # ----------------------------------------------------------------------------
@@ -185,7 +188,7 @@ keep  = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "
 # ----------------------------------------------------------------------------
 
 # The boundary check of the 1.1 layout lists 15 nets with a wire or via
-# inside the clearance. Only those are routed again.
+# inside the clearance. Only those are routed again or edited.
 [[goal]]
 figure = "cells_added"
 max    = 0
