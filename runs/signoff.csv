@@ -29,3 +29,18 @@ demod_eco1,setup_slack_ns,0
 demod_eco1,synth_cells,48694
 demod_eco1,timed_endpoints,56164
 demod_eco1,wire_length_um,2.6538e+06
+demod_eco2,bench_hr_samples_per_cycle,2
+demod_eco2,bench_lr_samples_per_cycle,2
+demod_eco2,cell_area_um2,621272
+demod_eco2,core_area_um2,6.24224e+06
+demod_eco2,die_area_um2,6.35055e+06
+demod_eco2,excepted_endpoints,2404
+demod_eco2,exceptions,38
+demod_eco2,hold_slack_ns,0.063333
+demod_eco2,max_delays_ns,80.444
+demod_eco2,period_ns,11.111
+demod_eco2,power_mw,173.888
+demod_eco2,setup_slack_ns,0
+demod_eco2,synth_cells,48694
+demod_eco2,timed_endpoints,56164
+demod_eco2,wire_length_um,2.65379e+06
