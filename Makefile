@@ -61,17 +61,29 @@ endef
 
 FORCE:
 
-# The clock-tree figures join the hand-off views, measured on the hand-off
-# parasitics
-HANDOFF_EXTRA = $(HANDOFF_DIR)/tree_figures.rst
+# ----------------------------------------------------------------------------
+# Layout stages
+# ----------------------------------------------------------------------------
+
+# flow.mk is frozen with release 1.0, and its hand-off section builds the
+# views of that layout alone. The stages are read from a copy without that
+# section, and handoff/handoff.mk builds the views of every release.
+FLOW_STAGES := $(BUILD)/make/flow.mk
+
+$(FLOW_STAGES): flow/flow.mk
+	@mkdir -p $(@D)
+	@grep -q '^# Hand-off views$$' $< || { echo "$<: no hand-off section to leave out"; exit 1; }
+	@awk '/^# Hand-off views$$/ { exit } NR > 1 { print previous } { previous = $$0 }' $< | sed 's|^FLOW_DIR *:=.*|FLOW_DIR := flow|' > $@.new
+	@mv $@.new $@
 
 include tools/tools.mk
-include flow/flow.mk
+include $(FLOW_STAGES)
 include tb/bench.mk
 include tools/simulate.mk
 include tests/own/own.mk
 include scripts/clock_tree.mk
 include eco/eco.mk
+include handoff/handoff.mk
 
 # ----------------------------------------------------------------------------
 # Timing at synthesis

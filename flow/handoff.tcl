@@ -40,15 +40,18 @@ foreach master $sram_masters {
   read_liberty $::env(FLOW_VIEWS)/$master.lib
   lappend libraries ${master}_TT_1p8V_25C_lib
 }
-read_db [file join $::env(FLOW_BUILD) final.odb]
+read_db $::env(HANDOFF_LAYOUT)
 
 # ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
 
+# The hand-off parasitics, extracted from the layout as sign-off extracts
+# them. The router's own extraction read about 9% more wire capacitance.
 set spef [file join $output_dir demod_$corner.spef]
-extract_parasitics -ext_model_file $rc_rules_dir/rules.openrcx.sky130A.$rules.calibre
-write_spef $spef
+if {![file readable $spef]} {
+  flow_error "no parasitics $spef"
+}
 
 foreach mode $timing_modes {
   set_mode $mode
@@ -78,6 +81,14 @@ foreach mode $timing_modes {
 
 rename set_driving_cell {}
 rename constraints_set_driving_cell set_driving_cell
+
+# The views carry nominal delays, and the chip applies its own derates. The
+# writer keeps derates in the input checks but leaves them out of the
+# clock-to-output arcs, so a derated view would be derated on one side only.
+foreach mode $timing_modes {
+  set_mode $mode
+  unset_timing_derate
+}
 
 # ----------------------------------------------------------------------------
 # Timing views

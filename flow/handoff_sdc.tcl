@@ -37,7 +37,7 @@ foreach master $sram_masters {
   }
 }
 
-read_db [file join $::env(FLOW_BUILD) final.odb]
+read_db $::env(HANDOFF_LAYOUT)
 
 # ----------------------------------------------------------------------------
 # Scenes and parasitics

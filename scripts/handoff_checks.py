@@ -6,11 +6,14 @@
 
 import argparse
 import concurrent.futures
+import hashlib
+import json
 import os
 import re
 import shutil
 import subprocess
 import sys
+import tomllib
 
 from liberty_arcs import read_arcs
 
@@ -150,8 +153,34 @@ def write_top(netlist, path):
 # Checks, each returning its figure or raising Failure
 # ----------------------------------------------------------------------------
 
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, 'rb') as file:
+        for block in iter(lambda: file.read(1 << 20), b''):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def signed_gds(args):
+    """The GDS that the release's sign-off configuration names, and the hash its run recorded"""
+    need_file(args.signoff_config, 'the sign-off configuration')
+    need_file(args.signoff_report, 'the sign-off report')
+    with open(args.signoff_config, 'rb') as file:
+        path = tomllib.load(file).get('files', {}).get('gds')
+    require(path, f'{args.signoff_config} names no files.gds')
+    with open(args.signoff_report) as file:
+        recorded = json.load(file).get('inputs', {}).get(path)
+    require(recorded, f'{args.signoff_report} holds no hash of {path}')
+    need_file(path, 'the signed-off GDS')
+    return path, recorded
+
+
 def check_gds(args, gds, work):
     need_file(gds)
+    path, recorded = signed_gds(args)
+    digest = sha256(gds)
+    require(digest == recorded, f'sha256 {digest[:16]} differs from {recorded[:16]} of {path} that sign-off judged')
+    require(sha256(path) == recorded, f'{path} changed since sign-off judged it')
     width, height = lef_size(args.lef)
     _, masters = layout_masters(args.layout_def)
     masters_file = os.path.join(work, 'gds_masters.txt')
@@ -169,8 +198,8 @@ def check_gds(args, gds, work):
     srams = {master: field(text, rf'^placed {master} (\d+)', int) for master in SRAM_MASTERS}
     require(all(srams.values()), f'SRAMs not placed: {srams}')
     kit = len([master for master in masters if master.startswith('sky130_fd_sc_hd__')])
-    return (f'top demod, box {box[2]:.3f} x {box[3]:.3f} um equal to the LEF SIZE, '
-            f'{sum(srams.values())} SRAMs, all {kit} kit masters of the layout present')
+    return (f'sha256 {digest} of {path} as signed off, top demod, box {box[2]:.3f} x {box[3]:.3f} um '
+            f'equal to the LEF SIZE, {sum(srams.values())} SRAMs, all {kit} kit masters of the layout present')
 
 
 def block_session(args, liberty, mode, work, name):
@@ -367,6 +396,9 @@ def main():
     parser.add_argument('--constraints', required=True)
     parser.add_argument('--top-ports', required=True, help='netlist whose ports the test top takes')
     parser.add_argument('--gds')
+    parser.add_argument('--release', required=True)
+    parser.add_argument('--signoff-config', help='sign-off configuration of the release')
+    parser.add_argument('--signoff-report', help='report.json of its sign-off run')
     parser.add_argument('--lef')
     parser.add_argument('--liberty', action='append', help='MODE,CORNER,FILE')
     parser.add_argument('--netlist', action='append', help='KIND,FILE')
@@ -424,10 +456,12 @@ def main():
     if not lines:
         lines = [f'{"no view given":<28} FAIL  nothing was checked']
         failed = 1
+    passed = len(lines) - failed
+    lines.insert(0, f'release {args.release}, layout {args.layout_def}')
     with open(args.output, 'w') as file:
         file.write('\n'.join(lines) + '\n')
     print('\n'.join(lines))
-    print(f'read checks: {len(lines) - failed} passed, {failed} failed')
+    print(f'read checks: {passed} passed, {failed} failed')
     return 1 if failed else 0
 
 

@@ -1,0 +1,232 @@
+# ============================================================================
+# handoff.mk
+# Hand-off views of each release of demod
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Releases
+# ----------------------------------------------------------------------------
+
+# The newest release is the default. Each release is built from its own
+# layout and compared with its own sign-off run.
+RELEASE ?= 1.2
+
+#   release              layout
+release_layout_1.0  := $(BUILD)/flow
+release_layout_1.1  := $(BUILD)/eco1/flow
+release_layout_1.2  := $(BUILD)/eco2/flow
+
+#   release              sign-off configuration and run
+release_signoff_1.0 := demod
+release_signoff_1.1 := demod_eco1
+release_signoff_1.2 := demod_eco2
+
+ifeq ($(release_layout_$(RELEASE)),)
+$(error RELEASE=$(RELEASE) is none of 1.0, 1.1 and 1.2)
+endif
+
+HANDOFF_LAYOUT  := $(release_layout_$(RELEASE))
+HANDOFF_CONFIG  := signoff/$(release_signoff_$(RELEASE)).toml
+HANDOFF_SIGNOFF := $(BUILD)/signoff/$(release_signoff_$(RELEASE))
+HANDOFF_DIR     := $(BUILD)/handoff/$(RELEASE)
+HANDOFF_WORK    := $(BUILD)/handoff_work/$(RELEASE)
+HANDOFF_MODES   := hr lr shift
+HANDOFF_CORNERS := slow fast typical
+
+HANDOFF_LIBS     := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/demod_$(mode)_$(corner).lib))
+HANDOFF_SPEFS    := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/demod_$(corner).spef)
+HANDOFF_SDCS     := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/demod_$(mode).sdc)
+HANDOFF_NETLISTS := $(HANDOFF_DIR)/demod_without_fill.v $(HANDOFF_DIR)/demod_with_fill_power.v
+HANDOFF_VIEWS    := $(HANDOFF_DIR)/demod.gds $(HANDOFF_DIR)/demod.lef $(HANDOFF_NETLISTS) \
+                    $(HANDOFF_SPEFS) $(HANDOFF_LIBS) $(HANDOFF_SDCS)
+
+.PHONY: handoff handoff-compare handoff-check-bad
+.PRECIOUS: $(HANDOFF_WORK)/session_%.done $(HANDOFF_DIR)/demod_%.spef
+
+# ----------------------------------------------------------------------------
+# Layout of the release
+# ----------------------------------------------------------------------------
+
+# The views read the layout through its final files alone, by content.
+# Through the rules of those files, a stage stamp that differs (the thread
+# count is part of the synthesis stamp) would rebuild the whole layout.
+HANDOFF_LAYOUT_FILES := $(addprefix $(HANDOFF_LAYOUT)/final.,odb def v gds)
+
+$(HANDOFF_WORK)/layout.sha256: FORCE
+	@mkdir -p $(@D)
+	@for file in $(HANDOFF_LAYOUT_FILES); do test -f $$file || \
+	  { echo "handoff: $$file is missing, so the layout of release $(RELEASE) must be built first"; exit 1; }; done
+	@sha256sum $(HANDOFF_LAYOUT_FILES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "handoff: layout of release $(RELEASE) read anew"; fi
+
+HANDOFF_SETTINGS := $(HANDOFF_WORK)/layout.sha256 $(MODE_SDCS) $(wildcard $(FLOW_SDC_DIR)*.tcl) $(SRAM_VIEWS) $(CELL_VIEW) \
+                    $(addprefix $(FLOW_DIR)/,settings.tcl backend_settings.tcl lib.tcl backend_lib.tcl)
+HANDOFF_ENV      := FLOW_VIEWS=$(FLOW_VIEWS) FLOW_SDC=$(FLOW_SDC) HANDOFF_DIR=$(HANDOFF_DIR) \
+                    HANDOFF_LAYOUT=$(HANDOFF_LAYOUT)/final.odb
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+# Extracted with the rules, corner pairing and cut resistances of sign-off,
+# one corner a session
+$(HANDOFF_DIR)/demod_%.spef: $(HANDOFF_WORK)/layout.sha256 scripts/handoff_extract.tcl $(SRAM_VIEWS) $(CELL_VIEW) \
+                             $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/backend_settings.tcl
+	@mkdir -p $(@D) $(HANDOFF_WORK)/logs
+	@FLOW_VIEWS=$(FLOW_VIEWS) HANDOFF_CORNER=$* HANDOFF_DEF=$(HANDOFF_LAYOUT)/final.def HANDOFF_SPEF=$@ \
+	  $(OPENROAD) -no_splash -threads $(THREADS) -exit scripts/handoff_extract.tcl > $(HANDOFF_WORK)/logs/extract_$*.log 2>&1 || \
+	  { grep -E 'ERROR|Error' $(HANDOFF_WORK)/logs/extract_$*.log | tail -20; rm -f $@; exit 1; }
+	@grep -h '^handoff:' $(HANDOFF_WORK)/logs/extract_$*.log
+
+# ----------------------------------------------------------------------------
+# Sessions
+# ----------------------------------------------------------------------------
+
+# Each corner's timing views come from a session of their own, so that no
+# view takes another corner's delays. The typical session also writes the
+# abstract and both netlists.
+$(HANDOFF_WORK)/session_%.done: $(HANDOFF_DIR)/demod_%.spef $(HANDOFF_SETTINGS) $(FLOW_DIR)/handoff.tcl
+	@mkdir -p $(@D)/logs
+	@$(HANDOFF_ENV) HANDOFF_CORNER=$* $(PNR) $(PNR_BATCH) $(FLOW_DIR)/handoff.tcl > $(HANDOFF_WORK)/logs/session_$*.log 2>&1 || \
+	  { grep -E 'ERROR|FLOW ERROR' $(HANDOFF_WORK)/logs/session_$*.log | tail -20; exit 1; }
+	@grep -h '^handoff:' $(HANDOFF_WORK)/logs/session_$*.log
+	@touch $@
+
+# Views of each session. The recipe makes make read their dates again.
+$(foreach corner,$(HANDOFF_CORNERS),$(eval \
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/demod_$(mode)_$(corner).lib): \
+    $(HANDOFF_WORK)/session_$(corner).done ; @test -f $$@))
+$(HANDOFF_DIR)/demod.lef $(HANDOFF_NETLISTS): $(HANDOFF_WORK)/session_typical.done
+	@test -f $@
+
+# The constraints of each mode, resolved on the slow and fast parasitics
+$(HANDOFF_DIR)/demod_%.sdc: $(HANDOFF_SETTINGS) $(FLOW_DIR)/handoff_sdc.tcl $(HANDOFF_DIR)/demod_slow.spef \
+                            $(HANDOFF_DIR)/demod_fast.spef
+	@mkdir -p $(HANDOFF_WORK)/logs
+	@$(HANDOFF_ENV) HANDOFF_MODE=$* $(PNR) $(PNR_BATCH) $(FLOW_DIR)/handoff_sdc.tcl > $(HANDOFF_WORK)/logs/sdc_$*.log 2>&1 || \
+	  { grep -E 'ERROR|FLOW ERROR' $(HANDOFF_WORK)/logs/sdc_$*.log | tail -20; rm -f $@; exit 1; }
+	@grep -h '^handoff:' $(HANDOFF_WORK)/logs/sdc_$*.log
+
+# The layout stream that sign-off judged, byte for byte
+$(HANDOFF_DIR)/demod.gds: $(HANDOFF_WORK)/layout.sha256
+	@mkdir -p $(@D)
+	cp $(HANDOFF_LAYOUT)/final.gds $@
+
+# ----------------------------------------------------------------------------
+# Clock-tree figures
+# ----------------------------------------------------------------------------
+
+HANDOFF_RUN ?= hand-off of release $(RELEASE), commit $(shell git rev-parse --short HEAD 2>/dev/null || echo unknown)
+
+$(HANDOFF_DIR)/tree_figures.rst: $(HANDOFF_SPEFS) $(HANDOFF_WORK)/layout.sha256 $(MODE_SDCS) \
+                                 scripts/tree_figures.tcl scripts/clock_tree_lib.tcl scripts/tree_figures_table.py
+	@$(MAKE) --no-print-directory tree-figures DEF=$(HANDOFF_LAYOUT)/final.def TREE_DIR=$(HANDOFF_WORK)/tree_figures \
+	  SPEF_SLOW=$(HANDOFF_DIR)/demod_slow.spef SPEF_FAST=$(HANDOFF_DIR)/demod_fast.spef \
+	  SPEF_TYPICAL=$(HANDOFF_DIR)/demod_typical.spef TREE_OUTPUT=$(HANDOFF_DIR) TREE_LAYOUT="$(HANDOFF_RUN)"
+
+# Against the clock figures of the release's sign-off run, within 5 ps
+$(HANDOFF_DIR)/tree_compare.rst: $(HANDOFF_DIR)/tree_figures.rst scripts/tree_figures_compare.py
+	python3 scripts/tree_figures_compare.py --handoff $(HANDOFF_DIR)/tree_figures.csv --signoff $(HANDOFF_SIGNOFF) \
+	  --run "$(HANDOFF_RUN)" --rst $@.new
+	@mv $@.new $@
+
+# ----------------------------------------------------------------------------
+# Read checks
+# ----------------------------------------------------------------------------
+
+# Each view is read once by the tool that the chip team would use. The
+# record is kept in the work folder whatever the verdict, and copied to
+# the hand-off folder only when every read passed.
+HANDOFF_CHECKS := scripts/handoff_checks.py scripts/liberty_arcs.py scripts/gds_read.py \
+                  $(wildcard scripts/handoff_*.tcl)
+HANDOFF_CHECK_ARGS = --sta $(STA) --openroad $(OPENROAD) --python-exe $(PYTHON_EXE) \
+                     --threads $(THREADS) --kit $(KIT_REF) --views $(FLOW_VIEWS) --layout-def $(HANDOFF_LAYOUT)/final.def \
+                     --constraints $(FLOW_SDC_DIR) --top-ports $(HANDOFF_DIR)/demod_without_fill.v
+
+$(HANDOFF_DIR)/read_checks.txt: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS) $(HANDOFF_CONFIG)
+	@mkdir -p $(HANDOFF_WORK)/checks
+	@python3 scripts/liberty_arcs.py $(foreach mode,$(HANDOFF_MODES),$(mode)=$(HANDOFF_DIR)/demod_$(mode)_slow.lib) \
+	  > $(HANDOFF_WORK)/checks/mode_arcs.txt
+	@grep -h ' / ' $(HANDOFF_WORK)/checks/mode_arcs.txt
+	python3 scripts/handoff_checks.py $(HANDOFF_CHECK_ARGS) --work $(HANDOFF_WORK)/checks \
+	  --output $(HANDOFF_WORK)/checks/read_checks.txt --release $(RELEASE) \
+	  --gds $(HANDOFF_DIR)/demod.gds --signoff-config $(HANDOFF_CONFIG) --signoff-report $(HANDOFF_SIGNOFF)/report.json \
+	  --lef $(HANDOFF_DIR)/demod.lef \
+	  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),--liberty $(mode),$(corner),$(HANDOFF_DIR)/demod_$(mode)_$(corner).lib)) \
+	  --netlist without_fill,$(HANDOFF_DIR)/demod_without_fill.v --netlist with_fill_power,$(HANDOFF_DIR)/demod_with_fill_power.v \
+	  $(foreach corner,$(HANDOFF_CORNERS),--spef $(corner),$(HANDOFF_DIR)/demod_$(corner).spef) \
+	  $(foreach mode,$(HANDOFF_MODES),--sdc $(mode),$(HANDOFF_DIR)/demod_$(mode).sdc)
+	cp $(HANDOFF_WORK)/checks/read_checks.txt $@
+
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/read_checks.txt $(HANDOFF_DIR)/tree_compare.rst
+	@ls -l $(HANDOFF_DIR)
+
+# ----------------------------------------------------------------------------
+# Timing views against flat timing
+# ----------------------------------------------------------------------------
+
+# Each interface is timed at a test top with the budgets of the
+# specification, once through the timing view and once through the block's
+# netlist on the same parasitics. A gap over 10 ps fails unless it is
+# listed with its cause in the accepted gaps.
+HANDOFF_GAPS := handoff/accepted_gaps.txt
+
+$(HANDOFF_DIR)/timing_compare.rst: $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_NETLISTS) $(HANDOFF_GAPS) \
+                                   scripts/handoff_compare.py scripts/handoff_compare.tcl $(MODE_SDCS)
+	@mkdir -p $(HANDOFF_WORK)/compare
+	python3 scripts/handoff_compare.py --sta $(STA) --kit $(KIT_REF) --views $(FLOW_VIEWS) --constraints $(FLOW_SDC_DIR) \
+	  --handoff $(HANDOFF_DIR) --work $(HANDOFF_WORK)/compare --gaps $(HANDOFF_GAPS) --run "$(HANDOFF_RUN)" \
+	  --threads $(THREADS) --rst $@.new
+	@mv $@.new $@
+
+handoff-compare: $(HANDOFF_DIR)/timing_compare.rst
+	@cat $<
+
+# ----------------------------------------------------------------------------
+# Bad cases
+# ----------------------------------------------------------------------------
+
+# A constraints file that sources a file of this machine, an abstract that
+# lost a pin and a GDS that is not the signed-off one must fail their reads.
+# A tree figure 6 ps off sign-off and a timing gap of 11 ps that is not
+# accepted must fail their comparisons.
+HANDOFF_BAD_DIR := $(BUILD)/handoff_bad/$(RELEASE)
+
+handoff-check-bad: $(HANDOFF_DIR)/demod.lef $(HANDOFF_DIR)/demod_hr.sdc $(HANDOFF_DIR)/demod_hr_typical.lib \
+                   $(HANDOFF_DIR)/demod_without_fill.v $(HANDOFF_DIR)/demod.gds $(HANDOFF_DIR)/tree_compare.rst
+	@rm -rf $(HANDOFF_BAD_DIR)
+	@mkdir -p $(HANDOFF_BAD_DIR)
+	@sed '/^current_design/i source /opt/signoff/sdc.tcl' $(HANDOFF_DIR)/demod_hr.sdc > $(HANDOFF_BAD_DIR)/demod_hr.sdc
+	@awk '/^  PIN adc_valid$$/ { skip = 1 } !skip { print } /^  END adc_valid$$/ { skip = 0 }' \
+	  $(HANDOFF_DIR)/demod.lef > $(HANDOFF_BAD_DIR)/demod.lef
+	@cp $(HANDOFF_DIR)/demod.gds $(HANDOFF_BAD_DIR)/demod.gds
+	@printf '\0' | dd of=$(HANDOFF_BAD_DIR)/demod.gds bs=1 seek=$$(($$(stat -c %s $(HANDOFF_BAD_DIR)/demod.gds) - 8)) \
+	  conv=notrunc status=none
+	@if python3 scripts/handoff_checks.py $(HANDOFF_CHECK_ARGS) --work $(HANDOFF_BAD_DIR)/work --release $(RELEASE) \
+	    --output $(HANDOFF_BAD_DIR)/read_checks.txt --lef $(HANDOFF_BAD_DIR)/demod.lef \
+	    --gds $(HANDOFF_BAD_DIR)/demod.gds --signoff-config $(HANDOFF_CONFIG) --signoff-report $(HANDOFF_SIGNOFF)/report.json \
+	    --liberty hr,typical,$(HANDOFF_DIR)/demod_hr_typical.lib --sdc hr,$(HANDOFF_BAD_DIR)/demod_hr.sdc \
+	    > $(HANDOFF_BAD_DIR)/checks.log 2>&1; then \
+	  echo "handoff-check-bad: the read checks passed bad views"; exit 1; fi
+	@cat $(HANDOFF_BAD_DIR)/read_checks.txt
+	@grep -q '^demod.lef  *FAIL .*adc_valid' $(HANDOFF_BAD_DIR)/read_checks.txt || \
+	  { echo "handoff-check-bad: the missing pin was not reported"; exit 1; }
+	@grep -q '^demod_hr.sdc  *FAIL .*source' $(HANDOFF_BAD_DIR)/read_checks.txt || \
+	  { echo "handoff-check-bad: the sourced file was not reported"; exit 1; }
+	@grep -q '^demod.gds  *FAIL .*sha256' $(HANDOFF_BAD_DIR)/read_checks.txt || \
+	  { echo "handoff-check-bad: the changed GDS was not reported"; exit 1; }
+	@awk -F, 'BEGIN { OFS = "," } NR == 2 { $$5 = sprintf("%.3f", $$5 + 0.006) } { print }' \
+	  $(HANDOFF_DIR)/tree_figures.csv > $(HANDOFF_BAD_DIR)/tree_figures.csv
+	@if python3 scripts/tree_figures_compare.py --handoff $(HANDOFF_BAD_DIR)/tree_figures.csv --signoff $(HANDOFF_SIGNOFF) \
+	    --run "bad case" --rst $(HANDOFF_BAD_DIR)/tree_compare.rst > $(HANDOFF_BAD_DIR)/tree_compare.log 2>&1; then \
+	  echo "handoff-check-bad: the tree comparison passed a figure 6 ps off"; exit 1; fi
+	@grep 'tree comparison:' $(HANDOFF_BAD_DIR)/tree_compare.log
+	@grep -q 'insertion_max .* over 5 ps' $(HANDOFF_BAD_DIR)/tree_compare.log || \
+	  { echo "handoff-check-bad: the figure off sign-off was not named"; exit 1; }
+	@if python3 scripts/handoff_compare.py --table-only tests/handoff_bad/timing_rows.csv --gaps $(HANDOFF_GAPS) \
+	    --run "bad case" --rst $(HANDOFF_BAD_DIR)/timing_compare.rst > $(HANDOFF_BAD_DIR)/timing_compare.log 2>&1; then \
+	  echo "handoff-check-bad: the timing comparison passed an 11 ps gap"; exit 1; fi
+	@grep 'timing comparison:' $(HANDOFF_BAD_DIR)/timing_compare.log
+	@grep -q 'gap of 11.0 ps' $(HANDOFF_BAD_DIR)/timing_compare.log || \
+	  { echo "handoff-check-bad: the 11 ps gap was not named"; exit 1; }
+	@echo "handoff-check-bad: failed as expected"
