@@ -77,22 +77,24 @@ trunk-budget:
 
 # One session for each corner, on the parasitics given for that corner or
 # extracted from the routed wires
-TREE_DIR    := $(BUILD)/tree_figures
-TREE_SCRIPT := scripts/tree_figures.tcl
-TREE_OUTPUT ?= $(HANDOFF_DIR)
-TREE_LAYOUT ?= layout $(DEF)
-TREE_DEFECT ?=
-TREE_TABLE  := $(TREE_OUTPUT)/tree_figures.rst $(TREE_OUTPUT)/tree_figures.csv
+SPEF_TYPICAL ?=
+TREE_DIR     := $(BUILD)/tree_figures
+TREE_SCRIPT  := scripts/tree_figures.tcl
+TREE_OUTPUT  ?= $(TREE_DIR)
+TREE_LAYOUT  ?= layout $(DEF)
+TREE_DEFECT  ?=
+TREE_CORNERS := slow fast typical
+TREE_TABLE   := $(TREE_OUTPUT)/tree_figures.rst $(TREE_OUTPUT)/tree_figures.csv
 
-tree_spef = $(if $(filter slow,$(1)),$(SPEF_SLOW),$(SPEF_FAST))
+tree_spef = $(SPEF_$(patsubst slow,SLOW,$(patsubst fast,FAST,$(patsubst typical,TYPICAL,$(1)))))
 
 .PHONY: tree-figures tree-figures-bad
 
-$(TREE_DIR)/slow.csv $(TREE_DIR)/fast.csv: $(TREE_DIR)/%.csv: FORCE
+$(foreach corner,$(TREE_CORNERS),$(TREE_DIR)/$(corner).csv): $(TREE_DIR)/%.csv: FORCE
 	@mkdir -p $(@D)
 	@rm -f $@ $(TREE_TABLE)
-	@test -z "$(SPEF_SLOW)$(SPEF_FAST)" || test -n "$(SPEF_SLOW)" -a -n "$(SPEF_FAST)" || \
-	  { echo "tree-figures: SPEF_SLOW and SPEF_FAST must be given together"; exit 1; }
+	@test -z "$(SPEF_SLOW)$(SPEF_FAST)$(SPEF_TYPICAL)" || test -n "$(SPEF_SLOW)" -a -n "$(SPEF_FAST)" -a -n "$(SPEF_TYPICAL)" || \
+	  { echo "tree-figures: SPEF_SLOW, SPEF_FAST and SPEF_TYPICAL must be given together"; exit 1; }
 	@FLOW_VIEWS=$(FLOW_VIEWS) TREE_DEF=$(DEF) TREE_CORNER=$* TREE_SPEF=$(call tree_spef,$*) \
 	  TREE_DIR=$(@D) TREE_DEFECT=$(TREE_DEFECT) \
 	  $(OPENROAD) -no_splash -threads $(THREADS) -exit $(TREE_SCRIPT) > $(@D)/$*.log 2>&1; \
@@ -102,15 +104,10 @@ $(TREE_DIR)/slow.csv $(TREE_DIR)/fast.csv: $(TREE_DIR)/%.csv: FORCE
 	  grep -Eq '^TREEFIGURES (PASS|FAIL)$$' $(@D)/$*.log || tail -20 $(@D)/$*.log; \
 	  rm -f $@; exit 1; fi
 
-tree-figures: $(TREE_DIR)/slow.csv $(TREE_DIR)/fast.csv
+tree-figures: $(foreach corner,$(TREE_CORNERS),$(TREE_DIR)/$(corner).csv)
 	@mkdir -p $(TREE_OUTPUT)
-	@python3 scripts/tree_figures_table.py --slow $(TREE_DIR)/slow.csv --fast $(TREE_DIR)/fast.csv \
+	@python3 scripts/tree_figures_table.py $(foreach corner,$(TREE_CORNERS),--$(corner) $(TREE_DIR)/$(corner).csv) \
 	  --layout "$(TREE_LAYOUT)" --rst $(TREE_OUTPUT)/tree_figures.rst --csv $(TREE_OUTPUT)/tree_figures.csv
-
-$(HANDOFF_DIR)/tree_figures.rst: $(HANDOFF_DIR)/demod_slow.spef $(HANDOFF_DIR)/demod_fast.spef $(DEF)
-	@$(MAKE) --no-print-directory tree-figures SPEF_SLOW=$(HANDOFF_DIR)/demod_slow.spef \
-	  SPEF_FAST=$(HANDOFF_DIR)/demod_fast.spef TREE_OUTPUT=$(HANDOFF_DIR) \
-	  TREE_LAYOUT="hand-off layout of commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown)"
 
 # The defects of the clock tree report cut an SRAM clock pin and strip two
 # nets of their wires, so no insertion delay can be measured and the
@@ -123,7 +120,7 @@ tree-figures-bad:
 	@mkdir -p $(TREE_DIR)/bad
 	@rm -f $(TREE_DIR)/bad/*.csv $(TREE_DIR)/bad/*.log $(TREE_DIR)/bad/tree_figures.rst
 	@if $(MAKE) --no-print-directory tree-figures TREE_DIR=$(TREE_DIR)/bad TREE_OUTPUT=$(TREE_DIR)/bad \
-	    TREE_DEFECT=$(CLOCK_TREE_BAD)/defect.tcl SPEF_SLOW= SPEF_FAST= > $(TREE_DIR)/bad/make.log 2>&1; then \
+	    TREE_DEFECT=$(CLOCK_TREE_BAD)/defect.tcl SPEF_SLOW= SPEF_FAST= SPEF_TYPICAL= > $(TREE_DIR)/bad/make.log 2>&1; then \
 	  echo "tree-figures-bad: the figures passed a broken tree"; exit 1; fi
 	@grep -q '^TREEFIGURES FAIL$$' $(TREE_DIR)/bad/slow.log || \
 	  { echo "tree-figures-bad: the figures ended without a verdict"; tail -20 $(TREE_DIR)/bad/make.log; exit 1; }

@@ -401,6 +401,62 @@ proc edge_latency {arrivals edges} {
   return $result
 }
 
+# Edge of a register clock pin that launches, or empty for a pin whose
+# cell drives a clock (a clock gate or divider)
+proc launching_edge {vertex} {
+  set found ""
+  set edges [$vertex out_edge_iterator]
+  while {[$edges has_next]} {
+    set edge [$edges next]
+    if {[$edge role] ni {{Reg Clk to Q} {Latch En to Q} combinational}} {
+      continue
+    }
+    if {[sta::is_clock [$edge to_pin]]} {
+      set found ""
+      break
+    }
+    set found [[lindex [$edge timing_arcs] 0] from_edge_name]
+  }
+  $edges finish
+  return $found
+}
+
+# Latency of each register's launching edge in one scene, by clock and pin,
+# midway between the early and the late arrival. This is the latency that
+# the port budgets and sign-off count from. SRAM clock pins and cells that
+# drive a clock are left out.
+proc register_latencies {scene} {
+  set found [dict create]
+  foreach pin [all_registers -clock_pins] {
+    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+      continue
+    }
+    set vertex [lindex [$pin vertices] 0]
+    set edge [launching_edge $vertex]
+    if {$edge eq ""} {
+      continue
+    }
+    set times [dict create]
+    foreach side {min max} {
+      set paths [$vertex path_iterator $edge $side]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        if {[regexp {^\S+ (\S+) \S+ (\S+) ([v^]) \(clock (?:prop|ideal)\)} [$path tag] -> path_scene clock mark]
+            && $path_scene eq $scene} {
+          set source [expr {$mark eq "^" ? "rise" : "fall"}]
+          dict lappend times $clock [expr {[$path arrival] - [[sta::find_clock $clock] time $source]}]
+        }
+      }
+      $paths finish
+    }
+    dict for {clock values} $times {
+      set middle [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2.0}]
+      dict set found $clock [get_full_name $pin] $middle
+    }
+  }
+  return $found
+}
+
 # Largest latency of any clock, or empty
 proc latest {latencies} {
   set values [dict values $latencies]

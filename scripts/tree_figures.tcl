@@ -11,7 +11,7 @@ source scripts/clock_tree_lib.tcl
 set mode_clocks {
   hr     {clk_hr clk_lr clk_sys clk_ring}
   lr     {clk_hr clk_lr clk_sys clk_ring}
-  shift  {scan_clk clk_sys clk_ring}
+  shift  {scan_clk clk_hr clk_lr clk_sys clk_ring}
 }
 set mode_sample_clocks {hr clk_hr lr clk_lr shift scan_clk}
 
@@ -97,7 +97,7 @@ if {[catch {
   set work_dir  [env_value TREE_DIR build/tree_figures]
 
   set found ""
-  foreach {name pvt rules} $corners {
+  foreach {name pvt rules} [concat $corners {typical tt_025C_1v80 nom}] {
     if {$name eq $corner} {
       set found [list $pvt $rules]
     }
@@ -197,6 +197,29 @@ if {[catch {
   }
 
   # --------------------------------------------------------------------------
+  # Register latencies
+  # --------------------------------------------------------------------------
+
+  # Insertion delay, mean arrival and port register latency are measured
+  # with the derates of the constraints, as sign-off measures them. The
+  # other figures are nominal.
+  set register_latency [dict create]
+  foreach mode [dict keys $mode_clocks] {
+    set_mode $mode
+    source [file join $sdc_dir derates.tcl]
+  }
+  sta::worst_slack_cmd max
+  foreach mode [dict keys $mode_clocks] {
+    set_mode $mode
+    dict set register_latency $mode [register_latencies ${mode}_$corner]
+  }
+  foreach mode [dict keys $mode_clocks] {
+    set_mode $mode
+    unset_timing_derate
+  }
+  sta::worst_slack_cmd max
+
+  # --------------------------------------------------------------------------
   # Arrivals
   # --------------------------------------------------------------------------
 
@@ -248,16 +271,23 @@ if {[catch {
         }
       }
 
-      # Insertion delay
-      lassign [extremes $latency] earliest latest
+      # Insertion delay and mean arrival over the registers
+      set registers [dict create]
+      if {[dict exists $register_latency $mode $clock]} {
+        set registers [dict get $register_latency $mode $clock]
+      }
+      lassign [extremes $registers] earliest latest
       if {[llength $unclocked] || $earliest eq ""} {
-        figure $mode $clock insertion_min ""
-        figure $mode $clock insertion_max ""
+        foreach name {insertion_min insertion_max mean spread} {
+          figure $mode $clock $name ""
+        }
       } else {
         figure $mode $clock insertion_min [ns [lindex $earliest 1]] "at [lindex $earliest 0]"
-        set macro_count [llength [lmap pin [dict keys $latency] {expr {[dict exists $macro_pins $pin] ? 1 : [continue]}}]]
         figure $mode $clock insertion_max [ns [lindex $latest 1]] \
-          "at [lindex $latest 0], [dict size $latency] sinks, $macro_count of them SRAM clock pins"
+          "at [lindex $latest 0], [dict size $registers] registers"
+        set mean [expr {[tcl::mathop::+ {*}[dict values $registers]] / [dict size $registers]}]
+        figure $mode $clock mean [ns $mean]
+        figure $mode $clock spread [ns [expr {[lindex $latest 1] - [lindex $earliest 1]}]]
       }
 
       # Local skew
@@ -283,8 +313,8 @@ if {[catch {
       # Converter port registers, which only the sample clock reaches
       set port_latency [dict create]
       foreach pin $port_sinks {
-        if {[dict exists $latency $pin]} {
-          dict set port_latency $pin [dict get $latency $pin]
+        if {[dict exists $registers $pin]} {
+          dict set port_latency $pin [dict get $registers $pin]
         }
       }
       lassign [extremes $port_latency] earliest latest
@@ -356,7 +386,7 @@ if {[catch {
   # Rows
   # --------------------------------------------------------------------------
 
-  set columns {insertion_min insertion_max skew port_latency slew buffers delay_cells
+  set columns {insertion_min insertion_max mean spread skew port_latency slew buffers delay_cells
                mux_high mux_low far_high far_low}
   set file [open [file join $work_dir $corner.csv] w]
   puts $file [join [concat mode clock corner $columns] ,]

@@ -16,12 +16,12 @@ import sys
 MODE_CLOCKS = {
     "hr": ["clk_hr", "clk_lr", "clk_sys", "clk_ring"],
     "lr": ["clk_hr", "clk_lr", "clk_sys", "clk_ring"],
-    "shift": ["scan_clk", "clk_sys", "clk_ring"],
+    "shift": ["scan_clk", "clk_hr", "clk_lr", "clk_sys", "clk_ring"],
 }
 SAMPLE_CLOCK = {"hr": "clk_hr", "lr": "clk_lr", "shift": "scan_clk"}
-CORNERS = {"slow": "ss_100C_1v60", "fast": "ff_n40C_1v95"}
+CORNERS = {"slow": "ss_100C_1v60", "fast": "ff_n40C_1v95", "typical": "tt_025C_1v80"}
 
-TIMES = ["insertion_min", "insertion_max", "skew", "port_latency", "slew",
+TIMES = ["insertion_min", "insertion_max", "mean", "spread", "skew", "port_latency", "slew",
          "mux_high", "mux_low", "far_high", "far_low"]
 COUNTS = ["buffers", "delay_cells"]
 SAMPLE_ONLY = ["port_latency", "mux_high", "mux_low", "far_high", "far_low"]
@@ -33,6 +33,8 @@ RST_COLUMNS = [
     (["Corner"], None),
     (["Insertion", "earliest", "(ns)"], ["insertion_min"]),
     (["Insertion", "latest", "(ns)"], ["insertion_max"]),
+    (["Mean", "arrival", "(ns)"], ["mean"]),
+    (["Spread", "(ns)"], ["spread"]),
     (["Local", "skew", "(ns)"], ["skew"]),
     (["Port", "register", "latency", "(ns)"], ["port_latency"]),
     (["Worst", "slew", "(ns)"], ["slew"]),
@@ -116,6 +118,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--slow", required=True)
     parser.add_argument("--fast", required=True)
+    parser.add_argument("--typical")
     parser.add_argument("--layout", required=True)
     parser.add_argument("--rst", required=True)
     parser.add_argument("--csv", required=True)
@@ -123,7 +126,10 @@ def main():
 
     corner_rows = {}
     problems = []
-    for corner, path in (("slow", args.slow), ("fast", args.fast)):
+    for corner, path in (("slow", args.slow), ("fast", args.fast), ("typical", args.typical)):
+        if path is None:
+            problems.append(f"{corner} corner: no figures given")
+            continue
         try:
             corner_rows[corner] = read_corner(path, corner)
         except (OSError, ValueError, KeyError) as error:
@@ -151,7 +157,7 @@ def main():
         print("TREEFIGURES TABLE FAIL")
         return 1
 
-    fields = ["mode", "clock", "corner"] + TIMES[:5] + COUNTS + TIMES[5:]
+    fields = ["mode", "clock", "corner"] + TIMES[:7] + COUNTS + TIMES[7:]
     with open(args.csv, "w", newline="") as handle:
         writer = csv.writer(handle, lineterminator="\n")
         writer.writerow(fields)
@@ -164,9 +170,12 @@ def main():
         ".. scripts/tree_figures_table.py). Do not edit.",
         "",
         f"The table below gives the clock tree figures of the {args.layout} for every",
-        "clock in every mode at both corners, measured with propagated clocks on",
-        "extracted parasitics and without derates, where the insertion delay",
-        "covers every register and SRAM clock pin that the clock reaches.",
+        "clock in every mode at each corner, measured with propagated clocks on",
+        "extracted parasitics. Insertion delay, mean arrival, spread and port",
+        "register latency take each register's launching clock edge midway",
+        "between its early and late arrival with the derates of the",
+        "constraints, as sign-off does, and leave out the SRAM clock pins. The",
+        "other figures are nominal.",
         "",
     ]
     text.extend(rst_table(rows))
