@@ -200,7 +200,7 @@ handoff-check-bad: $(HANDOFF_DIR)/demod.lef $(HANDOFF_DIR)/demod_hr.sdc $(HANDOF
 	@awk '/^  PIN adc_valid$$/ { skip = 1 } !skip { print } /^  END adc_valid$$/ { skip = 0 }' \
 	  $(HANDOFF_DIR)/demod.lef > $(HANDOFF_BAD_DIR)/demod.lef
 	@cp $(HANDOFF_DIR)/demod.gds $(HANDOFF_BAD_DIR)/demod.gds
-	@printf '\0' | dd of=$(HANDOFF_BAD_DIR)/demod.gds bs=1 seek=$$(($$(stat -c %s $(HANDOFF_BAD_DIR)/demod.gds) - 8)) \
+	@printf 'Z' | dd of=$(HANDOFF_BAD_DIR)/demod.gds bs=1 seek=$$(($$(stat -c %s $(HANDOFF_BAD_DIR)/demod.gds) - 8)) \
 	  conv=notrunc status=none
 	@if python3 scripts/handoff_checks.py $(HANDOFF_CHECK_ARGS) --work $(HANDOFF_BAD_DIR)/work --release $(RELEASE) \
 	    --output $(HANDOFF_BAD_DIR)/read_checks.txt --lef $(HANDOFF_BAD_DIR)/demod.lef \
