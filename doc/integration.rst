@@ -13,7 +13,8 @@ amplitude per range bin and sends them on a 64-bit AXI4-Stream. It is
 delivered as one flat hard macro on sky130hd, 3,080.16 x 2,061.76 um, with
 nine SRAMs, 48,640 cells at synthesis and 64,932 cells besides fill, decap
 and tap cells in the routed layout, and one supply pair (vccd1, vssd1).
-Figures in these notes come from run R08, the release (commit 419fd61);
+Figures in these notes come from run R08, the release (commit 419fd61),
+except those of sections 7 and 8, which come from run R11, and
 section 10 lists the items with small margins.
 
 Revision 1.1 is the release 1.0 layout with a functional ECO: DROPPED
@@ -22,8 +23,8 @@ specification, sections 6.3 and 8.2). Its pins, outline, clock tree and
 scan chains are those of release 1.0. Its clock-tree figures, port
 latencies, hold and IR drop equal those given here, and it has 65,028
 routed cells and +0.99 ns of flop-to-flop setup in modes lr and shift
-(run R09). The hand-off views of section 8 are those of release 1.0,
-since none has yet been written from the 1.1 layout.
+(run R09). The hand-off views of section 8 are built for each release
+from its own layout, and those of 1.1 were built and read back in run R11.
 
 1 Pin map
 =========
@@ -283,120 +284,248 @@ scanned.
 7 Clock tree
 ============
 
-The clock-tree figures below are measured on the routed layout by ``make
-tree-figures``, which ``make handoff`` runs on the hand-off parasitics and
-writes to tree_figures.rst and tree_figures.csv in the hand-off folder. Each
-corner is timed in a session of its own with propagated clocks and no
-derates. Insertion delay runs from the clock pin to the earliest and the
-latest register or SRAM clock pin that the clock reaches. Local skew is the
-worst arrival difference between the launch and capture pins of a timed
-path within one domain. The worst slew is taken on every pin of the clock
-network. Delay cells are the balance pads of the tree, counted apart from
-the buffers and inverters. The mux phases are half the period plus the
-difference of the fall and rise arrivals at ``u_clock_mux.u_output/Y``,
-and the far register is the latest register of the sample domain
-(``u_gauge_diff.write_y[11]`` in mode hr at ss). The table gives the figures of the
-release run R08.
+The clock-tree figures are measured on the hand-off parasitics of each
+release by ``make handoff``, which writes them to tree_figures.rst and
+tree_figures.csv in the release's hand-off folder. Each corner is timed in
+a session of its own with propagated clocks. Insertion delay, mean arrival,
+spread and port register latency are taken as sign-off takes them: the
+latency of each register's launching clock edge, midway between its early
+and late arrival with the derates of the constraints, over the register
+clock pins that the clock reaches, SRAM clock pins left out. Spread is the
+latest less the earliest of these latencies. Local skew is the worst
+arrival difference between the launch and capture pins of a timed path
+within one domain, and it is nominal, as are the worst slew on any pin of
+the clock network and the phases. Delay cells are the balance pads of the
+tree, counted apart from the buffers and inverters. The mux phases are half
+the period plus the difference of the fall and rise arrivals at
+``u_clock_mux.u_output/Y``, and the far register is the latest register of
+the sample domain. The table gives the figures of revision 1.1 from run
+R11 (commit 8f4fc8d).
 
-=====  ========  ============  =========  =========  =====  ========  =====  =========  =====  ===============  ===============
-Mode   Clock     Corner        Insertion  Insertion  Local  Port      Worst  Buffers    Delay  Mux output       Far register
-                               earliest   latest     skew   register  slew   and        cells  high / low       high / low
-                               (ns)       (ns)       (ns)   latency   (ns)   inverters         (ns)             (ns)
-                                                            (ns)
-=====  ========  ============  =========  =========  =====  ========  =====  =========  =====  ===============  ===============
-hr     clk_hr    ss_100C_1v60  0.086      3.392      0.550  1.454     0.453  483        47     5.596 / 5.515    5.498 / 5.613
-hr     clk_hr    ff_n40C_1v95  0.035      1.291      0.201  0.542     0.205  483        47     5.549 / 5.562    5.558 / 5.553
-hr     clk_lr    ss_100C_1v60  0.078      0.479      0.401  -         0.109  2          0      -                -
-hr     clk_lr    ff_n40C_1v95  0.032      0.177      0.145  -         0.046  2          0      -                -
-hr     clk_sys   ss_100C_1v60  2.137      2.291      0.154  -         0.263  30         0      -                -
-hr     clk_sys   ff_n40C_1v95  0.800      0.845      0.045  -         0.117  30         0      -                -
-hr     clk_ring  ss_100C_1v60  1.375      1.402      0.025  -         0.225  15         0      -                -
-hr     clk_ring  ff_n40C_1v95  0.525      0.538      0.011  -         0.102  15         0      -                -
-lr     clk_hr    ss_100C_1v60  0.086      0.558      0.471  -         0.160  2          0      -                -
-lr     clk_hr    ff_n40C_1v95  0.035      0.206      0.171  -         0.071  2          0      -                -
-lr     clk_lr    ss_100C_1v60  0.078      3.407      0.550  1.469     0.453  483        47     8.037 / 7.963    7.939 / 8.061
-lr     clk_lr    ff_n40C_1v95  0.032      1.301      0.201  0.552     0.205  483        47     7.985 / 8.015    7.994 / 8.006
-lr     clk_sys   ss_100C_1v60  2.137      2.291      0.154  -         0.263  30         0      -                -
-lr     clk_sys   ff_n40C_1v95  0.800      0.845      0.045  -         0.117  30         0      -                -
-lr     clk_ring  ss_100C_1v60  1.375      1.402      0.025  -         0.225  15         0      -                -
-lr     clk_ring  ff_n40C_1v95  0.525      0.538      0.011  -         0.102  15         0      -                -
-shift  scan_clk  ss_100C_1v60  1.407      3.371      0.550  1.433     0.453  481        47     20.055 / 19.945  19.957 / 20.043
-shift  scan_clk  ff_n40C_1v95  0.528      1.290      0.201  0.541     0.205  481        47     19.986 / 20.014  19.995 / 20.005
-shift  clk_sys   ss_100C_1v60  2.137      2.291      0.154  -         0.263  30         0      -                -
-shift  clk_sys   ff_n40C_1v95  0.800      0.845      0.045  -         0.117  30         0      -                -
-shift  clk_ring  ss_100C_1v60  1.375      1.402      0.025  -         0.225  15         0      -                -
-shift  clk_ring  ff_n40C_1v95  0.525      0.538      0.011  -         0.102  15         0      -                -
-=====  ========  ============  =========  =========  =====  ========  =====  =========  =====  ===============  ===============
+.. Written by make tree-figures from the hand-off of release 1.1 in run R11; not edited by hand.
+
+=====  ========  ============  =========  =========  =======  ======  =====  ========  =====  =========  =====  ===============  ===============
+Mode   Clock     Corner        Insertion  Insertion  Mean     Spread  Local  Port      Worst  Buffers    Delay  Mux output       Far register
+                               earliest   latest     arrival  (ns)    skew   register  slew   and        cells  high / low       high / low
+                               (ns)       (ns)       (ns)             (ns)   latency   (ns)   inverters         (ns)             (ns)
+                                                                             (ns)
+=====  ========  ============  =========  =========  =======  ======  =====  ========  =====  =========  =====  ===============  ===============
+hr     clk_hr    ss_100C_1v60  0.062      3.305      3.095    3.242   0.555  1.398     0.472  483        47     5.598 / 5.513    5.599 / 5.512
+hr     clk_hr    ff_n40C_1v95  0.025      1.303      1.173    1.277   0.202  0.529     0.216  483        47     5.550 / 5.561    5.553 / 5.558
+hr     clk_hr    tt_025C_1v80  0.036      1.913      1.745    1.877   0.296  0.790     0.299  483        47     5.557 / 5.554    5.547 / 5.564
+hr     clk_lr    ss_100C_1v60  0.057      0.471      0.388    0.414   0.397  -         0.104  2          0      -                -
+hr     clk_lr    ff_n40C_1v95  0.023      0.175      0.145    0.152   0.144  -         0.045  2          0      -                -
+hr     clk_lr    tt_025C_1v80  0.034      0.260      0.215    0.226   0.217  -         0.061  2          0      -                -
+hr     clk_sys   ss_100C_1v60  2.175      2.363      2.318    0.188   0.188  -         0.264  30         0      -                -
+hr     clk_sys   ff_n40C_1v95  0.825      0.873      0.864    0.048   0.048  -         0.121  30         0      -                -
+hr     clk_sys   tt_025C_1v80  1.225      1.309      1.296    0.084   0.084  -         0.165  30         0      -                -
+hr     clk_ring  ss_100C_1v60  1.402      1.444      1.423    0.042   0.040  -         0.242  15         0      -                -
+hr     clk_ring  ff_n40C_1v95  0.537      0.554      0.545    0.018   0.017  -         0.108  15         0      -                -
+hr     clk_ring  tt_025C_1v80  0.789      0.816      0.803    0.027   0.026  -         0.146  15         0      -                -
+lr     clk_hr    ss_100C_1v60  0.062      0.544      0.506    0.481   0.463  -         0.151  2          0      -                -
+lr     clk_hr    ff_n40C_1v95  0.025      0.202      0.189    0.177   0.169  -         0.068  2          0      -                -
+lr     clk_hr    tt_025C_1v80  0.036      0.299      0.279    0.264   0.252  -         0.094  2          0      -                -
+lr     clk_lr    ss_100C_1v60  0.057      3.322      3.115    3.265   0.555  1.416     0.472  483        47     8.038 / 7.962    8.040 / 7.960
+lr     clk_lr    ff_n40C_1v95  0.023      1.313      1.185    1.290   0.202  0.539     0.216  483        47     7.985 / 8.015    7.988 / 8.012
+lr     clk_lr    tt_025C_1v80  0.034      1.926      1.760    1.893   0.296  0.803     0.299  483        47     7.992 / 8.008    7.983 / 8.017
+lr     clk_sys   ss_100C_1v60  2.175      2.363      2.318    0.188   0.188  -         0.264  30         0      -                -
+lr     clk_sys   ff_n40C_1v95  0.825      0.873      0.864    0.048   0.048  -         0.121  30         0      -                -
+lr     clk_sys   tt_025C_1v80  1.225      1.309      1.296    0.084   0.084  -         0.165  30         0      -                -
+lr     clk_ring  ss_100C_1v60  1.402      1.444      1.423    0.042   0.040  -         0.242  15         0      -                -
+lr     clk_ring  ff_n40C_1v95  0.537      0.554      0.545    0.018   0.017  -         0.108  15         0      -                -
+lr     clk_ring  tt_025C_1v80  0.789      0.816      0.803    0.027   0.026  -         0.146  15         0      -                -
+shift  scan_clk  ss_100C_1v60  1.350      3.289      3.084    1.938   0.555  1.382     0.472  481        47     20.055 / 19.945  20.057 / 19.943
+shift  scan_clk  ff_n40C_1v95  0.513      1.303      1.175    0.790   0.202  0.529     0.216  481        47     19.986 / 20.014  19.990 / 20.010
+shift  scan_clk  tt_025C_1v80  0.763      1.909      1.744    1.146   0.296  0.786     0.299  481        47     19.999 / 20.001  19.990 / 20.010
+shift  clk_hr    ss_100C_1v60  0.062      0.544      0.506    0.481   0.463  -         0.151  2          0      -                -
+shift  clk_hr    ff_n40C_1v95  0.025      0.202      0.189    0.177   0.169  -         0.068  2          0      -                -
+shift  clk_hr    tt_025C_1v80  0.036      0.299      0.279    0.264   0.252  -         0.094  2          0      -                -
+shift  clk_lr    ss_100C_1v60  0.057      0.471      0.388    0.414   0.397  -         0.104  2          0      -                -
+shift  clk_lr    ff_n40C_1v95  0.023      0.175      0.145    0.152   0.144  -         0.045  2          0      -                -
+shift  clk_lr    tt_025C_1v80  0.034      0.260      0.215    0.226   0.217  -         0.061  2          0      -                -
+shift  clk_sys   ss_100C_1v60  2.175      2.363      2.318    0.188   0.188  -         0.264  30         0      -                -
+shift  clk_sys   ff_n40C_1v95  0.825      0.873      0.864    0.048   0.048  -         0.121  30         0      -                -
+shift  clk_sys   tt_025C_1v80  1.225      1.309      1.296    0.084   0.084  -         0.165  30         0      -                -
+shift  clk_ring  ss_100C_1v60  1.402      1.444      1.423    0.042   0.040  -         0.242  15         0      -                -
+shift  clk_ring  ff_n40C_1v95  0.537      0.554      0.545    0.018   0.017  -         0.108  15         0      -                -
+shift  clk_ring  tt_025C_1v80  0.789      0.816      0.803    0.027   0.026  -         0.146  15         0      -                -
+=====  ========  ============  =========  =========  =======  ======  =====  ========  =====  =========  =====  ===============  ===============
 
 A dash marks a figure that does not apply. Only the clock that runs the
 sample domain in a mode reaches the converter port registers and passes the
-mux output. The earliest sink of clk_hr and clk_lr is the enable latch of
-their own mux leg, and in the mode of the other converter clock each of
-them clocks only its leg. The limits are 3.6 ns of insertion, 0.6 ns of
-local skew, 1.5 ns of port register latency and 5.5 ns for each mux output
-phase.
+mux output. The earliest register of clk_hr and clk_lr is the enable latch
+of their own mux leg, and outside their own mode each of them clocks only
+its leg. The limits are 3.6 ns of insertion, 0.6 ns of local skew, 1.5 ns
+of port register latency and 5.5 ns for each mux output phase.
 
-The hand-off parasitics are extracted by the router. At ss they read the
-sample tree slower than the extraction of sign-off and of the project's
-clock-tree report, which gave the figures below for the same layout at ss
-in run R08. The chip should take the larger figures of the two.
+Each figure must equal that of the release's sign-off run within 5 ps, or
+``make handoff`` fails. The table below compares the figures of run R11
+with those of sign-off run demod_eco1 of run R10, taken from the register
+latencies of its timing runs and the mean arrivals of its report. The
+largest gap is 0.9 ps. Run R11 also built release 1.0, whose 39 rows came
+within 0.9 ps of sign-off run demod.
 
-=====  ================  ==================  ==========  ==================
-Mode   Extraction        Insertion, latest   Local skew  Port register
-                         (ns)                (ns)        latency (ns)
-=====  ================  ==================  ==========  ==================
-hr     hand-off          3.392               0.550       1.454
-hr     sign-off          3.314               0.555       1.407
-lr     hand-off          3.407               0.550       1.469
-lr     sign-off          3.331               0.555       1.425
-shift  hand-off          3.371               0.550       1.433
-shift  sign-off          3.299               0.555       1.392
-=====  ================  ==================  ==========  ==================
+.. Written by scripts/tree_figures_compare.py from the hand-off of release 1.1 in run R11 and sign-off run demod_eco1 of run R10; not edited by hand.
 
-The mux output phases agree within 2 ps. The far register's phases depend
-on the register. At the one that the sign-off extraction makes latest
-(``u_phase_unit.u_vector.y_q[1][14]``) the clock-switch simulation of
-section 2.3 measured 5.614 ns high and 5.496 ns low at ss.
+=====  ========  ============  =============  =============  =============  =============  =============  ========
+Mode   Clock     Corner        Earliest       Latest         Mean           Spread         Port register  Largest
+                               (ns)           (ns)           (ns)           (ns)           latency (ns)   gap (ps)
+=====  ========  ============  =============  =============  =============  =============  =============  ========
+hr     clk_hr    ss_100C_1v60  0.062 / 0.062  3.305 / 3.305  3.095 / 3.096  3.242 / 3.243  1.398 / 1.399  0.9
+hr     clk_lr    ss_100C_1v60  0.057 / 0.057  0.471 / 0.471  0.388 / 0.388  0.414 / 0.414  -              0.3
+hr     clk_sys   ss_100C_1v60  2.175 / 2.175  2.363 / 2.363  2.318 / 2.318  0.188 / 0.188  -              0.2
+hr     clk_ring  ss_100C_1v60  1.402 / 1.402  1.444 / 1.444  1.423 / 1.423  0.042 / 0.042  -              0.5
+hr     clk_hr    ff_n40C_1v95  0.025 / 0.025  1.303 / 1.303  1.173 / 1.173  1.277 / 1.277  0.529 / 0.529  0.4
+hr     clk_lr    ff_n40C_1v95  0.023 / 0.023  0.175 / 0.175  0.145 / 0.145  0.152 / 0.152  -              0.4
+hr     clk_sys   ff_n40C_1v95  0.825 / 0.825  0.873 / 0.873  0.864 / 0.864  0.048 / 0.048  -              0.2
+hr     clk_ring  ff_n40C_1v95  0.537 / 0.537  0.554 / 0.554  0.545 / 0.545  0.018 / 0.018  -              0.5
+hr     clk_hr    tt_025C_1v80  0.036 / 0.036  1.913 / 1.913  1.745 / 1.745  1.877 / 1.877  0.790 / 0.790  0.2
+hr     clk_lr    tt_025C_1v80  0.034 / 0.034  0.260 / 0.260  0.215 / 0.215  0.226 / 0.226  -              0.5
+hr     clk_sys   tt_025C_1v80  1.225 / 1.225  1.309 / 1.309  1.296 / 1.296  0.084 / 0.084  -              0.3
+hr     clk_ring  tt_025C_1v80  0.789 / 0.789  0.816 / 0.816  0.803 / 0.803  0.027 / 0.027  -              0.4
+lr     clk_hr    ss_100C_1v60  0.062 / 0.062  0.544 / 0.544  0.506 / 0.506  0.481 / 0.481  -              0.5
+lr     clk_lr    ss_100C_1v60  0.057 / 0.057  3.322 / 3.322  3.115 / 3.115  3.265 / 3.265  1.416 / 1.416  0.5
+lr     clk_sys   ss_100C_1v60  2.175 / 2.175  2.363 / 2.363  2.318 / 2.318  0.188 / 0.188  -              0.2
+lr     clk_ring  ss_100C_1v60  1.402 / 1.402  1.444 / 1.444  1.423 / 1.423  0.042 / 0.042  -              0.5
+lr     clk_hr    ff_n40C_1v95  0.025 / 0.025  0.202 / 0.202  0.189 / 0.189  0.177 / 0.177  -              0.5
+lr     clk_lr    ff_n40C_1v95  0.023 / 0.023  1.313 / 1.314  1.185 / 1.185  1.290 / 1.290  0.539 / 0.540  0.6
+lr     clk_sys   ff_n40C_1v95  0.825 / 0.825  0.873 / 0.873  0.864 / 0.864  0.048 / 0.048  -              0.2
+lr     clk_ring  ff_n40C_1v95  0.537 / 0.537  0.554 / 0.554  0.545 / 0.545  0.018 / 0.018  -              0.5
+lr     clk_hr    tt_025C_1v80  0.036 / 0.036  0.299 / 0.299  0.279 / 0.279  0.264 / 0.264  -              0.4
+lr     clk_lr    tt_025C_1v80  0.034 / 0.034  1.926 / 1.927  1.760 / 1.760  1.893 / 1.893  0.803 / 0.804  0.7
+lr     clk_sys   tt_025C_1v80  1.225 / 1.225  1.309 / 1.309  1.296 / 1.296  0.084 / 0.084  -              0.3
+lr     clk_ring  tt_025C_1v80  0.789 / 0.789  0.816 / 0.816  0.803 / 0.803  0.027 / 0.027  -              0.4
+shift  scan_clk  ss_100C_1v60  1.350 / 1.350  3.289 / 3.289  3.084 / 3.084  1.938 / 1.938  1.382 / 1.382  0.5
+shift  clk_hr    ss_100C_1v60  0.062 / 0.062  0.544 / 0.544  0.506 / 0.506  0.481 / 0.481  -              0.5
+shift  clk_lr    ss_100C_1v60  0.057 / 0.057  0.471 / 0.471  0.388 / 0.388  0.414 / 0.414  -              0.3
+shift  clk_sys   ss_100C_1v60  2.175 / 2.175  2.363 / 2.363  2.318 / 2.318  0.188 / 0.188  -              0.2
+shift  clk_ring  ss_100C_1v60  1.402 / 1.402  1.444 / 1.444  1.423 / 1.423  0.042 / 0.042  -              0.5
+shift  scan_clk  ff_n40C_1v95  0.513 / 0.513  1.303 / 1.303  1.175 / 1.175  0.790 / 0.790  0.529 / 0.529  0.5
+shift  clk_hr    ff_n40C_1v95  0.025 / 0.025  0.202 / 0.202  0.189 / 0.189  0.177 / 0.177  -              0.5
+shift  clk_lr    ff_n40C_1v95  0.023 / 0.023  0.175 / 0.175  0.145 / 0.145  0.152 / 0.152  -              0.4
+shift  clk_sys   ff_n40C_1v95  0.825 / 0.825  0.873 / 0.873  0.864 / 0.864  0.048 / 0.048  -              0.2
+shift  clk_ring  ff_n40C_1v95  0.537 / 0.537  0.554 / 0.554  0.545 / 0.545  0.018 / 0.018  -              0.5
+shift  scan_clk  tt_025C_1v80  0.763 / 0.763  1.909 / 1.909  1.744 / 1.744  1.146 / 1.146  0.786 / 0.786  0.5
+shift  clk_hr    tt_025C_1v80  0.036 / 0.036  0.299 / 0.299  0.279 / 0.279  0.264 / 0.264  -              0.4
+shift  clk_lr    tt_025C_1v80  0.034 / 0.034  0.260 / 0.260  0.215 / 0.215  0.226 / 0.226  -              0.5
+shift  clk_sys   tt_025C_1v80  1.225 / 1.225  1.309 / 1.309  1.296 / 1.296  0.084 / 0.084  -              0.3
+shift  clk_ring  tt_025C_1v80  0.789 / 0.789  0.816 / 0.816  0.803 / 0.803  0.027 / 0.027  -              0.4
+=====  ========  ============  =============  =============  =============  =============  =============  ========
+
+Before run R11 the hand-off parasitics came from the router's own
+extraction, which read 8.8% more wire capacitance than sign-off, and the
+insertion delay was taken at the late arrival. Run R08 gave 3.407 ns of
+insertion and 1.469 ns of port register latency in mode lr at ss on that
+basis, against 3.322 and 1.416 ns now.
 
 8 Hand-off views
 ================
 
-``make handoff`` writes the views below from the routed layout into
-build/handoff and reads each back once with the tool that the chip team
-would use. A view that is missing or fails its read fails the target. The
-sizes are those of the R08 views.
+``make handoff`` writes the views of one release from the final files of
+that release's layout into build/handoff/RELEASE and reads each back once.
+The release is 1.2 unless ``RELEASE`` names 1.0 or 1.1, and its layout is
+taken as in the table below. A view that is missing or fails its read
+fails the target.
+
+=======  ================  =============================================
+Release  Layout            Sign-off run it is compared with
+=======  ================  =============================================
+1.0      build/flow        demod (signoff/demod.toml)
+1.1      build/eco1/flow   demod_eco1 (signoff/demod_eco1.toml)
+1.2      build/eco2/flow   demod_eco2 (signoff/demod_eco2.toml)
+=======  ================  =============================================
+
+The make rules read the layout through its final files alone, by their
+content, and never through the rules that build them. The thread count is
+part of the synthesis stamp, so a path through those rules would rebuild
+the whole layout when the views are built with another thread count than
+the layout was. The views of revision 1.1 from run R11 are listed below.
 
 ==========================  ========  ==============================================
 File                        Size      Content
 ==========================  ========  ==============================================
-demod.gds                   122.3 MB  merged layout, top cell ``demod``
+demod.gds                   122.5 MB  the layout that sign-off judged, byte for byte
 demod.lef                   0.2 MB    abstract: pins, supply straps, obstructions
 demod_without_fill.v        9.0 MB    netlist without fill, decap and tap cells and
                                       without supply pins, for simulation and timing
 demod_with_fill_power.v     50.8 MB   netlist with every cell and its supply pins,
                                       for the chip's LVS
-demod_slow.spef             80.3 MB   parasitics, maximum RC
-demod_fast.spef             75.5 MB   parasitics, minimum RC
-demod_typical.spef          78.5 MB   parasitics, nominal RC
-demod_MODE_CORNER.lib       0.6 MB    timing view of one mode (hr, lr, shift) at one
+demod_slow.spef             77.3 MB   parasitics, maximum RC
+demod_fast.spef             75.9 MB   parasitics, minimum RC
+demod_typical.spef          76.6 MB   parasitics, nominal RC
+demod_MODE_CORNER.lib       0.7 MB    timing view of one mode (hr, lr, shift) at one
                                       corner (slow, fast, typical), nine files
-demod_hr.sdc                0.11 MB   constraints of mode hr
-demod_lr.sdc                0.11 MB   constraints of mode lr
-demod_shift.sdc             0.14 MB   constraints of mode shift
-tree_figures.rst, .csv      5 kB      clock-tree figures of section 7
-read_checks.txt             2.5 kB    verdict of each read
+demod_hr.sdc                0.1 MB    constraints of mode hr
+demod_lr.sdc                0.1 MB    constraints of mode lr
+demod_shift.sdc             0.1 MB    constraints of mode shift
+tree_figures.rst, .csv      10 kB     clock-tree figures of section 7
+tree_compare.rst            5 kB      the same figures against sign-off
+read_checks.txt             2.7 kB    verdict of each read
 ==========================  ========  ==============================================
 
-The slow corner is ss_100C_1v60 with maximum RC, the fast corner
-ff_n40C_1v95 with minimum RC and the typical corner tt_025C_1v80 with
-nominal RC. The SRAMs have a typical view only, derated by 10% in the
-constraints. Each corner is written in a session of its own, because with
-several corners loaded a fast view takes slow delays and hides hold misses.
+8.1 Parasitics
+--------------
+
+The parasitics are extracted as sign-off extracts them: slow with the
+kit's maximum RC rules, fast with the minimum and typical with the nominal
+rules, with a resistance per cut of 9.3 ohm (mcon), 4.5 ohm (via), 3.41 ohm
+(via2 and via3) and 0.38 ohm (via4). The SPEF of 1.1 in run R11 equals
+sign-off's of run R10 net for net, with 478.1 pF of wire capacitance at the
+slow corner. The router's own extraction, used up to run R08, read 8.8%
+more (tools/README.rst, section 5). The views of release 1.0 therefore
+differ from those of R08, in the parasitics and in every view that follows
+from them.
+
+The slow corner is ss_100C_1v60, the fast corner ff_n40C_1v95 and the
+typical corner tt_025C_1v80. The SRAMs have a typical view only. Each
+corner's views are written in a session of its own, because with several
+corners loaded a fast view takes slow delays and hides hold misses.
+
+8.2 Timing views
+----------------
+
 Each mode has its own timing views, since the converter, reset and scan
 pins are timed against clk_hr, clk_lr or scan_clk by mode (hr and lr each
 have 305 arcs that the other lacks, and shift 317). The views are written
 without the constraints' ``set_driving_cell`` lines, because the chip puts
 its own drivers on the pins.
+
+The views carry nominal delays. The block closed with derates of 5% on
+cells and nets and 10% on the SRAMs (demod constraints, derates.tcl), and
+the chip must apply its own. The view writer keeps derates in the input
+checks but leaves them out of the clock-to-output arcs, so a view written
+with derates would be derated on its inputs alone. In the 1.1 views
+before this change the stream outputs were 0.19 ns optimistic at tt
+against the derated flat timing.
+
+The views were compared with flat timing by ``make handoff-compare``. A
+test top drives every pin through a buf_4 and loads every output with
+0.02 pF, and gives each interface of section 4 its budget against the
+clock at the block's pin: the converter inputs 1.0 ns minimum and 4.4 ns
+(hr), 6.4 ns (lr) or 20 ns (shift) maximum, the stream 6.0 ns, the ring
+20 ns and the scan ports half their clock period. The worst setup and hold
+slack of each interface, mode and corner is taken once through the view
+and once on the block netlist with the same parasitics and the block's
+own exceptions, both without derates. In run R11 the two agreed within
+10 ps at ff and tt. At ss the converter and scan_in interfaces and the
+scan_out hold were 10 to 16 ps optimistic in the view, because its checks
+are single values written with no slew at the pins, while a buf_4 gives
+up to 0.12 ns at ss. These gaps are listed with their cause in
+handoff/accepted_gaps.txt. A chip that drives these pins with a slow
+edge should keep 20 ps of margin on them at ss.
+
+The view gives ``sample_rst_n`` a setup arc to the falling sample clock
+edge, and the chip must time it as the asynchronous input it is. The
+reset ends at the asynchronous clears of the two-flop synchronizer and
+of the clock mux legs, whose checks are recovery and removal. The view
+writer turns every check it finds into a setup or hold arc: the nine views
+of run R11 hold 175 setup_rising, 1 to 3 setup_falling and 172 hold_rising
+arcs and no recovery or removal arc, and the writer has no setting for
+them. Liberty could carry the arcs, but only an edit of the written file
+would put them there, and that was not done.
+
+8.3 Abstract, constraints and GDS
+---------------------------------
 
 The abstract has the signal pins of section 1 with their antenna areas.
 Each supply pin carries the grid above the rails, the met4 and met5 straps
@@ -405,52 +534,57 @@ block. Obstructions cover the block on met1 to met4, and met5 holds only
 the straps.
 
 The constraints of each mode are written out by the router from the
-project's constraints with the built tree, so every port budget stands as
-a ``-reference_pin`` on a named register with every figure resolved. The
-files hold no ``source`` line, no path of the build machine and no tool
-header. They keep the ``set_driving_cell`` lines, so the block alone times
-as it was closed.
+project's constraints with the built tree and the hand-off parasitics, so
+every port budget stands as a ``-reference_pin`` on a named register with
+every figure resolved. The files hold no ``source`` line, no path of the
+build machine and no tool header. They keep the ``set_driving_cell`` lines
+and the derates, so the block alone times as it was closed.
 
-The table below gives the reads and their results in run R08.
+The hand-off GDS is a copy of the release's final.gds, the file that the
+sign-off configuration names as files.gds. Its read check fails unless its
+sha256 equals both that file's and the one that the sign-off run recorded
+for it (b88d8a9d...f617c7e40 for 1.1).
 
-=======================  =========  ============================================  ===========================================
-View                     Tool       Check                                         Result in R08
-=======================  =========  ============================================  ===========================================
-GDS                      KLayout    one top cell, box equal to the LEF SIZE,      pass, 3,080.160 x 2,061.760 um, 9 SRAMs,
-                                    every master of the layout present            215 kit masters
-LEF                      OpenROAD   read with the kit's technology LEF, supply    pass, 278 signal pins, 1,518 supply
-                                    shapes on met4 and met5, obstructions on      shapes
-                                    met1 to met4 only
-Liberty (9 views)        OpenROAD   linked under a test top with the LEF, a       pass, setup -0.088 ns (hr and lr, ss) and
-                                    setup and a hold path through the pins with   +5.462 ns (shift, ss), hold +0.326 ns
-                                    zero budgets outside                          at least
-Netlists                 OpenROAD   linked against the kit's and SRAMs' views,    pass, 64,941 and 411,651 instances, the
-                                    no unresolved cell                            second equal to the layout
-SPEF (3 corners)         OpenSTA    read onto the netlist without warnings,       pass, 67,186 nets
-                                    every loaded driver annotated
-SDC (3 modes)            OpenROAD   read alone from an empty folder, endpoints    pass, 19,008 endpoints in hr and lr and
-                                    and worst slack per path group equal to the   18,996 in shift, within 0.1 ps
-                                    project's constraints
-=======================  =========  ============================================  ===========================================
+8.4 Read checks
+---------------
 
-The negative setup figure at the test top lies on ``sample_rst_n``, which
-the project bounds by one clock period with clock latency ignored. The
-timing view cannot carry that bound and gives the pin a setup arc to the
-falling edge of the sample clock instead. The chip must time
-``sample_rst_n`` as an asynchronous input. ``make handoff-check-bad``
-runs the same reads on an SDC with a ``source`` line and on a LEF without
-the pin ``adc_valid``, and both must fail. The hand-off GDS is the layout
-flow's, with no DRC or LVS of its own, and the timing views were read at
-a test top only, not compared with flat timing in a chip.
+The table below gives the reads and their results for 1.1 in run R11. The
+tools are listed in tools/README.rst.
 
-The views are rebuilt from a clean checkout with::
+=======================  ============================================  ===========================================
+View                     Check                                         Result in R11, release 1.1
+=======================  ============================================  ===========================================
+GDS                      sha256 equal to the signed-off GDS, one top   pass, 3,080.160 x 2,061.760 um, 9 SRAMs,
+                         cell, box equal to the LEF SIZE, every        220 kit masters
+                         master of the layout present
+LEF                      read with the kit's technology LEF, supply    pass, 278 signal pins, 1,518 supply
+                         shapes on met4 and met5, obstructions on      shapes
+                         met1 to met4 only
+Liberty (9 views)        linked under a test top with the LEF, a       pass, setup -0.015 ns (hr and lr, tt) and
+                         setup and a hold path through the pins with   +5.485 ns (shift, ss), hold +0.378 ns
+                         zero budgets outside                          at least
+Netlists                 linked against the kit's and SRAMs' views,    pass, 65,037 and 411,697 instances, the
+                         no unresolved cell                            second equal to the layout
+SPEF (3 corners)         read onto the netlist without warnings,       pass, 67,282 nets
+                         every loaded driver annotated
+SDC (3 modes)            read alone from an empty folder, endpoints    pass, 19,008 endpoints in hr and lr and
+                         and worst slack per path group equal to the   18,996 in shift, within 0.1 ps
+                         project's constraints
+=======================  ============================================  ===========================================
 
-    make signoff THREADS=8
-    make handoff THREADS=8
-    make handoff-check-bad
+The negative setup figure at the test top with zero budgets lies on
+``sample_rst_n`` (section 8.2). ``make handoff-check-bad`` runs the reads
+on an SDC with a ``source`` line, a LEF without the pin ``adc_valid`` and a
+GDS with one byte changed, the tree comparison on a figure 6 ps off and
+the timing comparison on a gap of 11 ps that is not accepted, and each must
+fail. The hand-off GDS has no DRC or LVS of its own beyond the sign-off run
+that judged the same file.
 
-``make handoff`` alone builds the layout first if it is not there. The
-tools and their versions are listed in tools/README.rst.
+The views of a release are rebuilt, once its layout exists, with::
+
+    make handoff RELEASE=1.1
+    make handoff-compare RELEASE=1.1
+    make handoff-check-bad RELEASE=1.1
 
 9 Configuration
 ===============
@@ -477,9 +611,9 @@ Mux output low phase            5.513 ns at ss in mode hr (limit 5.5 ns), and
                                 5.496 ns, which is measured, not judged.
 Local skew, sample domain       0.555 ns at ss (limit 0.6 ns), between the port
                                 registers and the first ramp stage.
-Port register latency           1.425 ns at ss in mode lr by the sign-off
-                                extraction and 1.469 ns by the hand-off
-                                extraction (limit 1.5 ns, section 7).
+Port register latency           1.416 ns at ss in mode lr (limit 1.5 ns,
+                                section 7), now the same on the hand-off
+                                parasitics as at sign-off (run R11).
 Hold at ff                      +0.063 ns, port_data[86] to ramp_data[0][86].
 Routing in the south-west       Global route reached 115 to 118% of capacity
 corner                          there in run R05. Further repair near the
@@ -490,8 +624,16 @@ Clock root at the die edge      The router reported met3 of the clock root
                                 that abuts the south edge must keep its
                                 spacing.
 sample_rst_n in the timing      The views give the reset a setup arc to the
-views                           falling sample clock edge (section 8), so the
-                                chip must time it as an asynchronous input.
+views                           falling sample clock edge, since the view
+                                writer has no recovery or removal arc
+                                (section 8.2), so the chip must time it as an
+                                asynchronous input.
+Timing views at ss              The converter and scan_in checks of the views
+                                are 10 to 16 ps optimistic at ss against flat
+                                timing with a buf_4 at the pins (run R11,
+                                section 8.2).
+Derates of the timing views     The views are nominal, and the chip applies
+                                the block's 5% (10% on SRAMs) itself.
 Timed clock-switch runs         Timing checks run on every cell, and a
                                 violation is reported, not turned into an
                                 unknown value. Violations on 60 listed
