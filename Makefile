@@ -61,10 +61,6 @@ endef
 
 FORCE:
 
-# The clock-tree figures join the hand-off views, measured on the hand-off
-# parasitics
-HANDOFF_EXTRA = $(HANDOFF_DIR)/tree_figures.rst
-
 include tools/tools.mk
 include flow/flow.mk
 include tb/bench.mk
@@ -75,6 +71,7 @@ include eco/eco.mk
 include eco/bench.mk
 include eco/eco2.mk
 include scripts/image.mk
+include handoff/handoff.mk
 
 # ----------------------------------------------------------------------------
 # Timing at synthesis
