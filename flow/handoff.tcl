@@ -146,6 +146,15 @@ if {$corner eq [lindex $typical_corner 0]} {
     } elseif {$in_obstruction && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
       set keep_layer [expr {$layer in $obstruction_layers}]
     }
+    # From revision 1.2 no wire or via lies within its layer's spacing of
+    # the die edge, and the obstructions show that band free
+    if {$in_obstruction && $keep_layer && [info exists ::env(HANDOFF_CLEARANCE)]
+        && [regexp {^(\s*RECT\s+)(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x1 y1 x2 y2]} {
+      set tech  [[ord::get_db] getTech]
+      set inset [expr {double([[$tech findLayer $layer] getSpacing]) / [$tech getDbUnitsPerMicron]}]
+      set line [format "%s%.3f %.3f %.3f %.3f ;" $indent [expr {$x1 + $inset}] [expr {$y1 + $inset}] \
+                  [expr {$x2 - $inset}] [expr {$y2 - $inset}]]
+    }
     if {$keep_layer} {
       lappend kept $line
     }

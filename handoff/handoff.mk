@@ -21,6 +21,10 @@ release_signoff_1.0 := demod
 release_signoff_1.1 := demod_eco1
 release_signoff_1.2 := demod_eco2
 
+# From 1.2 the layout keeps its wires clear of the die edge, and the
+# abstract's obstructions show the band
+release_clearance_1.2 := 1
+
 ifeq ($(release_layout_$(RELEASE)),)
 $(error RELEASE=$(RELEASE) is none of 1.0, 1.1 and 1.2)
 endif
@@ -61,7 +65,8 @@ $(HANDOFF_WORK)/layout.sha256: FORCE
 
 HANDOFF_SETTINGS := $(HANDOFF_WORK)/layout.sha256 $(MODE_SDCS) $(wildcard $(FLOW_SDC_DIR)*.tcl) $(SRAM_VIEWS) $(CELL_VIEW) \
                     $(addprefix $(FLOW_DIR)/,settings.tcl backend_settings.tcl lib.tcl backend_lib.tcl)
-HANDOFF_ENV      := FLOW_VIEWS=$(FLOW_VIEWS) FLOW_SDC=$(FLOW_SDC) HANDOFF_DIR=$(HANDOFF_DIR) \
+HANDOFF_ENV      := $(if $(release_clearance_$(RELEASE)),HANDOFF_CLEARANCE=1) \
+                    FLOW_VIEWS=$(FLOW_VIEWS) FLOW_SDC=$(FLOW_SDC) HANDOFF_DIR=$(HANDOFF_DIR) \
                     HANDOFF_LAYOUT=$(HANDOFF_LAYOUT)/final.odb
 
 # ----------------------------------------------------------------------------
