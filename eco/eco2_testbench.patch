@@ -89,7 +89,7 @@
 +  localparam real BEAT_WAIT        = 1500.0;
 +  localparam int  RELEASE_WATCHDOG = 400;
 +
-+  bit      release_only     = 0;
++  bit      release_first    = 0;
 +  realtime ring_rise        = 0.0;
 +  bit      release_driving  = 0;
 +  bit      release_counting = 0;
@@ -220,76 +220,46 @@
    // Run
    // ==========================================================================
  
-@@ -1026,20 +1235,28 @@
-     if ($value$plusargs("period_ns=%f", period))
-       hr_period = period;
-     source_period = hr_period;
--    $readmemh({"tests/cases/", test, "_segments.hex"}, segment_table);
--    $readmemh({"tests/cases/", test, "_schedule.hex"}, schedule);
--    u_stream.load({"tests/cases/", test, "_bins.hex"});
--    segment_count = segment_table[0];
--    watchdog_us = segment_table[1];
--    if (test == "backpressure")
--      watchdog_us += int'(3.0 * SATURATION_BINS * hr_period / 1000.0);
--    rate_sel = segment_table[2][0];
--    running_rate = rate_sel;
--    loaded = 1;
--    $display("RUN %s: %0d segments, %0d records, clk_hr %0.3f ns", test, segment_count,
--             segment_table[3], hr_period);
--    if (segment_count == 0)
--      report("no cases found");
-+    release_only = test == "sample_release";
-+    if (release_only) begin
-+      watchdog_us = RELEASE_WATCHDOG;
-+      loaded = 1;
-+      $display("RUN %s: %0d sample reset releases, clk_hr %0.3f ns", test, 2 * RELEASE_PHASES,
-+               hr_period);
-+    end else begin
-+      $readmemh({"tests/cases/", test, "_segments.hex"}, segment_table);
-+      $readmemh({"tests/cases/", test, "_schedule.hex"}, schedule);
-+      u_stream.load({"tests/cases/", test, "_bins.hex"});
-+      segment_count = segment_table[0];
-+      watchdog_us = segment_table[1];
-+      if (test == "backpressure")
-+        watchdog_us += int'(3.0 * SATURATION_BINS * hr_period / 1000.0);
-+      rate_sel = segment_table[2][0];
-+      running_rate = rate_sel;
-+      loaded = 1;
-+      $display("RUN %s: %0d segments, %0d records, clk_hr %0.3f ns", test, segment_count,
-+               segment_table[3], hr_period);
-+      if (segment_count == 0)
-+        report("no cases found");
-+    end
+@@ -1033,11 +1242,17 @@
+     watchdog_us = segment_table[1];
+     if (test == "backpressure")
+       watchdog_us += int'(3.0 * SATURATION_BINS * hr_period / 1000.0);
++    release_first = test == "reset_sample";
++    if (release_first)
++      watchdog_us += RELEASE_WATCHDOG;
+     rate_sel = segment_table[2][0];
+     running_rate = rate_sel;
+     loaded = 1;
+     $display("RUN %s: %0d segments, %0d records, clk_hr %0.3f ns", test, segment_count,
+              segment_table[3], hr_period);
++    if (release_first)
++      $display("RUN %s: %0d sample reset releases before the segments", test,
++               2 * RELEASE_PHASES);
+     if (segment_count == 0)
+       report("no cases found");
  
-     // Resets fall after time 0 so that every asynchronous reset sees an edge.
-     // A register whose reset path starts low from a random state only takes
-@@ -1051,11 +1268,12 @@
+@@ -1051,11 +1266,17 @@
      #0.5;
      scan_check = 1;
      #200.0;
 -    u_stream.enabled = 1;
-+    u_stream.enabled = !release_only;
++    u_stream.enabled = !release_first;
      u_ring.enabled = 1;
 -    ring_rst_n = 1;
      sys_rst_n = 1;
 -    ring_idle(4);
 +    ring_release_pair();
-+    if (release_only)
++
++    // The beats of the releases have no records, so the stream checker
++    // starts only once the sequence has left sample_rst_n low again
++    if (release_first) begin
 +      sample_release_sequence();
++      u_stream.enabled = 1;
++    end
  
      for (int number = 0; number < segment_count; number++) begin
        run_segment(number);
-@@ -1066,7 +1284,8 @@
-     // Drain and close
-     offer(0, 0, '0);
-     #5000.0;
--    u_stream.finish_check();
-+    if (!release_only)
-+      u_stream.finish_check();
-     for (int number = 0; number < segment_count; number++) begin
-       if (field(number, F_CHECK_DROP) != 0) begin
-         logic [15:0] count;
-@@ -1087,6 +1306,9 @@
+@@ -1087,6 +1308,9 @@
      end
      if (test == "backpressure")
        saturate_dropped();
@@ -301,7 +271,7 @@
               $realtime / 1000.0);
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -217,6 +217,74 @@
+@@ -217,6 +217,79 @@
  time, and the run's watchdog grows by 1.5 times the time of its converter
  words.
  
@@ -349,9 +319,10 @@
 +3.6 Sample reset release
 +------------------------
 +
-+The run sample_release checks the edge at which the restart that follows
-+the release of sample_rst_n ends, as the integration notes (section 3)
-+give it for mode hr. Edges are rising edges of clk_hr, counted from the
++The run reset_sample begins with a sequence of sample reset releases,
++which checks the edge at which the restart that follows the release of
++sample_rst_n ends, as the integration notes (section 3) give it for mode
++hr. Edges are rising edges of clk_hr, counted from the
 +third rising edge of clk_ring after sample edge 9. With a valid word at
 +every edge, the first word taken is that of edge 137, and with D 16 and
 +G 4 the first trace start taken is that of edge 147.
@@ -368,25 +339,30 @@
 +A body reset released one edge early moves the end of the restart only
 +when a clk_ring edge falls between sample edges 8 and 9, which 5 of the
 +16 phases give at 11.111 ns. The run reports how many early releases fell
-+so, and fails below 2. The stream checker is off in this run. A failure
-+reads, for example::
++so, and fails below 2. The stream checker is off during the sequence,
++because its beats have no case records. The sequence ends with
++sample_rst_n low, as the run starts, and the segments of reset_sample
++then follow with the stream checker on. The sequence adds about 118 us of
++simulated time, and the run's watchdog grows by 400 us. A failure reads,
++for example::
 +
 +  ERROR 4939.364 ns bench: sample release 0: trace start at edge 146 was taken, first allowed 147
 +
  4 Runs
  ======
  
-@@ -263,6 +331,9 @@
-                frames back to back, then traffic after APPLY = 0xFFFF
- pmem           K 4 to 16 with N 5, 9, 13, 17 or 21, four back-to-back traces
-                each, and N 1 back to back with K 4, 5 and 6
-+sample_release 32 releases of sample_rst_n with a trace start at the last
-+               edge before the first allowed one or at that edge (3.6); no
-+               case files
- =============  ================================================================
- 
- The throughput figures count the samples of bins that reached the stream
-@@ -300,11 +371,10 @@
+@@ -229,7 +302,9 @@
+ workload_hr    K 16, G 64, D 64, N 257, six back-to-back traces; prints the hr
+                figure and gives the activity for power
+ workload_lr    the same on clk_lr from reset (K 12, G 44, D 44); lr figure
+-reset_sample   sample reset in mid-trace with m_axis_tready high, then low
++reset_sample   32 releases of sample_rst_n with a trace start at the last
++               edge before the first allowed one or at that edge (3.6); then
++               sample reset in mid-trace with m_axis_tready high, then low
+                after a stall that must raise DROPPED, then with the stream
+                idle and no trace open (no cut beat); converter words through
+                and after each reset; STATUS.READY 0 while each reset is held;
+@@ -300,11 +375,10 @@
                                   that time. A flag left over in scan mode
                                   reaches a decimator with no trace open and is
                                   dropped.
@@ -402,15 +378,3 @@
  read side flush sent back from   The handshake takes a few more cycles before
  LEAVE to PARK while the write    the sample side writes again. The interface
  side is parked                   gives no bound on that time.
---- a/design.json
-+++ b/design.json
-@@ -98,7 +98,8 @@
-       "+test=extremes",
-       "+test=short_traces",
-       "+test=ring",
--      "+test=pmem"
-+      "+test=pmem",
-+      "+test=sample_release"
-     ]
-   },
-   "spec": "doc/interface.rst",
