@@ -55,10 +55,12 @@ define bench_build
 	  || { tail -20 $(1)/build.log; rm -f $(1)/demod_tb; exit 1; }
 endef
 
-# The runs are those that the copy's design file lists for sign-off
+# The runs are those that the copy's design file lists for sign-off. Sign-off
+# takes at most 12 bench runs, so a testbench patch must keep the release
+# 1.0 list and place new checks inside its runs.
 # $(call bench_runs,folder,design file,expected failures)
 bench_runs = python3 scripts/bench_runs.py --binary $(1)/demod_tb --logs $(1) --design $(2) \
-  --period $(BENCH_PERIOD) $(if $(3),--expected $(3))
+  --same-runs design.json --period $(BENCH_PERIOD) $(if $(3),--expected $(3))
 
 $(ECO1_BENCH)/demod_tb: $(ECO_SOURCE)/patched
 	$(call bench_build,$(ECO1_BENCH),$(ECO_SOURCE)/rtl/files.f,$(ECO_SOURCE)/tb)

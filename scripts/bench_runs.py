@@ -86,9 +86,19 @@ def main():
     source.add_argument("--design", help="design file whose bench plusargs name the runs")
     parser.add_argument("--period", default="11.111", help="clk_hr period in ns")
     parser.add_argument("--expected", help="list of run, count and message of each expected failure")
+    parser.add_argument("--same-runs", metavar="DESIGN",
+                        help="design file whose bench list the runs must equal, name for name")
     arguments = parser.parse_args()
 
     runs = arguments.runs or design_runs(arguments.design)
+    if arguments.same_runs:
+        reference = design_runs(arguments.same_runs)
+        if runs != reference:
+            added = [name for name in runs if name not in reference]
+            missing = [name for name in reference if name not in runs]
+            sys.exit(f"{len(runs)} bench runs, expected the {len(reference)} of {arguments.same_runs}"
+                     f" in the same order (added: {' '.join(added) or 'none'},"
+                     f" missing: {' '.join(missing) or 'none'})")
     rows = read_expected(arguments.expected) if arguments.expected else []
     unknown = sorted({row["run"] for row in rows} - set(runs) - {"*"})
     if unknown:
