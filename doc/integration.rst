@@ -214,10 +214,11 @@ whose sample is the first at or after D + G (interface specification,
 section 4). With D 16 and G 4 this is edge 147.
 
 The rule was measured in RTL simulation of revision 1.1, at 32 releases
-spread over 16 phases of clk_ring, with the testbench run sample_release
-(demod testbench, section 3.6), which checks edges 146 and 147. Edge 137
-of the first word taken was read inside the design in a probe run of the
-same releases. The rule is exact at the ports of the RTL, where
+spread over 16 phases of clk_ring, with the sample release sequence of the
+revision 1.2 testbench (demod testbench, section 3.6), which checks edges
+146 and 147. The sequence was first a run of its own, sample_release, and
+now opens the run reset_sample. Edge 137 of the first word taken was read
+inside the design in a probe run of the same releases. The rule is exact at the ports of the RTL, where
 the clocks have no insertion delay. On the layout the sample tree and the
 clk_ring tree shift the comparison by the difference of their insertion
 delays, and an edge that falls within the setup and hold window of a
