@@ -499,6 +499,14 @@ and ID reads 0xD302 (Afognak-DEMOD interface specification, sections 6.3
 and 8.2). The release RTL and scripts are unchanged, so that the build
 still makes the release 1.0 layout, and section 9 describes the ECO.
 
+Revision 1.2 is a metal-only ECO on the revision 1.1 layout, described in
+section 10. It moves the wires of 15 nets clear of the die edge and changes
+no cell, so the function is that of revision 1.1 and ID still reads
+0xD302. Its testbench adds exact checks of the first clock edge after the
+ring and sample resets are released (Afognak-DEMOD integration notes,
+section 3). The build still makes the release 1.0 and revision 1.1
+layouts byte for byte.
+
 9 Revision 1.1 ECO
 ==================
 
