@@ -72,6 +72,7 @@ include tools/simulate.mk
 include tests/own/own.mk
 include scripts/clock_tree.mk
 include eco/eco.mk
+include scripts/eco_paths.mk
 
 # ----------------------------------------------------------------------------
 # Timing at synthesis
