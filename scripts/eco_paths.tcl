@@ -295,6 +295,7 @@ if {$signoff ne ""} {
   if {$theirs eq "" || $theirs_register eq ""} {
     fail "no setup rows in $signoff"
   }
+  row signoff_file $signoff
   set verdict PASS
   foreach {label own other} [list setup [slack_of $worst_setup] $theirs \
                                setup_from_register [slack_of [worst $from_registers]] $theirs_register] {
