@@ -73,6 +73,7 @@ include tests/own/own.mk
 include scripts/clock_tree.mk
 include eco/eco.mk
 include scripts/eco_paths.mk
+include scripts/margins_table.mk
 
 # ----------------------------------------------------------------------------
 # Timing at synthesis
