@@ -275,7 +275,6 @@ def electrical(run, kind, unit):
     return (worst, over), f"{worst:g}, {over} over"
 
 
-
 def drc(run, own, paths):
     count = run.figure("drc_violations")
     return count, f"{count}, {run.check('drc')['status']}"
