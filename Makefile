@@ -72,6 +72,8 @@ include eco/bench.mk
 include eco/eco2.mk
 include scripts/image.mk
 include handoff/handoff.mk
+include scripts/eco_paths.mk
+include scripts/margins_table.mk
 
 # ----------------------------------------------------------------------------
 # Timing at synthesis
