@@ -161,7 +161,52 @@ Record passed in both (17 of 17 figures each), and nothing stood on the
 pending list. The twelve own checks of the 1.1 layout passed, the
 floorplan bad case among them on the release's placed layout.
 
-5 Not done and noticed
+5 Paths of the ECO
+==================
+
+The setup paths of both R10 layouts were timed again at ss by ``make
+eco-paths`` (scripts/eco_paths.tcl) on sign-off's netlists and
+parasitics, with clocks propagated and the constraints of each mode. The
+worst slack of every mode and the worst slack of every register endpoint
+equal sign-off's to 0.1 ps on both layouts. The table below gives the
+worst paths through the ECO's 125 added cells, into its 34 changed
+registers, and from register to register, in ns.
+
+=====  ===================================  ==================  ==================================
+Mode   Worst through the added cells, 1.1   Into the changed    Register to register, 1.0 / 1.1
+                                            registers, 1.0 /
+                                            1.1
+=====  ===================================  ==================  ==================================
+hr     +2.317, write_count[0] to            +3.600 / +2.317     +0.394 / +0.394, cfg_g[0] to
+       dropped_gray[2]                                          partial_low[2][17]
+lr     +7.060, the same path                +8.343 / +7.060     +2.115 / +2.114,
+                                                                u_lr_leg.u_toggle to cfg_k[7]
+shift  +12.276, ring_in_data[1] to k_lr[3]  +16.000 / +15.803   +5.379 / +5.379, read_pointer[4]
+                                                                to m_axis_tdata[28]
+=====  ===================================  ==================  ==================================
+
+The multiplexers of the saturating count take 1.28 ns from the dropped
+count's cone, and the path keeps 2.3 ns at ss in mode hr.
+
+The figure that the records give as flop-to-flop setup in modes lr and
+shift (+1.00 ns in R08, +0.99 ns in R09 and R10) is not a register path.
+It is the worst endpoint once the mux latch is set aside:
+``m_axis_tready`` to ``u_stream_fifo.u_read_side.m_axis_tdata[28]``, on
+the clk_sys budget of 6.0 ns, at +0.9993 ns in 1.0 and +0.9921 ns in 1.1.
+None of its 54 pins, on the data path or the capture clock, lies on a cell
+or net that the ECO added, removed or rerouted. Of its 7.2 ps, 7.1 ps come
+from the input budget, which counts from the stream register nearest the
+mean clk_sys arrival. That mean rose by 14.9 ps, because the clk_sys tree
+net ``clknet_1_1_0_clock_port_clk_sys_net``, which the ECO did not touch,
+gained 3.8 fF of coupling (36.41 to 40.23 fF) to ECO wires, the rerouted
+``u_ring_node.d_lr[1]`` (2.70 fF) and three new nets among them, and its
+buffer clkbuf_1_1_0 became 13.3 ps slower. The data path lost 0.5 ps and
+the capture clock gained 0.4 ps. The ECO therefore moved this figure by
+coupling onto a clock net alone (scripts/spef_coupling.py on the two
+sign-off SPEFs). The true register-to-register figures of the table did
+not move by more than 1 ps.
+
+6 Not done and noticed
 ======================
 
 - The first trial layout ran before any bound stood in the configuration.
