@@ -12,7 +12,12 @@ the trial layouts of R05 and the ECO run R09, which were built in the
 working tree and are listed in their records. R09 ran on the ECO layout
 of the working tree, whose layout inputs equal those of commit 1d6b355.
 R11 built the hand-off views of 1.1 and 1.0 from the layouts of R10, in
-the working tree at commits 8f4fc8d and d7bd16b.
+the working tree at commits 8f4fc8d and d7bd16b. R12 and R13 judged
+revision 1.2 layouts of the working tree, at commits 56cd396 and ef6d1e5.
+The figure given as flop to flop is the worst endpoint once the mux latch
+is set aside. In modes lr and shift that is the m_axis_tready input path,
+and the worst register-to-register setup there is +2.11 and +5.38 ns
+(runs/r09_eco1.rst, section 5).
 The ECO routes incrementally, so it has no global-route overflow figure. Setup is the sign-off figure setup_slack at ss in
 modes hr, lr and shift. It is 0 in every run because the clock mux's
 enable latch borrows time, so the worst flop-to-flop slack is given
@@ -50,4 +55,10 @@ R10   1d6b355   ECO release  0 / 0 / 0; flop to   +0.063    +4.71 / +0.169   n/a
                              flop +0.39 / +0.99                                                  46.0% utilized
                              / +0.99
 R11   8f4fc8d   hand-off     n/a                  n/a       n/a              n/a       n/a       n/a              r11_handoff.rst
+R12   56cd396   ECO signoff  0 / 0 / 0; flop to   +0.060    +4.71 / +0.169   n/a       0         core 6.24 mm2,   r12_eco2.rst
+                             flop +0.39 / +0.99                                                  46.0% utilized
+                             / +0.99
+R13   ef6d1e5   ECO signoff  0 / 0 / 0; flop to   +0.063    +4.71 / +0.169   n/a       0         core 6.24 mm2,   r12_eco2.rst
+                             flop +0.39 / +0.99                                                  46.0% utilized
+                             / +0.99
 ====  ========  ===========  ===================  ========  ===============  ========  ========  ===============  ======================
