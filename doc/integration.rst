@@ -26,6 +26,21 @@ routed cells and +0.99 ns of flop-to-flop setup in modes lr and shift
 (run R09). The hand-off views of section 8 are built for each release
 from its own layout, and those of 1.1 were built and read back in run R11.
 
+Revision 1.2 is the 1.1 layout with the wires of 15 nets moved clear of
+the die edge, so that no wire or via other than a pin shape lies closer to
+the edge than its layer's minimum spacing (0.14 um on met1 and met2,
+0.3 um on met3 and met4, 1.6 um on met5). Its netlist, cells, placement,
+clock tree, pins and outline are those of 1.1, and its function too (ID
+reads 0xD302). The moved nets are the clock root (clock_trunk_root_net,
+whose met3 run at x = 136 to 145 um now stands 0.3 um from the south
+edge), net12814, scan_in[0] and scan_in[1] along the south edge,
+adc_data[8], [16], [18], [70], [71], [73], [78], [110] and [137] at the
+west edge, m_axis_tdata[41] at the east edge and ring_out_data[12] at the
+north edge. Its release run R14 (commit dd40679) gave SIGNOFF PASS, and
+every figure of these notes holds for it to the digits given: hold at ff
++0.063 ns, the sample tree's arrivals within 0.02 ps of 1.1's, IR drop
+0.64%. Section 8.5 gives the views of 1.2.
+
 1 Pin map
 =========
 
@@ -613,6 +628,180 @@ The views of a release are rebuilt, once its layout exists, with::
     make handoff-compare RELEASE=1.1
     make handoff-check-bad RELEASE=1.1
 
+8.5 Views of revision 1.2
+-------------------------
+
+The views of 1.2 were built by ``make handoff`` from a clean checkout of
+commit dd40679 after the release run R14, and read back: all 19 reads
+passed, and the GDS is the signed-off file (sha256 b842c17a...7129dc0bd9).
+Its abstract differs from those of 1.0 and 1.1 in one respect: the
+obstructions of met1 to met4 stop at each layer's minimum spacing from
+the die edge (0.14 um on met1 and met2, 0.3 um on met3 and met4), since
+no wire or via of the block lies in that band. The pins and the supply
+straps reach the edge as before.
+
+The table below compares the clock-tree figures of the 1.2 hand-off with
+those of sign-off run demod_eco2 of R14, hand-off value first.
+
+.. Written by scripts/tree_figures_compare.py from the hand-off of release 1.2 and sign-off run demod_eco2 of run R14; not edited by hand.
+
+=====  ========  ============  =============  =============  =============  =============  =============  ========
+Mode   Clock     Corner        Earliest       Latest         Mean           Spread         Port register  Largest
+                               (ns)           (ns)           (ns)           (ns)           latency (ns)   gap (ps)
+=====  ========  ============  =============  =============  =============  =============  =============  ========
+hr     clk_hr    ss_100C_1v60  0.062 / 0.062  3.305 / 3.305  3.095 / 3.096  3.242 / 3.243  1.399 / 1.399  0.6
+hr     clk_lr    ss_100C_1v60  0.057 / 0.057  0.471 / 0.471  0.388 / 0.388  0.414 / 0.414  -              0.3
+hr     clk_sys   ss_100C_1v60  2.175 / 2.175  2.363 / 2.363  2.318 / 2.318  0.188 / 0.188  -              0.2
+hr     clk_ring  ss_100C_1v60  1.402 / 1.402  1.444 / 1.444  1.423 / 1.423  0.042 / 0.042  -              0.5
+hr     clk_hr    ff_n40C_1v95  0.025 / 0.025  1.303 / 1.303  1.173 / 1.173  1.277 / 1.277  0.529 / 0.529  0.4
+hr     clk_lr    ff_n40C_1v95  0.023 / 0.023  0.175 / 0.175  0.145 / 0.145  0.152 / 0.152  -              0.4
+hr     clk_sys   ff_n40C_1v95  0.825 / 0.825  0.873 / 0.873  0.864 / 0.864  0.048 / 0.048  -              0.2
+hr     clk_ring  ff_n40C_1v95  0.537 / 0.537  0.554 / 0.554  0.545 / 0.545  0.018 / 0.018  -              0.5
+hr     clk_hr    tt_025C_1v80  0.036 / 0.036  1.913 / 1.913  1.745 / 1.745  1.877 / 1.877  0.790 / 0.790  0.2
+hr     clk_lr    tt_025C_1v80  0.034 / 0.034  0.260 / 0.260  0.215 / 0.215  0.226 / 0.226  -              0.5
+hr     clk_sys   tt_025C_1v80  1.225 / 1.225  1.309 / 1.309  1.296 / 1.296  0.084 / 0.084  -              0.3
+hr     clk_ring  tt_025C_1v80  0.789 / 0.789  0.816 / 0.816  0.803 / 0.803  0.027 / 0.027  -              0.4
+lr     clk_hr    ss_100C_1v60  0.062 / 0.062  0.544 / 0.544  0.506 / 0.506  0.481 / 0.481  -              0.5
+lr     clk_lr    ss_100C_1v60  0.057 / 0.057  3.322 / 3.322  3.115 / 3.115  3.265 / 3.265  1.416 / 1.416  0.5
+lr     clk_sys   ss_100C_1v60  2.175 / 2.175  2.363 / 2.363  2.318 / 2.318  0.188 / 0.188  -              0.2
+lr     clk_ring  ss_100C_1v60  1.402 / 1.402  1.444 / 1.444  1.423 / 1.423  0.042 / 0.042  -              0.5
+lr     clk_hr    ff_n40C_1v95  0.025 / 0.025  0.202 / 0.202  0.189 / 0.189  0.177 / 0.177  -              0.5
+lr     clk_lr    ff_n40C_1v95  0.023 / 0.023  1.313 / 1.314  1.185 / 1.185  1.290 / 1.290  0.539 / 0.540  0.6
+lr     clk_sys   ff_n40C_1v95  0.825 / 0.825  0.873 / 0.873  0.864 / 0.864  0.048 / 0.048  -              0.2
+lr     clk_ring  ff_n40C_1v95  0.537 / 0.537  0.554 / 0.554  0.545 / 0.545  0.018 / 0.018  -              0.5
+lr     clk_hr    tt_025C_1v80  0.036 / 0.036  0.299 / 0.299  0.279 / 0.279  0.264 / 0.264  -              0.4
+lr     clk_lr    tt_025C_1v80  0.034 / 0.034  1.926 / 1.927  1.760 / 1.760  1.893 / 1.893  0.803 / 0.804  0.7
+lr     clk_sys   tt_025C_1v80  1.225 / 1.225  1.309 / 1.309  1.296 / 1.296  0.084 / 0.084  -              0.3
+lr     clk_ring  tt_025C_1v80  0.789 / 0.789  0.816 / 0.816  0.803 / 0.803  0.027 / 0.027  -              0.4
+shift  scan_clk  ss_100C_1v60  1.350 / 1.350  3.289 / 3.289  3.084 / 3.084  1.938 / 1.938  1.383 / 1.383  0.5
+shift  clk_hr    ss_100C_1v60  0.062 / 0.062  0.544 / 0.544  0.506 / 0.506  0.481 / 0.481  -              0.5
+shift  clk_lr    ss_100C_1v60  0.057 / 0.057  0.471 / 0.471  0.388 / 0.388  0.414 / 0.414  -              0.3
+shift  clk_sys   ss_100C_1v60  2.175 / 2.175  2.363 / 2.363  2.318 / 2.318  0.188 / 0.188  -              0.2
+shift  clk_ring  ss_100C_1v60  1.402 / 1.402  1.444 / 1.444  1.423 / 1.423  0.042 / 0.042  -              0.5
+shift  scan_clk  ff_n40C_1v95  0.514 / 0.514  1.303 / 1.303  1.175 / 1.175  0.790 / 0.790  0.529 / 0.529  0.5
+shift  clk_hr    ff_n40C_1v95  0.025 / 0.025  0.202 / 0.202  0.189 / 0.189  0.177 / 0.177  -              0.5
+shift  clk_lr    ff_n40C_1v95  0.023 / 0.023  0.175 / 0.175  0.145 / 0.145  0.152 / 0.152  -              0.4
+shift  clk_sys   ff_n40C_1v95  0.825 / 0.825  0.873 / 0.873  0.864 / 0.864  0.048 / 0.048  -              0.2
+shift  clk_ring  ff_n40C_1v95  0.537 / 0.537  0.554 / 0.554  0.545 / 0.545  0.018 / 0.018  -              0.5
+shift  scan_clk  tt_025C_1v80  0.764 / 0.764  1.909 / 1.909  1.744 / 1.744  1.146 / 1.146  0.786 / 0.786  0.5
+shift  clk_hr    tt_025C_1v80  0.036 / 0.036  0.299 / 0.299  0.279 / 0.279  0.264 / 0.264  -              0.4
+shift  clk_lr    tt_025C_1v80  0.034 / 0.034  0.260 / 0.260  0.215 / 0.215  0.226 / 0.226  -              0.5
+shift  clk_sys   tt_025C_1v80  1.225 / 1.225  1.309 / 1.309  1.296 / 1.296  0.084 / 0.084  -              0.3
+shift  clk_ring  tt_025C_1v80  0.789 / 0.789  0.816 / 0.816  0.803 / 0.803  0.027 / 0.027  -              0.4
+=====  ========  ============  =============  =============  =============  =============  =============  ========
+
+The table below gives the worst slack of each interface at the test top,
+flat on the block netlist and through the timing view, for 1.2 in R14.
+The seven gaps over 10 ps at ss are those of section 8.2, with the same
+cause, and are listed in handoff/accepted_gaps.txt.
+
+.. Written by scripts/handoff_compare.py from the hand-off of release 1.2 in run R14; not edited by hand.
+
+=====  ============  ===============  ==========  ==========  =========  =========  ===============
+Mode   Corner        Interface        Setup flat  Setup view  Hold flat  Hold view  Largest
+                                      (ns)        (ns)        (ns)       (ns)       gap (ps)
+=====  ============  ===============  ==========  ==========  =========  =========  ===============
+hr     ss_100C_1v60  converter        +5.778      +5.775      +0.227     +0.242     15.0 (accepted)
+hr     ss_100C_1v60  stream_in        +3.794      +3.795      -0.910     -0.912     1.2
+hr     ss_100C_1v60  stream_out       -0.061      -0.064      +3.593     +3.591     2.8
+hr     ss_100C_1v60  ring_in          +14.123     +14.123     -0.329     -0.330     0.6
+hr     ss_100C_1v60  ring_out         +15.067     +15.062     +2.676     +2.677     4.2
+hr     ss_100C_1v60  scan_in          +5.469      +5.466      -1.871     -1.855     15.6 (accepted)
+hr     ss_100C_1v60  scan_out         -           -           -          -          -
+hr     ss_100C_1v60  scan_stream_in   +5.604      +5.604      +0.302     +0.302     0.2
+hr     ss_100C_1v60  scan_stream_out  -           -           -          -          -
+hr     ss_100C_1v60  scan_ring_in     +17.023     +17.024     +1.374     +1.375     1.2
+hr     ss_100C_1v60  scan_ring_out    -           -           -          -          -
+hr     ff_n40C_1v95  converter        +6.295      +6.294      +0.633     +0.639     6.3
+hr     ff_n40C_1v95  stream_in        +6.053      +6.053      -0.411     -0.411     0.4
+hr     ff_n40C_1v95  stream_out       +4.479      +4.479      +1.272     +1.271     0.7
+hr     ff_n40C_1v95  ring_in          +17.430     +17.430     -0.202     -0.202     0.3
+hr     ff_n40C_1v95  ring_out         +17.485     +17.484     +0.944     +0.944     0.8
+hr     ff_n40C_1v95  scan_in          +5.418      +5.417      -0.726     -0.719     6.7
+hr     ff_n40C_1v95  scan_out         -           -           -          -          -
+hr     ff_n40C_1v95  scan_stream_in   +6.096      +6.096      +0.023     +0.023     0.2
+hr     ff_n40C_1v95  scan_stream_out  -           -           -          -          -
+hr     ff_n40C_1v95  scan_ring_in     +18.261     +18.261     +0.405     +0.405     0.1
+hr     ff_n40C_1v95  scan_ring_out    -           -           -          -          -
+hr     tt_025C_1v80  converter        +6.204      +6.203      +0.499     +0.508     8.4
+hr     tt_025C_1v80  stream_in        +5.365      +5.365      -0.569     -0.569     0.1
+hr     tt_025C_1v80  stream_out       +3.167      +3.164      +1.947     +1.947     3.2
+hr     tt_025C_1v80  ring_in          +16.497     +16.498     -0.241     -0.242     0.2
+hr     tt_025C_1v80  ring_out         +16.804     +16.803     +1.445     +1.445     1.4
+hr     tt_025C_1v80  scan_in          +5.484      +5.482      -1.063     -1.055     8.5
+hr     tt_025C_1v80  scan_out         -           -           -          -          -
+hr     tt_025C_1v80  scan_stream_in   +5.954      +5.954      +0.099     +0.099     0.2
+hr     tt_025C_1v80  scan_stream_out  -           -           -          -          -
+hr     tt_025C_1v80  scan_ring_in     +17.900     +17.900     +0.688     +0.688     0.1
+hr     tt_025C_1v80  scan_ring_out    -           -           -          -          -
+lr     ss_100C_1v60  converter        +8.538      +8.548      +0.209     +0.212     10.2 (accepted)
+lr     ss_100C_1v60  stream_in        +3.794      +3.795      -0.910     -0.912     1.2
+lr     ss_100C_1v60  stream_out       -0.061      -0.064      +3.593     +3.591     2.8
+lr     ss_100C_1v60  ring_in          +14.123     +14.123     -0.329     -0.330     0.6
+lr     ss_100C_1v60  ring_out         +15.067     +15.062     +2.676     +2.677     4.2
+lr     ss_100C_1v60  scan_in          +7.785      +7.796      -1.888     -1.885     11.0 (accepted)
+lr     ss_100C_1v60  scan_out         -           -           -          -          -
+lr     ss_100C_1v60  scan_stream_in   +5.604      +5.604      +0.302     +0.302     0.2
+lr     ss_100C_1v60  scan_stream_out  -           -           -          -          -
+lr     ss_100C_1v60  scan_ring_in     +17.023     +17.024     +1.374     +1.375     1.2
+lr     ss_100C_1v60  scan_ring_out    -           -           -          -          -
+lr     ff_n40C_1v95  converter        +9.049      +9.053      +0.622     +0.624     3.6
+lr     ff_n40C_1v95  stream_in        +6.053      +6.053      -0.411     -0.411     0.4
+lr     ff_n40C_1v95  stream_out       +4.479      +4.479      +1.272     +1.271     0.7
+lr     ff_n40C_1v95  ring_in          +17.430     +17.430     -0.202     -0.202     0.3
+lr     ff_n40C_1v95  ring_out         +17.485     +17.484     +0.944     +0.944     0.8
+lr     ff_n40C_1v95  scan_in          +7.728      +7.731      -0.737     -0.735     3.1
+lr     ff_n40C_1v95  scan_out         -           -           -          -          -
+lr     ff_n40C_1v95  scan_stream_in   +6.096      +6.096      +0.023     +0.023     0.2
+lr     ff_n40C_1v95  scan_stream_out  -           -           -          -          -
+lr     ff_n40C_1v95  scan_ring_in     +18.261     +18.261     +0.405     +0.405     0.1
+lr     ff_n40C_1v95  scan_ring_out    -           -           -          -          -
+lr     tt_025C_1v80  converter        +8.961      +8.966      +0.486     +0.488     5.4
+lr     tt_025C_1v80  stream_in        +5.365      +5.365      -0.569     -0.569     0.1
+lr     tt_025C_1v80  stream_out       +3.167      +3.164      +1.947     +1.947     3.2
+lr     tt_025C_1v80  ring_in          +16.497     +16.498     -0.241     -0.242     0.2
+lr     tt_025C_1v80  ring_out         +16.804     +16.803     +1.445     +1.445     1.4
+lr     tt_025C_1v80  scan_in          +7.797      +7.801      -1.077     -1.075     4.6
+lr     tt_025C_1v80  scan_out         -           -           -          -          -
+lr     tt_025C_1v80  scan_stream_in   +5.954      +5.954      +0.099     +0.099     0.2
+lr     tt_025C_1v80  scan_stream_out  -           -           -          -          -
+lr     tt_025C_1v80  scan_ring_in     +17.900     +17.900     +0.688     +0.688     0.1
+lr     tt_025C_1v80  scan_ring_out    -           -           -          -          -
+shift  ss_100C_1v60  converter        +18.183     +18.198     -0.758     -0.754     14.9 (accepted)
+shift  ss_100C_1v60  stream_in        +3.794      +3.795      -0.910     -0.912     1.2
+shift  ss_100C_1v60  stream_out       -0.061      -0.064      +3.593     +3.591     2.8
+shift  ss_100C_1v60  ring_in          +14.123     +14.123     -0.329     -0.330     0.6
+shift  ss_100C_1v60  ring_out         +15.067     +15.062     +2.676     +2.677     4.2
+shift  ss_100C_1v60  scan_in          +19.030     +19.046     -1.856     -1.851     16.0 (accepted)
+shift  ss_100C_1v60  scan_out         +11.748     +11.746     +4.750     +4.765     15.8 (accepted)
+shift  ss_100C_1v60  scan_stream_in   +5.604      +5.604      +0.302     +0.302     0.2
+shift  ss_100C_1v60  scan_stream_out  +0.142      +0.138      +6.072     +6.072     4.3
+shift  ss_100C_1v60  scan_ring_in     +17.023     +17.024     +1.374     +1.375     1.2
+shift  ss_100C_1v60  scan_ring_out    +10.066     +10.057     +8.246     +8.248     9.5
+shift  ff_n40C_1v95  converter        +18.718     +18.723     -0.368     -0.365     5.1
+shift  ff_n40C_1v95  stream_in        +6.053      +6.053      -0.411     -0.411     0.4
+shift  ff_n40C_1v95  stream_out       +4.479      +4.479      +1.272     +1.271     0.7
+shift  ff_n40C_1v95  ring_in          +17.430     +17.430     -0.202     -0.202     0.3
+shift  ff_n40C_1v95  ring_out         +17.485     +17.484     +0.944     +0.944     0.8
+shift  ff_n40C_1v95  scan_in          +18.996     +19.001     -0.727     -0.724     4.6
+shift  ff_n40C_1v95  scan_out         +16.262     +16.265     +1.682     +1.688     5.3
+shift  ff_n40C_1v95  scan_stream_in   +6.096      +6.096      +0.023     +0.023     0.2
+shift  ff_n40C_1v95  scan_stream_out  +4.077      +4.076      +2.124     +2.123     1.1
+shift  ff_n40C_1v95  scan_ring_in     +18.261     +18.261     +0.405     +0.405     0.1
+shift  ff_n40C_1v95  scan_ring_out    +15.744     +15.743     +2.871     +2.871     1.6
+shift  tt_025C_1v80  converter        +18.622     +18.630     -0.498     -0.494     7.9
+shift  tt_025C_1v80  stream_in        +5.365      +5.365      -0.569     -0.569     0.1
+shift  tt_025C_1v80  stream_out       +3.167      +3.164      +1.947     +1.947     3.2
+shift  tt_025C_1v80  ring_in          +16.497     +16.498     -0.241     -0.242     0.2
+shift  tt_025C_1v80  ring_out         +16.804     +16.803     +1.445     +1.445     1.4
+shift  tt_025C_1v80  scan_in          +19.058     +19.065     -1.061     -1.057     7.1
+shift  tt_025C_1v80  scan_out         +14.938     +14.938     +2.572     +2.579     6.8
+shift  tt_025C_1v80  scan_stream_in   +5.954      +5.954      +0.099     +0.099     0.2
+shift  tt_025C_1v80  scan_stream_out  +2.937      +2.935      +3.278     +3.276     1.4
+shift  tt_025C_1v80  scan_ring_in     +17.900     +17.900     +0.688     +0.688     0.1
+shift  tt_025C_1v80  scan_ring_out    +14.108     +14.103     +4.403     +4.403     4.7
+=====  ============  ===============  ==========  ==========  =========  =========  ===============
+
 9 Configuration
 ===============
 
@@ -645,11 +834,12 @@ Hold at ff                      +0.063 ns, port_data[86] to ramp_data[0][86].
 Routing in the south-west       Global route reached 115 to 118% of capacity
 corner                          there in run R05. Further repair near the
                                 converter pins moves slew and setup misses.
-Clock root at the die edge      The router reported met3 of the clock root
-                                within 0.02 um of the south die edge near
-                                x = 119 to 136 um. DRC passes, but a block
-                                that abuts the south edge must keep its
-                                spacing.
+Clock root at the die edge      In 1.0 and 1.1, met3 of the clock root lies
+                                0.04 um from the south die edge near x = 136
+                                to 145 um, and 14 more nets come within their
+                                layer's spacing of an edge. Revision 1.2
+                                moves them clear (run R14), and its boundary
+                                check passes.
 sample_rst_n in the timing      The views give the reset a setup arc to the
 views                           falling sample clock edge, since the view
                                 writer has no recovery or removal arc

@@ -61,4 +61,7 @@ R12   56cd396   ECO signoff  0 / 0 / 0; flop to   +0.060    +4.71 / +0.169   n/a
 R13   ef6d1e5   ECO signoff  0 / 0 / 0; flop to   +0.063    +4.71 / +0.169   n/a       0         core 6.24 mm2,   r12_eco2.rst
                              flop +0.39 / +0.99                                                  46.0% utilized
                              / +0.99
+R14   dd40679   ECO release  0 / 0 / 0; flop to   +0.063    +4.71 / +0.169   n/a       0         core 6.24 mm2,   r12_eco2.rst
+                             flop +0.39 / +0.99                                                  46.0% utilized
+                             / +0.99
 ====  ========  ===========  ===================  ========  ===============  ========  ========  ===============  ======================
