@@ -74,6 +74,7 @@ include scripts/image.mk
 include handoff/handoff.mk
 include scripts/eco_paths.mk
 include scripts/margins_table.mk
+include scripts/power_analysis.mk
 
 # ----------------------------------------------------------------------------
 # Timing at synthesis

@@ -14,6 +14,8 @@ of the working tree, whose layout inputs equal those of commit 1d6b355.
 R11 built the hand-off views of 1.1 and 1.0 from the layouts of R10, in
 the working tree at commits 8f4fc8d and d7bd16b. R12 and R13 judged
 revision 1.2 layouts of the working tree, at commits 56cd396 and ef6d1e5.
+R15 built nothing: it breaks down the power of the R14 sign-off run of
+revision 1.2, with the analysis script of the commit that adds its record.
 The figure given as flop to flop is the worst endpoint once the mux latch
 is set aside. In modes lr and shift that is the m_axis_tready input path,
 and the worst register-to-register setup there is +2.11 and +5.38 ns
@@ -64,4 +66,6 @@ R13   ef6d1e5   ECO signoff  0 / 0 / 0; flop to   +0.063    +4.71 / +0.169   n/a
 R14   dd40679   ECO release  0 / 0 / 0; flop to   +0.063    +4.71 / +0.169   n/a       0         core 6.24 mm2,   r12_eco2.rst
                              flop +0.39 / +0.99                                                  46.0% utilized
                              / +0.99
+R15   R14       power        n/a                  n/a       n/a              n/a       n/a       n/a              r15_power.rst
+                analysis
 ====  ========  ===========  ===================  ========  ===============  ========  ========  ===============  ======================

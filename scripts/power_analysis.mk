@@ -1,0 +1,33 @@
+# ============================================================================
+# power_analysis.mk
+# Power breakdown of a signed-off layout
+# ============================================================================
+
+# A sign-off output folder and the routed netlist that it judged. The
+# defaults are the revision 1.2 run and layout of make signoff.
+POWER_RUN     ?= $(SIGNOFF_DIR)/demod_eco2
+POWER_NETLIST ?= $(BUILD)/eco2/flow/final.v
+POWER_DIR     ?= $(BUILD)/power
+
+POWER_ARGS = --limits signoff/demod.limits.toml --activity $(POWER_RUN)/activity/activity.tcl \
+  --netlist $(POWER_NETLIST) --report $(POWER_RUN)/report.json
+
+.PHONY: power-analysis power-analysis-bad
+
+power-analysis:
+	@mkdir -p $(POWER_DIR)
+	python3 scripts/power_analysis.py $(POWER_ARGS) --power $(POWER_RUN)/power --output $(POWER_DIR)/analysis.rst
+
+# A power table that lost the P memories no longer adds up to the sign-off
+# figure, and the analysis must stop on it
+power-analysis-bad:
+	@mkdir -p $(POWER_DIR)/bad
+	grep -v '^u_phase_unit\.g_bank' $(POWER_RUN)/power/instances.tsv > $(POWER_DIR)/bad/instances.tsv
+	cp $(POWER_RUN)/power/clocks.log $(POWER_DIR)/bad/
+	@if python3 scripts/power_analysis.py $(POWER_ARGS) --power $(POWER_DIR)/bad \
+	    --output $(POWER_DIR)/bad/analysis.rst > $(POWER_DIR)/bad/log.txt 2>&1; then \
+	  echo "power-analysis-bad: the analysis passed a table without the P memories"; exit 1; fi
+	@grep -q 'group macro adds to' $(POWER_DIR)/bad/log.txt || \
+	  { echo "power-analysis-bad: failed for another reason"; cat $(POWER_DIR)/bad/log.txt; exit 1; }
+	@cat $(POWER_DIR)/bad/log.txt
+	@echo "power-analysis-bad: failed as expected"
