@@ -224,11 +224,15 @@ proc build_sample_tree {} {
     lappend trunk_points $name $x_dbu $y_dbu
   }
   set tap_points {}
+  set gate_tap_points {}
   foreach {tap buffer x y} $clock_taps {
     if {$inverted($buffer)} {
       flow_error "tap $tap hangs on the inverted trunk net of $buffer"
     }
     lappend tap_points $tap [to_dbu $x] [to_dbu $y]
+    if {![info exists ::gate_reach_limit] || $x + $y <= $::gate_reach_limit} {
+      lappend gate_tap_points $tap [to_dbu $x] [to_dbu $y]
+    }
     set tap_buffer($tap) $buffer
     set tap_location($tap) [list [to_dbu $x] [to_dbu $y]]
   }
@@ -246,7 +250,7 @@ proc build_sample_tree {} {
       continue
     }
     lassign [pin_center $iterm] x y
-    set tap [nearest_point $tap_points $x $y]
+    set tap [nearest_point [expr {$gate eq "" ? $tap_points : $gate_tap_points}] $x $y]
     set gate_name [expr {$gate eq "" ? "" : [$gate getName]}]
     lappend members([list $tap $gate_name]) $iterm
   }
@@ -324,9 +328,10 @@ proc build_sample_tree {} {
       set driver [create_buffer $tap_cell clock_tap_$tap $x $y $source]
       set group $tap
     } else {
+      # Two gates of one unit may share a tap, so the group takes the
+      # gate's own name
       set gate [$block findInst $gate_name]
-      set unit [lindex [split [plain_name $gate_name] .] 0]
-      set group ${tap}_$unit
+      set group ${tap}_[string map {. _ \[ _ \] _} [plain_name $gate_name]]
       if {[dict get $gates $gate_name] eq $key} {
         set driver $gate
         [$gate findITerm CLK] disconnect

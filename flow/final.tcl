@@ -13,6 +13,11 @@ file mkdir $report_dir
 # Fill
 # ----------------------------------------------------------------------------
 
+if {[info exists edge_clearance] && $edge_clearance} {
+  source $flow_dir/edge_clearance.tcl
+  clear_die_edges
+}
+
 filler_placement $filler_cells
 connect_supplies
 check_placement -verbose

@@ -48,6 +48,9 @@ set row_height [expr {double([$site getHeight]) / $dbu}]
 
 set core_height [expr {round(sqrt($core_area / $aspect_ratio) / $row_height) * $row_height}]
 set core_width  [expr {round($aspect_ratio * $core_height / $site_width) * $site_width}]
+if {[info exists fixed_core_size]} {
+  lassign $fixed_core_size core_width core_height
+}
 set margin_x    [expr {ceil($core_margin / $site_width) * $site_width}]
 set margin_y    [expr {ceil($core_margin / $row_height) * $row_height}]
 set die_width   [expr {$core_width + 2 * $margin_x}]

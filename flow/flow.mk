@@ -22,8 +22,11 @@ SRAM_MASTERS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x25
 SRAM_VIEWS   := $(foreach master,$(SRAM_MASTERS),$(FLOW_VIEWS)/$(master).lib $(FLOW_VIEWS)/$(master).lef)
 CELL_VIEW    := $(FLOW_VIEWS)/sky130_fd_sc_hd.lef
 
+# A later revision reads its own settings over the release ones
+FLOW_REVISION_SETTINGS ?=
+
 FLOW_ENV := FLOW_BUILD=$(FLOW_BUILD) FLOW_VIEWS=$(FLOW_VIEWS) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) \
-            CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)"
+            CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)" FLOW_REVISION_SETTINGS=$(FLOW_REVISION_SETTINGS)
 
 .PHONY: floorplan tapcell pdn place placed-image place-timing check-floorplan check-floorplan-bad FORCE
 .PHONY: cts global_route route eco final gds final-image
@@ -67,7 +70,7 @@ $(CELL_VIEW): $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.l
 
 # A stage reruns when the content of its inputs changes. Each .hash file is
 # rewritten only when the hash differs, so its date moves only then.
-FLOW_COMMON := $(addprefix $(FLOW_DIR)/,settings.tcl lib.tcl setup.tcl) \
+FLOW_COMMON := $(addprefix $(FLOW_DIR)/,settings.tcl lib.tcl setup.tcl) $(FLOW_REVISION_SETTINGS) \
                $(FLOW_SDC) $(wildcard $(FLOW_SDC_DIR)*.tcl) $(SRAM_VIEWS) $(CELL_VIEW)
 
 floorplan_inputs := $(FLOW_COMMON) $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/scan.tcl $(FLOW_NETLIST)
@@ -80,10 +83,10 @@ BACKEND_COMMON := $(FLOW_COMMON) $(MODE_SDCS) \
                   $(addprefix $(FLOW_DIR)/,backend_settings.tcl backend_lib.tcl resume.tcl)
 
 cts_inputs          := $(BACKEND_COMMON) $(addprefix $(FLOW_DIR)/,cts.tcl clock_tree.tcl scan.tcl) $(FLOW_BUILD)/place.odb
-global_route_inputs := $(BACKEND_COMMON) $(FLOW_DIR)/global_route.tcl $(FLOW_BUILD)/cts.odb
+global_route_inputs := $(BACKEND_COMMON) $(addprefix $(FLOW_DIR)/,global_route.tcl edge_clearance.tcl) $(FLOW_BUILD)/cts.odb
 route_inputs        := $(BACKEND_COMMON) $(FLOW_DIR)/route.tcl $(FLOW_BUILD)/global_route.odb
 eco_inputs          := $(BACKEND_COMMON) $(addprefix $(FLOW_DIR)/,eco.tcl clock_tree.tcl scan.tcl) $(FLOW_BUILD)/route.odb
-final_inputs        := $(BACKEND_COMMON) $(FLOW_DIR)/final.tcl $(FLOW_BUILD)/eco.odb
+final_inputs        := $(BACKEND_COMMON) $(addprefix $(FLOW_DIR)/,final.tcl edge_clearance.tcl) $(FLOW_BUILD)/eco.odb
 
 .PRECIOUS: $(FLOW_BUILD)/%.hash $(FLOW_BUILD)/%.odb $(FLOW_VIEWS)/%.lib $(FLOW_VIEWS)/%.lef $(CELL_VIEW)
 

@@ -15,6 +15,11 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # Layer capacity
 # ----------------------------------------------------------------------------
 
+if {[info exists edge_clearance] && $edge_clearance} {
+  source $flow_dir/edge_clearance.tcl
+  block_die_edges
+}
+
 # Lower layers lose more capacity to pin access and the met1 rails
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment

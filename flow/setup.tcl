@@ -5,6 +5,10 @@
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
+# A later revision's settings, read over those of the release
+if {[info exists ::env(FLOW_REVISION_SETTINGS)] && $::env(FLOW_REVISION_SETTINGS) ne ""} {
+  source $::env(FLOW_REVISION_SETTINGS)
+}
 source $flow_dir/lib.tcl
 
 stage_begin $flow_stage
