@@ -75,6 +75,7 @@ include handoff/handoff.mk
 include scripts/eco_paths.mk
 include scripts/margins_table.mk
 include scripts/power_analysis.mk
+include scripts/release_defs.mk
 
 # ----------------------------------------------------------------------------
 # Timing at synthesis
