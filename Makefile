@@ -70,6 +70,7 @@ include scripts/clock_tree.mk
 include eco/eco.mk
 include eco/bench.mk
 include eco/eco2.mk
+include eco/rev2.mk
 include scripts/image.mk
 include handoff/handoff.mk
 include scripts/eco_paths.mk
