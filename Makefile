@@ -71,6 +71,7 @@ include eco/eco.mk
 include eco/bench.mk
 include eco/eco2.mk
 include eco/rev2.mk
+include flow/rev2.mk
 include scripts/image.mk
 include handoff/handoff.mk
 include scripts/eco_paths.mk
@@ -177,15 +178,19 @@ own-checks: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v $(FLOW_BUILD)/place.de
 
 # From the sources to GDS, the whole sign-off run of release 1.0, then the
 # revision 1.1 ECO on that layout and the revision 1.2 ECO on the 1.1
-# layout, each with its own sign-off run and the own checks on its layout.
-# Every part runs whatever the verdict of the one before, and the target
-# fails if any failed. SIGNOFF_FLAGS=--record writes runs/signoff.csv.
+# layout, each with its own sign-off run and the own checks on its layout,
+# the check that the three rebuilt to the signed-off DEFs, and last the
+# revision 2.0 layout with its sign-off run and own checks. Every part
+# runs whatever the verdict of the one before, and the target fails if any
+# failed. SIGNOFF_FLAGS=--record writes runs/signoff.csv.
 signoff: gds
 	@mkdir -p $(SIGNOFF_DIR)
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/demod || status=1; \
 	$(MAKE) --no-print-directory eco-signoff THREADS=$(THREADS) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" || status=1; \
 	$(MAKE) --no-print-directory eco2-signoff THREADS=$(THREADS) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" || status=1; \
+	$(MAKE) --no-print-directory release-defs-check || status=1; \
+	$(MAKE) --no-print-directory rev2-signoff THREADS=$(THREADS) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" || status=1; \
 	exit $$status
 
 # The release 1.0 sign-off run and its own checks alone

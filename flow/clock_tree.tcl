@@ -332,6 +332,7 @@ proc build_sample_tree {} {
       # gate's own name
       set gate [$block findInst $gate_name]
       set group ${tap}_[string map {. _ \[ _ \] _} [plain_name $gate_name]]
+
       if {[dict get $gates $gate_name] eq $key} {
         set driver $gate
         [$gate findITerm CLK] disconnect
@@ -343,6 +344,16 @@ proc build_sample_tree {} {
     }
     set output [expr {[is_clock_gate $driver] ? "GCLK" : "X"}]
     set net [[$driver findITerm $output] getNet]
+    # A gate named in leaf_gates drives one level of leaf buffers, as a
+    # small free group does, in place of the tree builder's levels
+    if {$gate_name ne "" && [info exists ::leaf_gates] && [llength $loads] > 1 \
+        && [matches_any [plain_name $gate_name] $::leaf_gates]} {
+      set leaf_size [expr {[info exists ::gated_leaf_size] ? $::gated_leaf_size : $sink_cluster_size}]
+      set info [hang_leaves $group $loads $net $leaf_size]
+      dict set groups $group [list [lindex $info 0] [list $driver] $step]
+      lappend ::leaf_groups $group
+      continue
+    }
     foreach iterm $loads {
       $iterm connect $net
     }

@@ -183,6 +183,9 @@ swap_scan_flops
 # ----------------------------------------------------------------------------
 
 create_domain_fence
+if {[info exists placement_regions]} {
+  create_placement_regions
+}
 
 # ----------------------------------------------------------------------------
 # Pins

@@ -339,6 +339,31 @@ proc create_domain_fence {} {
   puts "reach fence: [llength [$group getInsts]] sys and ring registers"
 }
 
+# Registers held to a box of their own during placement, so that the leaf
+# group of each clock gate stays compact. Other cells may share the box.
+proc create_placement_regions {} {
+  global placement_regions
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach {name patterns boxes} $placement_regions {
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    foreach box $boxes {
+      odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $dbu)}}]
+    }
+    set group [odb::dbGroup_create $region $name]
+    foreach inst [$block getInsts] {
+      if {[matches_any [plain_name [$inst getName]] $patterns]} {
+        $group addInst $inst
+      }
+    }
+    if {![llength [$group getInsts]]} {
+      flow_error "placement region $name holds no cell"
+    }
+    puts "placement region $name: [llength [$group getInsts]] cells"
+  }
+}
+
 # Lowest y (dbu) of the fence column that holds x, or the core top
 proc fence_floor {region x} {
   set floor [[[ord::get_db_block] getCoreArea] yMax]
