@@ -208,6 +208,7 @@ release-signoff: gds
 # ----------------------------------------------------------------------------
 
 ci: tool-check function-checks place place-timing placed-equiv early-checks check-floorplan check-floorplan-bad \
-    eco-bench eco2-bench eco-bench-bad reset-check-bad
+    eco-bench eco2-bench eco-bench-bad reset-check-bad \
+    rev2-bench rev2-gates-bad rev2-place rev2-placed-equiv rev2-early-checks rev2-check-floorplan
 
 .PHONY: ci

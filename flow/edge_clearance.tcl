@@ -3,10 +3,14 @@
 # Routing blockages along the die edges
 # ============================================================================
 
-# Spans of one layer's pins on one die edge, as pairs of low and high ends
+# Spans of one layer's pins on one die edge, as pairs of low and high ends,
+# each widened by the layer's spacing. A blockage that abutted a pin was
+# reported by the router as a short against it, 659 times, and every
+# detailed route tried again to mend them.
 proc edge_pin_spans {layer edge} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
+  set depth [[[ord::get_db_tech] findLayer $layer] getSpacing]
   set spans {}
   foreach bterm [$block getBTerms] {
     foreach bpin [$bterm getBPins] {
@@ -23,6 +27,7 @@ proc edge_pin_spans {layer edge} {
       }
     }
   }
+  set spans [lmap span $spans {list [expr {[lindex $span 0] - $depth}] [expr {[lindex $span 1] + $depth}]}]
   return [lsort -integer -index 0 $spans]
 }
 

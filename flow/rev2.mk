@@ -38,7 +38,7 @@ rev2-image:
 rev2-check-floorplan: rev2-place
 	@$(MAKE) --no-print-directory check-floorplan check-floorplan-bad $(REV2_FLOW_ARGS)
 
-rev2-early-checks: rev2-place
+rev2-early-checks: rev2-place rev2-source
 	$(SIGNOFF) run $(REV2_CONFIG) --early $(REV2_FLOW)/place.def -j $(THREADS) --out $(SIGNOFF_DIR)/rev2_early
 
 rev2-placed-equiv: rev2-place rev2-source
