@@ -9,24 +9,27 @@
 
 # The newest release is the default. Each release is built from its own
 # layout and compared with its own sign-off run.
-RELEASE ?= 1.2
+RELEASE ?= 2.0
 
 #   release              layout
 release_layout_1.0  := $(BUILD)/flow
 release_layout_1.1  := $(BUILD)/eco1/flow
 release_layout_1.2  := $(BUILD)/eco2/flow
+release_layout_2.0  := $(BUILD)/rev2/flow
 
 #   release              sign-off configuration and run
 release_signoff_1.0 := demod
 release_signoff_1.1 := demod_eco1
 release_signoff_1.2 := demod_eco2
+release_signoff_2.0 := demod_rev2
 
 # From 1.2 the layout keeps its wires clear of the die edge, and the
 # abstract's obstructions show the band
 release_clearance_1.2 := 1
+release_clearance_2.0 := 1
 
 ifeq ($(release_layout_$(RELEASE)),)
-$(error RELEASE=$(RELEASE) is none of 1.0, 1.1 and 1.2)
+$(error RELEASE=$(RELEASE) is none of 1.0, 1.1, 1.2 and 2.0)
 endif
 
 HANDOFF_LAYOUT  := $(release_layout_$(RELEASE))
