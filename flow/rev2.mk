@@ -95,3 +95,20 @@ rev2-signoff: rev2-gds
 	wait $$own || status=1; \
 	cat $(REV2_OWN_DIR)/all.log; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Before and after
+# ----------------------------------------------------------------------------
+
+# Revision 1.2 against 2.0, both from make signoff: the margins of the two
+# sign-off runs and own checks, with the paths through the enables of the
+# new gates, and the power by group, P memory and unit
+REV2_MARGINS_ARGS = MARGINS_BEFORE=$(SIGNOFF_DIR)/demod_eco2 MARGINS_AFTER=$(SIGNOFF_DIR)/demod_rev2 \
+                     MARGINS_BEFORE_LABEL=1.2 MARGINS_AFTER_LABEL=2.0 \
+                     MARGINS_BEFORE_OWN=$(ECO2_OWN_DIR) MARGINS_AFTER_OWN=$(REV2_OWN_DIR) \
+                     MARGINS_NETS=tests/rev2/margin_nets.txt MARGINS_DIR=$(REV2_BUILD)/margins
+
+.PHONY: rev2-margins
+rev2-margins:
+	@$(MAKE) --no-print-directory margins-table margins-table-bad $(REV2_MARGINS_ARGS) THREADS=$(THREADS)
+	@$(MAKE) --no-print-directory power-compare power-compare-bad POWER_DIR=$(REV2_BUILD)/margins/power

@@ -31,3 +31,36 @@ power-analysis-bad:
 	  { echo "power-analysis-bad: failed for another reason"; cat $(POWER_DIR)/bad/log.txt; exit 1; }
 	@cat $(POWER_DIR)/bad/log.txt
 	@echo "power-analysis-bad: failed as expected"
+
+# ----------------------------------------------------------------------------
+# Two layouts side by side
+# ----------------------------------------------------------------------------
+
+# The defaults are the revision 1.2 and 2.0 runs of make signoff
+POWER_BEFORE       ?= $(SIGNOFF_DIR)/demod_eco2
+POWER_AFTER        ?= $(SIGNOFF_DIR)/demod_rev2
+POWER_BEFORE_LABEL ?= 1.2
+POWER_AFTER_LABEL  ?= 2.0
+
+.PHONY: power-compare power-compare-bad
+
+power-compare:
+	@mkdir -p $(POWER_DIR)
+	python3 scripts/power_compare.py --limits signoff/demod.limits.toml --before $(POWER_BEFORE) --after $(POWER_AFTER) \
+	  --before-label $(POWER_BEFORE_LABEL) --after-label $(POWER_AFTER_LABEL) --output $(POWER_DIR)/compare.rst
+
+# A copy of the run after whose power table lost the FIFO entries no longer
+# adds up to its sign-off figures, and the comparison must stop on it
+power-compare-bad:
+	@rm -rf $(POWER_DIR)/compare_bad && mkdir -p $(POWER_DIR)/compare_bad/power
+	grep -v '^u_stream_fifo\.' $(POWER_AFTER)/power/instances.tsv > $(POWER_DIR)/compare_bad/power/instances.tsv
+	cp $(POWER_AFTER)/power/clocks.log $(POWER_DIR)/compare_bad/power/
+	cp $(POWER_AFTER)/report.json $(POWER_DIR)/compare_bad/
+	@if python3 scripts/power_compare.py --limits signoff/demod.limits.toml --before $(POWER_BEFORE) \
+	    --after $(POWER_DIR)/compare_bad --before-label $(POWER_BEFORE_LABEL) --after-label bad \
+	    --output $(POWER_DIR)/compare_bad/compare.rst > $(POWER_DIR)/compare_bad/log.txt 2>&1; then \
+	  echo "power-compare-bad: the comparison passed a table without the FIFO"; exit 1; fi
+	@grep -q 'adds to' $(POWER_DIR)/compare_bad/log.txt || \
+	  { echo "power-compare-bad: failed for another reason"; cat $(POWER_DIR)/compare_bad/log.txt; exit 1; }
+	@cat $(POWER_DIR)/compare_bad/log.txt
+	@echo "power-compare-bad: failed as expected"
