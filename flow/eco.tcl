@@ -387,7 +387,12 @@ proc mend_clock_slew {net_name} {
       set far_y $y
     }
   }
-  set copy [create_buffer $master [$driver getName]_split $far_x $far_y $parent]
+  # A driver split in an earlier round already has a copy of that name
+  set copy_name [$driver getName]_split
+  for {set count 2} {[$block findInst $copy_name] ne "NULL"} {incr count} {
+    set copy_name [$driver getName]_split$count
+  }
+  set copy [create_buffer $master $copy_name $far_x $far_y $parent]
   free_neighbours $copy
   set copy_net [[$copy findITerm X] getNet]
   foreach item $far {
@@ -406,6 +411,10 @@ proc mend_clock_slew {net_name} {
 set clock_slew_target 0.135
 set clock_slew_limit  0.150
 set clock_slew_rounds 2
+# A revision may allow more rounds, where its gated leaves need them
+if {[info exists clock_slew_round_limit]} {
+  set clock_slew_rounds $clock_slew_round_limit
+}
 
 extract_typical $spef_prefix
 set slews [clock_pin_slews]

@@ -31,15 +31,19 @@ set edge_clearance 1
 # Gated registers
 # ----------------------------------------------------------------------------
 
-# The vector stages and the phase unit's history and output banks are held
-# to regions below x + y = 3,000 um, as steps of 100 um, beside the taps
-# that serve them. The FIFO entries stay beside the stream read side, east
-# of the P block up to x + y = 3,700 um, where their read multiplexer is
-# short. Held to the middle band below the line, the entries' read wires
-# overflowed global routing (204% at the P block's south-east corner).
+# The phase unit's history and output banks are held to a region below
+# x + y = 3,000 um, in the P block's channel beside taps p_mid and p_west.
+# The FIFO entries stay beside the stream read side, east of the P block
+# up to x + y = 3,700 um, where their read multiplexer is short. Held to the
+# middle band below the line, the entries' read wires overflowed global
+# routing (204% at the P block's south-east corner). The vector stages are
+# left where the placer puts them, x 1,500 to 2,252 um and y 495 to 990 um
+# about (2,047, 748): held to a region east of G1, their adders packed to
+# 70 to 84% of the area, global routing overflowed 736 tracks, and their
+# routed paths missed setup by 0.86 ns at ss against +0.63 ns at global
+# route.
 #   region        registers                                 boxes (um)
 set placement_regions {
-  vector_stages {u_phase_unit.u_vector.*}                 {{1650.0 430.0 2250.0 740.0} {2250.0 430.0 2350.0 650.0}}
   phase_banks   {u_phase_unit.out_* u_phase_unit.history*} {{1100.0 1420.0 1450.0 1512.0}}
 }
 
@@ -51,16 +55,23 @@ set placement_regions {
 set leaf_gates      {u_stream_fifo.* u_phase_unit.*}
 set gated_leaf_size 45
 
+# Each FIFO entry's bits lie across the whole FIFO, since its read
+# multiplexer is built bit by bit, so a gated FIFO leaf spans the FIFO
+# and the p_block trunk net carries the entries' copies at p_mid. Both were
+# 0.28 to 0.30 ns of slew at tt before the routed clock-slew mend, and
+# 0.17 to 0.23 ns after its first round of splits.
+set clock_slew_round_limit 4
+
 # The new gates hang on a trunk inverter of their own beside the east one,
 # on the east repeater's net, since with the gates and their copies on the
 # east net (36 loads, 0.44 pF) every tap there came 0.12 ns later. The
 # vector stages lie 120 to 360 um south of middle_6, and their gates there
-# drove up to 0.42 pF of leaf wire (1.5 ns at ss), so they get a tap amid
-# the stages. The FIFO entries get one at the P block's south-east corner,
+# drove up to 0.42 pF of leaf wire (1.5 ns at ss), so they get a tap at
+# the middle of the stages. The FIFO entries get one at the P block's south-east corner,
 # nearer to them than middle_6.
 if {[info exists clock_trunk]} {
   lappend clock_trunk      east_gates east_repeat 2000.0 760.0
   lappend trunk_inverters  east_gates
-  lappend clock_taps       vector east_gates 1975.0 590.0
+  lappend clock_taps       vector east_gates 2040.0 740.0
   lappend clock_taps       fifo   east_gates 2010.0 975.0
 }
