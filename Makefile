@@ -179,18 +179,27 @@ own-checks: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v $(FLOW_BUILD)/place.de
 # From the sources to GDS, the whole sign-off run of release 1.0, then the
 # revision 1.1 ECO on that layout and the revision 1.2 ECO on the 1.1
 # layout, each with its own sign-off run and the own checks on its layout,
-# the check that the three rebuilt to the signed-off DEFs, and last the
-# revision 2.0 layout with its sign-off run and own checks. Every part
-# runs whatever the verdict of the one before, and the target fails if any
-# failed. SIGNOFF_FLAGS=--record writes runs/signoff.csv.
-signoff: gds
+# and the check that the three rebuilt to the signed-off DEFs. Beside that
+# chain, from the start, the revision 2.0 layout, which shares only the
+# run-time views with it, with its sign-off run and own checks; its output
+# is kept in SIGNOFF_DIR/rev2-signoff.log and shown at the end. Each layout
+# keeps its own thread count. Every part runs whatever the verdict of the
+# one before, and the target fails if any failed. SIGNOFF_FLAGS=--record
+# writes runs/signoff.csv.
+signoff: $(SRAM_VIEWS) $(CELL_VIEW)
 	@mkdir -p $(SIGNOFF_DIR)
-	@status=0; \
+	@$(MAKE) --no-print-directory rev2-signoff THREADS=$(THREADS) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" \
+	  > $(SIGNOFF_DIR)/rev2-signoff.log 2>&1 & rev2=$$!; \
+	echo "signoff: revision 2.0 runs beside, log in $(SIGNOFF_DIR)/rev2-signoff.log"; \
+	status=0; \
+	$(MAKE) --no-print-directory gds THREADS=$(THREADS) || status=1; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/demod || status=1; \
 	$(MAKE) --no-print-directory eco-signoff THREADS=$(THREADS) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" || status=1; \
 	$(MAKE) --no-print-directory eco2-signoff THREADS=$(THREADS) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" || status=1; \
 	$(MAKE) --no-print-directory release-defs-check || status=1; \
-	$(MAKE) --no-print-directory rev2-signoff THREADS=$(THREADS) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" || status=1; \
+	rev2_status=0; wait $$rev2 || rev2_status=1; \
+	cat $(SIGNOFF_DIR)/rev2-signoff.log; \
+	test $$rev2_status -eq 0 || { echo "signoff: revision 2.0 failed"; status=1; }; \
 	exit $$status
 
 # The release 1.0 sign-off run and its own checks alone
