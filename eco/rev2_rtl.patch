@@ -27,7 +27,7 @@
    input  logic                    in_valid,
    input  logic signed [WIDTH-1:0] in_x,
    input  logic signed [WIDTH-1:0] in_y,
-@@ -17,18 +24,43 @@
+@@ -17,18 +24,46 @@
    output logic                    out_valid,
    output logic [15:0]             out_angle,
    output logic [WIDTH-1:0]        out_magnitude,
@@ -37,17 +37,18 @@
  );
  
 -  import demod_pkg::*;
--
++  logic [STAGES:0]         valid_q;
+ 
 -  localparam int STAGES = (CORDIC_STEPS + STEPS_PER_STAGE - 1) / STEPS_PER_STAGE;
--
-   logic [STAGES:0]         valid_q;
-+
-+  // Each stage writes its own element on its own stage clock
++  // Each stage writes its own element on its own stage clock. The arrays
++  // are packed, so that synthesis and sign-off read them as registers and
++  // not as memories with a write clock for each stage. Their elements are
++  // only copied: the arithmetic is on the signed step values below.
 +  /* verilator lint_off MULTIDRIVEN */
-   logic signed [WIDTH-1:0] x_q     [STAGES+1];
-   logic signed [WIDTH-1:0] y_q     [STAGES+1];
-   logic [15:0]             z_q     [STAGES+1];
-   logic [TAG_WIDTH-1:0]    tag_q   [STAGES+1];
++  logic [STAGES:0][WIDTH-1:0]     x_q;
++  logic [STAGES:0][WIDTH-1:0]     y_q;
++  logic [STAGES:0][15:0]          z_q;
++  logic [STAGES:0][TAG_WIDTH-1:0] tag_q;
 +  /* verilator lint_on MULTIDRIVEN */
 +
 +  // Stage clocks. With GATE_STAGES set, a stage's data registers are
@@ -62,7 +63,12 @@
 +      end else begin : g_next
 +        assign stage_enable = valid_q[stage-1];
 +      end
-+
+ 
+-  logic [STAGES:0]         valid_q;
+-  logic signed [WIDTH-1:0] x_q     [STAGES+1];
+-  logic signed [WIDTH-1:0] y_q     [STAGES+1];
+-  logic [15:0]             z_q     [STAGES+1];
+-  logic [TAG_WIDTH-1:0]    tag_q   [STAGES+1];
 +      clock_gate u_clock_gate (
 +        .clk         (clk),
 +        .enable      (stage_enable),
@@ -76,7 +82,7 @@
  
    // Half-plane fold
    always_ff @(posedge clk or negedge rst_n) begin
-@@ -39,7 +71,7 @@
+@@ -39,7 +74,7 @@
      end
    end
  
@@ -85,7 +91,7 @@
      tag_q[0] <= in_tag;
      if (in_x < 0) begin
        x_q[0] <= -in_x;
-@@ -86,7 +118,7 @@
+@@ -86,7 +121,7 @@
        end
      end
  
@@ -165,7 +171,7 @@
      .in_valid      (in_valid),
      .in_x          ({{2{in_i[31]}}, in_i}),
      .in_y          ({{2{in_q[31]}}, in_q}),
-@@ -58,32 +64,37 @@
+@@ -58,32 +64,39 @@
      .out_valid     (vector_valid),
      .out_angle     (theta),
      .out_magnitude (magnitude),
@@ -182,7 +188,9 @@
 -  logic [BIN_WIDTH-1:0]    stage_index [1:UNWRAP_STAGE];
 +  logic [READ_STAGE:1]  stage_valid;
 +  /* verilator lint_off MULTIDRIVEN */
-+  logic [BIN_WIDTH-1:0] stage_index [1:UNWRAP_STAGE];
++  // Packed, so that synthesis and sign-off read it as registers and not as
++  // a memory with a write clock for each stage
++  logic [UNWRAP_STAGE:1][BIN_WIDTH-1:0] stage_index;
 +  /* verilator lint_on MULTIDRIVEN */
  
    always_ff @(posedge clk or negedge rst_n) begin
@@ -215,7 +223,7 @@
      end
    end
  
-@@ -122,14 +133,30 @@
+@@ -122,14 +135,30 @@
      end
    end
  
@@ -254,7 +262,7 @@
    end
  
    // --------------------------------------------------------------------------
-@@ -143,6 +170,7 @@
+@@ -143,6 +172,7 @@
  
    for (genvar bank = 0; bank < 4; bank++) begin : g_bank
      logic       enable;
@@ -262,7 +270,7 @@
      logic [8:0] address;
  
      assign read_bank[bank]          = stage_valid[READ_STAGE] && (read_index[1:0] == 2'(bank));
-@@ -161,8 +189,18 @@
+@@ -161,8 +191,18 @@
        end
      end
  
@@ -282,7 +290,7 @@
        .enable     (enable),
        .write      (!read_bank[bank]),
        .address    (address),
-@@ -170,7 +208,8 @@
+@@ -170,7 +210,8 @@
        .read_data  (read_data[bank])
      );
  
@@ -292,7 +300,7 @@
      always_ff @(posedge clk) begin
        phase_read[bank] <= read_data[bank];
      end
-@@ -192,7 +231,8 @@
+@@ -192,7 +233,8 @@
    assign match_history1 = out_valid && (out_index == next_index);
    assign match_history2 = history1_valid && (history1_index == next_index);
  
@@ -302,7 +310,7 @@
      from_history1 <= match_history1;
      from_history2 <= !match_history1 && match_history2;
      for (int bank = 0; bank < 4; bank++) begin
-@@ -275,15 +315,22 @@
+@@ -275,15 +317,22 @@
      end
    end
  
@@ -344,17 +352,17 @@
    input  logic                 clk_sys,
    input  logic                 sys_rst_n,
    input  logic                 restart,
-@@ -93,11 +94,26 @@
+@@ -93,16 +94,41 @@
    // Entries
    // --------------------------------------------------------------------------
  
+-  logic [68:0] entries [16];
++  // Packed, so that synthesis and sign-off read the entries as registers
++  // and not as one memory with sixteen write clocks
 +  /* verilator lint_off MULTIDRIVEN */
-   logic [68:0] entries [16];
++  logic [15:0][68:0] entries;
 +  /* verilator lint_on MULTIDRIVEN */
- 
--  always_ff @(posedge clk_sample) begin
--    if (write_enable) begin
--      entries[write_address] <= write_beat;
++
 +  // Each entry is clocked only in the cycle that writes it
 +  for (genvar entry = 0; entry < 16; entry++) begin : g_entry
 +    logic entry_write;
@@ -368,12 +376,30 @@
 +      .test_enable (scan_en),
 +      .gated_clk   (entry_clk)
 +    );
-+
+ 
+-  always_ff @(posedge clk_sample) begin
+-    if (write_enable) begin
+-      entries[write_address] <= write_beat;
 +    always_ff @(posedge entry_clk) begin
 +      entries[entry] <= write_beat;
      end
    end
  
+-  // Read across domains, stable once the write pointer has been seen
+-  assign read_beat = entries[read_address];
++  // Read across domains, stable once the write pointer has been seen. The
++  // read goes through a word array, so that it is a multiplexer of 16
++  // words and not a shift of the packed entries by 69 times the address.
++  logic [68:0] entry_word [16];
++
++  for (genvar entry = 0; entry < 16; entry++) begin : g_word
++    assign entry_word[entry] = entries[entry];
++  end
++
++  assign read_beat = entry_word[read_address];
+ 
+   // --------------------------------------------------------------------------
+   // Read side (clk_sys)
 --- a/rtl/demod.sv
 +++ b/rtl/demod.sv
 @@ -354,6 +354,7 @@
