@@ -360,6 +360,19 @@ proc mend_clock_slew {net_name} {
   }
 
   if {[llength $loads] < 2} {
+    # A revision may move a balance pad that drives its one sink over a
+    # long wire next to that sink, so that the stronger stage before it
+    # drives the wire
+    if {[info exists ::clock_slew_move_pads] && $::clock_slew_move_pads && \
+        [string match clock_pad_* [$driver getName]]} {
+      lassign [pin_center [lindex $loads 0]] x y
+      place_at $driver $x $y
+      $driver setPlacementStatus PLACED
+      free_neighbours $driver
+      puts [format "clock slew: %s moved to its sink at (%.1f, %.1f) um" [$driver getName] \
+        [to_microns $x] [to_microns $y]]
+      return [list $net $parent]
+    }
     puts "clock slew: $net_name has a single sink and is left as it is"
     return {}
   }

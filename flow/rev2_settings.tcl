@@ -31,21 +31,20 @@ set edge_clearance 1
 # Gated registers
 # ----------------------------------------------------------------------------
 
-# The phase unit's history and output banks are held to a region below
-# x + y = 3,000 um, in the P block's channel beside taps p_mid and p_west.
-# The FIFO entries stay beside the stream read side, east of the P block
-# up to x + y = 3,700 um, where their read multiplexer is short. Held to the
-# middle band below the line, the entries' read wires overflowed global
-# routing (204% at the P block's south-east corner). The vector stages are
-# left where the placer puts them, x 1,500 to 2,252 um and y 495 to 990 um
-# about (2,047, 748): held to a region east of G1, their adders packed to
-# 70 to 84% of the area, global routing overflowed 736 tracks, and their
-# routed paths missed setup by 0.86 ns at ss against +0.63 ns at global
-# route.
-#   region        registers                                 boxes (um)
-set placement_regions {
-  phase_banks   {u_phase_unit.out_* u_phase_unit.history*} {{1100.0 1420.0 1450.0 1512.0}}
-}
+# No gated register is held to a region. The FIFO entries stay beside the
+# stream read side, east of the P block up to x + y = 3,700 um, where their
+# read multiplexer is short; held to the middle band below the line, their
+# read wires overflowed global routing (204% at the P block's south-east
+# corner). The vector stages stay where the placer puts them, x 1,500 to
+# 2,252 um and y 495 to 990 um, about (2,047, 748): held to a region east
+# of G1, their adders packed to 70 to 84% of the area, global routing
+# overflowed 736 tracks, and their routed paths missed setup by 0.86 ns at
+# ss against +0.63 ns at global route. The phase unit's history and output
+# banks stay where the placer puts them too: held to the P block's channel
+# west of x = 1,450 um, they crowded the channel where the P memories' read
+# data runs to its capture registers, and a routed read path of P2 took
+# 6.2 ns through 15 buffers, 1.7 ns short at ss.
+set placement_regions {}
 
 # The new gates drive one level of leaf buffers of up to 45 registers, as
 # a small free group does. Below the tree builder's levels, and with the
@@ -61,6 +60,11 @@ set gated_leaf_size 45
 # 0.28 to 0.30 ns of slew at tt before the routed clock-slew mend, and
 # 0.17 to 0.23 ns after its first round of splits.
 set clock_slew_round_limit 4
+
+# A balance pad that legalization put far from the gate it drives left
+# 0.20 ns of slew on the gate's clock pin at tt, which no split mends. The
+# routed clock-slew mend moves such a pad next to the gate.
+set clock_slew_move_pads 1
 
 # The new gates hang on a trunk inverter of their own beside the east one,
 # on the east repeater's net, since with the gates and their copies on the

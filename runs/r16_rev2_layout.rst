@@ -14,7 +14,7 @@ R16 is the series of trial layouts that set the revision 2.0 settings
 (flow/rev2_settings.tcl) read over the release flow. Each trial ran the
 2.0 netlist (eco/rev2_rtl.patch, synthesized by ``make rev2-synth``) in
 the working tree with 8 threads, through placement and the clock tree;
-trials 10 and 11 went on through global and detailed routing and into the
+trials 10, 11, 12 and 15 went on through global and detailed routing and into the
 routed ECO stage. Each was judged by the body target of the clock trim
 (the latest register group's arrival without its pads, at ss in mode hr),
 which must stay at or below the insertion limit of 3.6 ns, by the
@@ -54,6 +54,42 @@ Trial  Change                                           Body target   Finding
 11     as 10, routed                                    3.598 on      detailed route with no
                                                         extracted     violation; the trim changed 60,
                                                                       then 33 cells a round
+12     as 11, rebuilt from a clean build folder         3.598 on      setup -0.863 ns at ss on
+                                                        extracted     extracted parasitics before the
+                                                                      trim, against +0.627 ns at
+                                                                      global route; stopped in the
+                                                                      ECO stage
+13     vector region moved east of G1 and south of      3.732         overflow 2,534 tracks on 1,695
+       the line, bank region moved 70 um west                         edges, setup -0.70 ns at global
+                                                                      route; stopped before detailed
+                                                                      routing
+14     as 12 without the vector region (4 threads,      3.592         overflow 207 tracks on 191
+       to global route)                                               edges, setup +0.81 ns at global
+                                                                      route
+15     as 14, tap vector moved to the middle of the     3.591; 3.549  overflow 171 tracks on 157
+       stages, 8 threads, routed                        on extracted  edges, no routing violation,
+                                                                      setup +0.042 ns on extracted
+                                                                      parasitics before the trim;
+                                                                      the clock-slew mend stopped on
+                                                                      a second split of one driver,
+                                                                      and with that mended, four
+                                                                      rounds took the clock pins to
+                                                                      0.134 ns at tt; sign-off's RTL
+                                                                      check could not read the 2.0
+                                                                      RTL (memories with a write
+                                                                      clock for each entry or stage)
+16     as 15 on the RTL with packed arrays for the      3.573; 3.667  overflow 179 tracks on 154
+       FIFO entries, vector stages and stage index      on extracted  edges; after the ECO stage,
+                                                                      setup -1.70 ns at ss on the
+                                                                      read of P2 into phase_read[2]
+                                                                      (6.2 ns through 15 buffers
+                                                                      round the channel crossing);
+                                                                      power 156.8 mW at tt
+17     as 16 without the bank region                    3.617         overflow 15 tracks on 15 edges,
+                                                                      setup +0.975 ns at global
+                                                                      route and +0.265 ns on
+                                                                      extracted parasitics before
+                                                                      the trim
 =====  ===============================================  ============  ==================================
 
 Trial 9 is not listed: its figures were not kept when the machine that
@@ -74,11 +110,28 @@ their own beside the east one (east_gates), with two taps, vector at
 (1,975, 590) and fifo at (2,010, 975), took the body target from 3.70 to
 3.53 ns at placement.
 
-The vector stages and the phase unit's history and output banks are held
-to placement regions below x + y = 3,000 um, beside tap vector. A region
+Trials 6 to 12 held the vector stages and the phase unit's history and
+output banks to placement regions below x + y = 3,000 um. A region
 that held the stage index too, or one that held the FIFO entries below
 the line, overflowed global routing by 204 to 669%, since their fan-in
-and read multiplexers reach the whole block. The FIFO entries therefore
+and read multiplexers reach the whole block.
+
+The vector region of trials 6 to 12 lay partly over G1 (x 1,383.68 to
+1,863.46 um, y 251.9 to 649.4 um), so the stages and their adders packed
+into 300 by 270 um at its north-east corner at 70 to 84% of the area
+(cell area over bins of 100 um, from the placed DEF). The router took their
+wires round the crowd: trial 12 had a stage path of 10.1 ns with a 0.12 pF
+wire on one buffer (0.89 ns) and, through pads that legalization had put
+65 um from their gates, 0.43 ns of skew between stage gates 4 and 5, so
+setup fell from +0.63 ns at global route to -0.86 ns on extracted
+parasitics. The trim could not hold the stage groups, which moved by 0.1
+to 0.25 ns from round to round as their pads moved. A region moved clear
+of G1 (trial 13) drew the stages to its far corner at 63 to 70%, and
+overflow rose to 2,534 tracks, with the bank region 70 um west adding
+overflow along the whole channel. Without a vector region (trial 14) the
+placer spread the stages over x 1,500 to 2,252 um and y 495 to 990 um at
+35 to 60%, as elsewhere in the block, and the overflow fell to 207
+tracks. Trial 15 is the layout of the revision 2.0 settings. The FIFO entries therefore
 stay where placement puts them, east of the P block by the stream read
 side, and their leaves reach up to x + y = 3,700 um: the one departure
 from the tree rule of the Afognak-DEMOD specification, section 6, which
@@ -90,7 +143,10 @@ wires and the P block's channel meet. The router closed them with no
 violation in trial 11. On extracted parasitics the body target rose to
 3.598 ns, set by the FIFO clones at p_mid, 2 ps below the insertion
 limit. The trim did not settle in its five rounds (60 and then 33 cells a
-round); the sign-off run of the layout decides whether the result holds.
+round). In trial 15 it set the body target at 3.549 ns, set by the FIFO
+clone of entry 2 at p_mid, and changed 81, 40, 32, 28 and 30 cells in its
+five rounds, leaving every group within 0.12 ns of its target; the
+sign-off run of the layout judges the result.
 
 4 What was not done
 ===================
