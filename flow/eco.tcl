@@ -366,8 +366,8 @@ proc mend_clock_slew {net_name} {
     if {[info exists ::clock_slew_move_pads] && $::clock_slew_move_pads && \
         [string match clock_pad_* [$driver getName]]} {
       lassign [pin_center [lindex $loads 0]] x y
-      place_at $driver $x $y
       $driver setPlacementStatus PLACED
+      place_at $driver $x $y
       free_neighbours $driver
       puts [format "clock slew: %s moved to its sink at (%.1f, %.1f) um" [$driver getName] \
         [to_microns $x] [to_microns $y]]
