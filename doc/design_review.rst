@@ -198,3 +198,43 @@ C-15    low       A centroid on a macro or its halo could push    The copies are
                                                                   measured on every sink after the
                                                                   mend.
 ======  ========  ==============================================  ==================================  ============================
+
+5 Revision 2.0 review
+=====================
+
+The plan of revision 2.0 (Afognak-DEMOD specification, section 11) was
+reviewed against the requirements and the revision 1.2 layout before the
+first 2.0 layout. The findings and their cover are listed below.
+
+======  ========  ==============================================  ==================================  ============================
+ID      Severity  Failing case                                    Fix                                 Covered by
+======  ========  ==============================================  ==================================  ============================
+R2-1    high      The power estimate counted the fixed SRAM       The savings were recomputed from    run R15 (power breakdown of
+                  figure (6 mW per 512x32, 4 mW per 256x32, 46    the views' energies and the bench   R14), the power_mw goal of
+                  mW in all) as clock power. P0 to P3 cost 9.9    activity, and the phase unit's      signoff/demod_rev2.toml,
+                  mW, so gating them and the FIFO alone lands     once-per-bin banks were added.      written before the first 2.0
+                  near 160 mW against 156.                        R15 estimates 154.4 mW.             layout
+R2-2    medium    The FIFO entries are written on the sample      One gate per entry on the sample    sign-off crossings, the
+                  clock. A gate on clk_sys would clock them from  clock, enabled by that entry's      bench runs backpressure and
+                  another domain than their data.                 write.                              reset_sys on the 2.0 RTL
+                                                                                                      and netlists
+R2-3    high      P0 and P2 share tap g_channel, P1 and P3 tap    Gated groups are keyed by the       clock-tree report in every
+                  p_mid. Keyed by tap and unit, the second gate   gate's own name, and each is        mode at both corners,
+                  overwrites the first, and its SRAM pin arrives  padded to the body latency.         sign-off clocks
+                  near 2.5 ns against 3.1 to 3.3 ns at the
+                  registers that address it.
+R2-4    low       The byte-for-byte rule left out revision 1.2,   The 1.2 DEF joins the rule, and     make release-defs-check in
+                  whose ECO script sources the shared flow        make signoff checks all three.      make signoff, with its bad
+                  files.                                                                              case
+======  ========  ==============================================  ==================================  ============================
+
+The fixes of R2-1, R2-2 and R2-4 are in place and their cover ran in run
+R17: the power goal is met at 155.87 mW, sign-off's crossings check and
+the 12 bench runs pass on the 2.0 RTL, and the three older layouts rebuilt
+to the R14 DEFs. For R2-3 the gated groups are keyed by gate and padded,
+and each P memory's clock pin arrives within 0.06 ns of the body target
+(3.664 to 3.749 ns against 3.697 ns at ss in the flow's last report of
+the layout of run R17), but the
+clock-tree report of run R17 fails the sample tree's insertion, local
+skew and port latency limits, through the gated FIFO leaves (run R16,
+section 3). Revision 2.0 is therefore not signed off.

@@ -465,8 +465,8 @@ basis, against 3.322 and 1.416 ns now.
 
 ``make handoff`` writes the views of one release from the final files of
 that release's layout into build/handoff/RELEASE and reads each back once.
-The release is 1.2 unless ``RELEASE`` names 1.0 or 1.1, and its layout is
-taken as in the table below. A view that is missing or fails its read
+The release is 1.2, the newest signed off, unless ``RELEASE`` names 1.0,
+1.1 or 2.0, and its layout is taken as in the table below. A view that is missing or fails its read
 fails the target.
 
 =======  ================  =============================================
@@ -475,6 +475,7 @@ Release  Layout            Sign-off run it is compared with
 1.0      build/flow        demod (signoff/demod.toml)
 1.1      build/eco1/flow   demod_eco1 (signoff/demod_eco1.toml)
 1.2      build/eco2/flow   demod_eco2 (signoff/demod_eco2.toml)
+2.0      build/rev2/flow   demod_rev2 (signoff/demod_rev2.toml)
 =======  ================  =============================================
 
 The make rules read the layout through its final files alone, by their
@@ -862,3 +863,80 @@ gate                            RTL testbench and is caught on the netlist by
                                 scan-capture-bad.
 ==============================  ===============================================
 
+
+11 Revision 2.0
+===============
+
+Revision 2.0 (Afognak-DEMOD specification, section 11) keeps the ports,
+registers, pins, outline, supplies and scan chains of revision 1.2, and
+ID reads 0xD302. It is not signed off: the figures below are those of its
+first sign-off run and own checks in the release run R17 (commit 6740c0f),
+and the chip cannot take it yet for the misses listed in section 11.4.
+
+11.1 Power
+----------
+
+At tt under the workload_hr activity, sign-off gives the groups below.
+46 mW of the macro group is the specification's fixed SRAM figure, which
+no change removes.
+
+=============  ===============  ===============  ========
+Group          1.2, R14 (mW)    2.0, R17 (mW)    Change
+=============  ===============  ===============  ========
+macro          74.798           65.537           -9.261
+sequential     40.225           32.139           -8.086
+combinational  41.482           42.151           +0.669
+clock          17.383           16.046           -1.337
+total          173.888          155.874          -18.014
+=============  ===============  ===============  ========
+
+The total is 10.4% below revision 1.2, within the goal of 156 mW. The
+static IR drop is 0.60% (10.9 mV), against 0.64% in revision 1.2, so the
+chip's own grid keeps its 2.3% per rail.
+
+11.2 Clock gates
+----------------
+
+33 sdlclkp_4 gates, each with its test enable on the gated shift enable
+of section 6, so that every gated register shifts on every scan clock
+edge: the two of revision 1.2, one on port 0 of each P memory, one for
+each of the 16 stream FIFO entries, one for each of the 8 vector stages of
+the phase unit, and one each for the phase unit's output and two history
+banks. The chip sees no change at the ports: the gates open in the cycles
+that load their registers, and the read capture of each P memory stays on
+the free clock.
+
+11.3 Clock tree
+---------------
+
+The own clock-tree report of run R17 at ss gives an insertion delay of
+the sample tree of 4.115, 4.043 and 4.002 ns in modes hr, lr and shift,
+a local skew of 0.791 ns (FIFO write side to the gated FIFO entries) and
+a port register latency of 1.546 ns in mode hr (1.474 ns in lr, 1.432 ns
+in shift), all over the limits of section 7, against 3.314 ns, 0.555 ns
+and 1.425 ns in revision 1.2. The mux output phases are 5.564 and 5.547 ns
+at ss in mode hr, and the worst clock-pin slew at tt is 138.5 ps. At ff
+every figure is within its limit (insertion 1.500 ns, skew 0.272 ns,
+port latency 0.572 ns in mode hr).
+
+11.4 Open items of revision 2.0
+-------------------------------
+
+========================  ================================================
+Item                      Figure and note
+========================  ================================================
+Setup at ss               -1.585 ns in mode hr, 32 endpoints (23.2 ns in
+                          all), worst on a ref_tracker CORDIC path through
+                          two buffered long wires; the routed ECO stage
+                          takes it from +0.265 ns before the clock trim
+                          (run R16, section 3)
+Hold at tt and ff         -0.053 ns at tt and -0.049 ns at ff on two scan
+                          paths between FIFO entries
+Slew at ss                89 inputs of split FIFO leaf buffers over 0.5 ns,
+                          worst 1.077 ns
+Sample clock tree         insertion, local skew and port latency over their
+                          limits (section 11.3)
+Clock switch on the       7 of 8 seeds at ss fail on setup checks at
+routed netlist            ref_tracker CORDIC registers; all 8 at ff pass
+Hand-off views            not built for 2.0 (make handoff RELEASE=2.0)
+========================  ================================================

@@ -354,7 +354,7 @@ The registers are 16 bits wide. Reset values are given in hexadecimal.
 ======  ===========  ===  =======  ==============================================
 Addr    Name         R/W  Reset    Content
 ======  ===========  ===  =======  ==============================================
-0x00    ID           R    0xD302   block identifier, revision 1.1
+0x00    ID           R    0xD302   block identifier, revision 1.1 and later
 0x01    CONTROL      R/W  0x0000   bit 0 APPLY: write 1 to request a restart,
                                    reads 1 until the restart fetches the values
 0x02    STATUS       R    0x0000   bit 0 RATE, bit 1 BUSY (restart in progress),
@@ -371,6 +371,9 @@ Addr    Name         R/W  Reset    Content
 ======  ===========  ===  =======  ==============================================
 
 Revision 1.0 read ID as 0xD301 and wrapped DROPPED modulo 65,536.
+Revisions 1.2 and 2.0 keep the function, ports and registers of revision
+1.1 and read ID as 0xD302 (Afognak-DEMOD specification, sections 10 and
+11).
 
 STATUS and DROPPED are synchronized from the other domains. They may lag
 the datapath by a few clk_ring cycles, and DROPPED may read any value in

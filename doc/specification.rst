@@ -579,3 +579,106 @@ moved wires are cured with metal bridges, since a metal-only change adds
 no diode. The blockages are then removed, so that the DEF differs from
 that of revision 1.1 in the 15 nets alone. No cell is added, removed,
 resized or moved, and fill stays as it is.
+
+11 Revision 2.0
+===============
+
+Revision 2.0 is a new layout of the revision 1.2 function. Ports,
+registers, ID (0xD302), testbench, constraints, outline, macro places,
+pins, grid and scan plan are those of revision 1.2. It gates the sample
+clock of the units that load rarely, to cut the power at tt under the
+workload_hr activity by at least 10%, from 173.9 mW (revision 1.2, run
+R14) to 156 mW or less, with every target of this specification still met
+in all three modes at both corners.
+
+11.1 Clock gates
+----------------
+
+The power breakdown of revision 1.2 (run R15) showed where the sample clock
+is spent without a load. The SRAM views charge every rising edge of a
+clocked port alike, and P0 to P3 clock port 0 at every edge (2.46 mW each)
+while each is selected in 5.8% of the cycles at K = 16. The 1,104 stream
+FIFO entry flops load in 0.7% of the cycles each. The phase unit's
+vectoring CORDIC loads all its data stages at every edge, though a bin
+enters it in 11.6% of the cycles, and its index, history and output banks
+load as rarely. The RTL patch of revision 2.0 adds the gates below, each
+the clock_gate wrapper (sdlclkp_4) with its test enable on the shift
+enable of section 7.
+
+The gates and their enables are listed in the table below.
+
+==================================  =====  =======================================  ==========
+Gate                                Count  Enable                                   Registers
+==================================  =====  =======================================  ==========
+u_phase_unit.g_bank[b]              4      P memory b selected (read, deferred      SRAM clk0
+                                           write or output write)
+u_stream_fifo.g_entry[e]            16     write of entry e                         69 each
+u_phase_unit.u_vector.g_stage_clock 8      valid bit of the stage before            86 to 97
+u_phase_unit.u_output_clock_gate    1      vector output valid                      output bank
+u_phase_unit.u_history1_clock_gate  1      output register valid                    history 1
+u_phase_unit.u_history2_clock_gate  1      history 1 valid                          history 2
+==================================  =====  =======================================  ==========
+
+The read capture register beside each P memory's dout stays on the free
+clock, and so do every register with a reset and the valid bits. A gated
+P memory holds dout while it is not clocked, as it does while not
+selected. The vector stages and the bin source registers hold their value
+in cycles without a bin, where revision 1.2 loaded data that no later
+stage used. Nothing a port shows changes, and the revision 1.2 testbench
+passes unchanged on the 2.0 RTL. The netlist is proved equal to the 2.0
+RTL, gates included.
+
+11.2 Clock tree
+---------------
+
+Every new gate sits at a trunk tap within x + y = 3,000 um and drives one
+level of clkbuf_16 leaves of up to 45 registers, as a small free group does
+(section 6). Each gated group is keyed by its gate's own name and padded
+to the body latency, so that two gates of one unit at one tap (P0 and P2
+at g_channel, P1 and P3 at p_mid) are balanced apart. A gate that serves
+registers near two taps is copied to the second, as the gates of release
+1.0 are.
+
+The new gates hang on a trunk inverter of their own (east_gates) beside the
+east one, with two taps of their own: vector, at the middle of the vector
+stages (2,040, 740 um), and fifo, at the P block's south-east corner
+(2,010, 975 um). With the gates on the east net it carried 36 loads and
+every tap there came 0.12 ns later. No gated register is held to a
+placement region: the vector stages, the phase unit's banks and the FIFO
+entries stay where the placer puts them, as in revision 1.2, and a gate
+is copied to each tap within the line that serves some of its registers.
+Regions tried for the vector stages and the banks crowded the area east of
+G1 and the P block's channel, where global routing overflowed and routed
+paths missed setup by up to 1.7 ns (run R16). The FIFO entries lie east
+of the P block and in its channel, up to x + y = 3,700 um, and the vector
+stages up to about x + y = 3,140 um. With the registers at the P block's
+south-east corner and beyond the line served from taps fifo and p_mid,
+they are the gated registers beyond the line of section 6; every gate sits
+at a tap within it. Their latency is measured with the rest by the
+clock-tree report.
+
+11.3 Layout
+-----------
+
+The flow of release 1.0 lays out revision 2.0 with settings of its own
+read over the release ones: the outline of release 1.0 (core 3,059.92 x
+2,040.00 um), the gate taps and regions above, and routing blockages along
+the die edges as deep as each layer's minimum spacing, open across the
+pins and by one spacing beside them. The blockages are taken out before
+fill, so the DEF holds none, and the boundary check of section 10 passes
+on the layout with no wire edited by hand. Release 1.0 and revisions 1.1
+and 1.2 rebuild byte for byte with the flow of revision 2.0.
+
+11.4 Status
+-----------
+
+Revision 2.0 is not signed off. In its first sign-off run (run R17) the
+power at tt under the workload_hr activity is 155.87 mW, within the goal
+of 156 mW, and the function, equivalence, RTL, crossings, coverage,
+mutants, power, IR drop, DRC and LVS checks pass. Timing does not: setup
+misses by 1.585 ns at ss in mode hr, hold by 0.053 ns on two FIFO scan
+paths, 89 clock buffer inputs exceed the 0.5 ns slew limit at ss, and the
+sample tree's insertion delay (4.115 ns), local skew (0.791 ns) and port
+register latency (1.546 ns) exceed the limits of section 6. The misses
+stand on the sign-off's pending list with their causes, and the trial
+layouts are recorded in run R16.

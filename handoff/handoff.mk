@@ -7,9 +7,10 @@
 # Releases
 # ----------------------------------------------------------------------------
 
-# The newest release is the default. Each release is built from its own
+# The newest signed-off release is the default; revision 2.0, not signed
+# off yet, is built with RELEASE=2.0. Each release is built from its own
 # layout and compared with its own sign-off run.
-RELEASE ?= 2.0
+RELEASE ?= 1.2
 
 #   release              layout
 release_layout_1.0  := $(BUILD)/flow

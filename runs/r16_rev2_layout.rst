@@ -85,11 +85,28 @@ Trial  Change                                           Body target   Finding
                                                                       (6.2 ns through 15 buffers
                                                                       round the channel crossing);
                                                                       power 156.8 mW at tt
-17     as 16 without the bank region                    3.617         overflow 15 tracks on 15 edges,
-                                                                      setup +0.975 ns at global
+17     as 16 without the bank region                    3.617; 3.697  overflow 15 tracks on 15 edges,
+                                                        on extracted  setup +0.975 ns at global
                                                                       route and +0.265 ns on
                                                                       extracted parasitics before
-                                                                      the trim
+                                                                      the trim; the clock-slew mend
+                                                                      left 0.20 ns on the clock pin
+                                                                      of the history 1 gate, driven
+                                                                      by a far balance pad
+18     as 17, the mend moving such a pad next to its    3.617; 3.697  clock pins 0.134 ns at tt;
+       gate (commit 6740c0f)                            on extracted  setup -0.221 ns at ss after
+                                                                      the trim and repair, -1.894 ns
+                                                                      (total -33.2 ns) at the end of
+                                                                      the ECO stage, on a
+                                                                      ref_tracker CORDIC path through
+                                                                      two buffered long wires; hold
+                                                                      -0.016 ns at ff on FIFO scan
+                                                                      paths
+19     as 18 with gated leaves of up to 20 registers    3.674; 3.779  overflow 26 tracks on 25 edges;
+       (working tree only)                              on extracted  326 clock pins over 0.135 ns
+                                                                      before the mend (1,716 in
+                                                                      trial 18); setup -1.387 ns at
+                                                                      ss at the end of the ECO stage
 =====  ===============================================  ============  ==================================
 
 Trial 9 is not listed: its figures were not kept when the machine that
@@ -148,9 +165,26 @@ clone of entry 2 at p_mid, and changed 81, 40, 32, 28 and 30 cells in its
 five rounds, leaving every group within 0.12 ns of its target; the
 sign-off run of the layout judges the result.
 
+The ECO stage on the routed layout is where trials 16, 18 and 19 lost
+their setup margin. In trial 18, setup at ss was +0.265 ns on extracted
+parasitics before the trim, -0.255 ns after its five rounds (92, 51, 39,
+35 and 37 cells changed), -0.221 ns after timing repair, and -1.894 ns
+(33.2 ns in total) once the routed slew repair and the clock-slew mend had
+run. The slew repair put buffers on routed nets in rows that are full,
+and legalization moved new cells up to hundreds of um, so that wires such
+as those of the failing ref_tracker path run through chains of repair
+buffers. The clock-slew mend then split 1,716 clock pins' worth of gated
+leaves and the p_block trunk net after the trim had balanced the groups.
+With smaller gated leaves (trial 19) the mend had 326 pins to mend, but
+the body target rose to 3.78 ns and setup still ended at -1.387 ns.
+
 4 What was not done
 ===================
 
 No trial moved the FIFO read side or the P block, since the outline, macro
-places and pins stay those of revision 1.2. The overflow at p_mid was left
-to the router, which closed it.
+places and pins stay those of revision 1.2. No trial closed timing after
+the ECO stage, and none was tried that builds the gated FIFO groups from
+tap fifo alone (so that the p_block trunk net carries no FIFO gates),
+runs the clock-slew mend before the trim, or bounds how far legalization
+may move a repair buffer on the routed layout. These are the next steps;
+the layout of trial 18 is the one that the release run R17 signs off.

@@ -16,6 +16,12 @@ the working tree at commits 8f4fc8d and d7bd16b. R12 and R13 judged
 revision 1.2 layouts of the working tree, at commits 56cd396 and ef6d1e5.
 R15 built nothing: it breaks down the power of the R14 sign-off run of
 revision 1.2, with the analysis script of the commit that adds its record.
+R16 is the series of 2.0 trial layouts in the working tree, at the commits
+its record names; its row gives the flow's own figures of trial 18 (commit 6740c0f) at the
+end of the ECO stage. Trial 18 and R17 built the same 2.0 DEF (sha256
+c9d5031b...). R17 is the release run of commit 6740c0f, with
+--record; its row gives revision 2.0, which failed sign-off, and its record
+the results of 1.0, 1.1 and 1.2.
 The figure given as flop to flop is the worst endpoint once the mux latch
 is set aside. In modes lr and shift that is the m_axis_tready input path,
 and the worst register-to-register setup there is +2.11 and +5.38 ns
@@ -68,4 +74,8 @@ R14   dd40679   ECO release  0 / 0 / 0; flop to   +0.063    +4.71 / +0.169   n/a
                              / +0.99
 R15   R14       power        n/a                  n/a       n/a              n/a       n/a       n/a              r15_power.rst
                 analysis
+R16   6740c0f   2.0 trial    -1.894 / n/a / n/a   -0.016    n/a              15 edges  n/a       core 6.24 mm2    r16_rev2_layout.rst
+                layouts      (flow, trial 18)     (flow)
+R17   6740c0f   release,     -1.585 / 0 / 0       -0.049    +3.74 / +0.176   15 edges  0         core 6.24 mm2,   r17_rev2.rst
+                2.0 signoff                                                                      46.0% utilized
 ====  ========  ===========  ===================  ========  ===============  ========  ========  ===============  ======================
