@@ -114,7 +114,7 @@ class Own:
 
     # The shortest phases over the seeds at ss
     def simulated_phases(self):
-        seeds = re.findall(r"^ss seed (\d+): mux high ([0-9.]+) low ([0-9.]+) ns,.*, (PASS|FAIL)$", self.switch, re.M)
+        seeds = re.findall(r"^ss seed (\d+): mux high ([0-9.]+) low ([0-9.]+) ns,.*, (PASS|FAIL)(?: \(.*\))?$", self.switch, re.M)
         if not seeds:
             raise Missing(f"{self.folder}/clock-switch-netlist.log has no seed at ss")
         return (min(float(seed[1]) for seed in seeds), min(float(seed[2]) for seed in seeds),
