@@ -44,3 +44,18 @@ demod_eco2,setup_slack_ns,0
 demod_eco2,synth_cells,48694
 demod_eco2,timed_endpoints,56164
 demod_eco2,wire_length_um,2.65379e+06
+demod_rev2,bench_hr_samples_per_cycle,2
+demod_rev2,bench_lr_samples_per_cycle,2
+demod_rev2,cell_area_um2,617814
+demod_rev2,core_area_um2,6.24224e+06
+demod_rev2,die_area_um2,6.35055e+06
+demod_rev2,excepted_endpoints,2402
+demod_rev2,exceptions,38
+demod_rev2,hold_slack_ns,-0.052889
+demod_rev2,max_delays_ns,80.444
+demod_rev2,period_ns,11.111
+demod_rev2,power_mw,155.874
+demod_rev2,setup_slack_ns,-1.5849
+demod_rev2,synth_cells,48923
+demod_rev2,timed_endpoints,52408
+demod_rev2,wire_length_um,2.66866e+06
