@@ -607,17 +607,17 @@ enable of section 7.
 
 The gates and their enables are listed in the table below.
 
-==================================  =====  =======================================  ==========
-Gate                                Count  Enable                                   Registers
-==================================  =====  =======================================  ==========
-u_phase_unit.g_bank[b]              4      P memory b selected (read, deferred      SRAM clk0
-                                           write or output write)
-u_stream_fifo.g_entry[e]            16     write of entry e                         69 each
-u_phase_unit.u_vector.g_stage_clock 8      valid bit of the stage before            86 to 97
-u_phase_unit.u_output_clock_gate    1      vector output valid                      output bank
-u_phase_unit.u_history1_clock_gate  1      output register valid                    history 1
-u_phase_unit.u_history2_clock_gate  1      history 1 valid                          history 2
-==================================  =====  =======================================  ==========
+====================================  =====  =======================================  ==========
+Gate                                  Count  Enable                                   Registers
+====================================  =====  =======================================  ==========
+u_phase_unit.g_bank[b]                4      P memory b selected (read, deferred      SRAM clk0
+                                             write or output write)
+u_stream_fifo.g_entry[e]              16     write of entry e                         69 each
+u_phase_unit.u_vector.g_stage_clock   8      valid bit of the stage before            86 to 97
+u_phase_unit.u_output_clock_gate      1      vector output valid                      output bank
+u_phase_unit.u_history1_clock_gate    1      output register valid                    history 1
+u_phase_unit.u_history2_clock_gate    1      history 1 valid                          history 2
+====================================  =====  =======================================  ==========
 
 The read capture register beside each P memory's dout stays on the free
 clock, and so do every register with a reset and the valid bits. A gated
