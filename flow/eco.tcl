@@ -22,6 +22,74 @@ extract_corners $spef_prefix
 report_scene_timing
 
 # ----------------------------------------------------------------------------
+# Step record
+# ----------------------------------------------------------------------------
+
+# Setup at ss in the first mode, its worst path, and the largest move of a
+# cell that was placed before the step
+proc cell_places {} {
+  set places [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [$inst getLocation]
+  }
+  return $places
+}
+
+set step_places [cell_places]
+
+proc report_eco_step {label} {
+  global timing_modes timing_corners step_places
+  set scene [lindex $timing_modes 0]_[lindex $timing_corners 0]
+  set total [expr {[sta::total_negative_slack_scene_cmd [sta::find_scene $scene] max] * 1e9}]
+  set latches [latch_data_pins]
+  set setup 0.0
+  set start none
+  set setup_end none
+  foreach path [find_timing_paths -scenes $scene -path_delay max -group_path_count 50 \
+                  -endpoint_path_count 1 -sort_by_slack] {
+    set end [get_full_name [get_property $path endpoint]]
+    if {$end ni $latches} {
+      set setup [get_property $path slack]
+      set start [get_full_name [get_property $path startpoint]]
+      set setup_end $end
+      break
+    }
+  }
+
+  set block [ord::get_db_block]
+  set places [cell_places]
+  set farthest 0
+  set moved_cell none
+  set moved 0
+  dict for {name place} $places {
+    if {![dict exists $step_places $name]} {
+      continue
+    }
+    lassign $place x y
+    lassign [dict get $step_places $name] old_x old_y
+    set distance [expr {abs($x - $old_x) + abs($y - $old_y)}]
+    if {$distance > 0} {
+      incr moved
+    }
+    if {$distance > $farthest} {
+      set farthest $distance
+      set moved_cell $name
+    }
+  }
+  set step_places $places
+  puts [format "eco step %-22s %s setup %7.3f ns (total %9.3f), %d cells moved, farthest %.1f um (%s)" \
+    $label $scene $setup $total $moved [expr {double($farthest) / [$block getDbUnitsPerMicron]}] $moved_cell]
+  puts "eco step $label worst path $start -> $setup_end"
+  foreach {corner pvt rules} $timing_corners {
+    lassign [worst_register_slack [lindex $timing_modes 0]_$corner min] hold hold_end
+    puts [format "eco step %-22s hold at %s %7.3f ns at %s" $label $corner $hold $hold_end]
+  }
+  return $setup
+}
+
+report_eco_step start
+
+# ----------------------------------------------------------------------------
 # Clock trim
 # ----------------------------------------------------------------------------
 
@@ -75,6 +143,7 @@ for {set round 0} {$round < $trim_rounds} {incr round} {
     -droute_end_iter $route_end_iteration -verbose 1
   extract_corners $spef_prefix
   report_clock_groups $clock_groups
+  report_eco_step "trim $round"
 }
 
 # ----------------------------------------------------------------------------
@@ -142,6 +211,7 @@ for {set round 0} {$round < $slew_rounds} {incr round} {
   extract_corners $spef_prefix
   set violations [sta::max_slew_violation_count]
   puts "eco: repair round $round leaves $violations slew violations"
+  report_eco_step "repair $round"
   if {!$violations} {
     break
   }
@@ -464,6 +534,7 @@ for {set round 0} {$round < $clock_slew_rounds} {incr round} {
   extract_typical $spef_prefix
   set slews [clock_pin_slews]
   report_clock_pin_slews $slews "round $round"
+  report_eco_step "clock slew $round"
 }
 if {[report_clock_pin_slews $slews after]} {
   flow_error "register clock pins over $clock_slew_limit ns of slew at the typical corner"

@@ -41,6 +41,18 @@ rev2-check-floorplan: rev2-place
 rev2-early-checks: rev2-place rev2-source
 	$(SIGNOFF) run $(REV2_CONFIG) --early $(REV2_FLOW)/place.def -j $(THREADS) --out $(SIGNOFF_DIR)/rev2_early
 
+# Arrival budget of each gated group, on the placed tree (global_route) or
+# the routed layout (final)
+GROUPS_STAGE ?= global_route
+
+.PHONY: rev2-gated-groups
+rev2-gated-groups:
+	@mkdir -p $(REV2_FLOW)/reports
+	@GROUPS_STAGE=$(GROUPS_STAGE) $(REV2_FLOW_ARGS) FLOW_SDC=$(FLOW_SDC) \
+	  $(PNR) $(PNR_BATCH) scripts/gated_groups.tcl > $(REV2_FLOW)/reports/gated_groups_$(GROUPS_STAGE).log 2>&1; \
+	status=$$?; grep '^GATED' $(REV2_FLOW)/reports/gated_groups_$(GROUPS_STAGE).log || \
+	  tail -20 $(REV2_FLOW)/reports/gated_groups_$(GROUPS_STAGE).log; exit $$status
+
 rev2-placed-equiv: rev2-place rev2-source
 	@$(MAKE) --no-print-directory equiv NETLIST=$(REV2_FLOW)/place.v RTL_LIST=$(REV2_SOURCE)/rtl/files.f \
 	  SYNTH_DIR=$(REV2_SYNTH) EQUIV_DIR=$(REV2_BUILD)/equiv_place THREADS=$(THREADS)

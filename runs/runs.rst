@@ -78,4 +78,6 @@ R16   6740c0f   2.0 trial    -1.894 / n/a / n/a   -0.016    n/a              15 
                 layouts      (flow, trial 18)     (flow)
 R17   6740c0f   release,     -1.585 / 0 / 0       -0.049    +3.74 / +0.176   15 edges  0         core 6.24 mm2,   r17_rev2.rst
                 2.0 signoff                                                                      46.0% utilized
+R18   R17       2.0 causes   -1.894 / n/a / n/a   -0.016    n/a              n/a       n/a       n/a              r18_rev2_causes.rst
+                             (ECO re-run)         (flow)
 ====  ========  ===========  ===================  ========  ===============  ========  ========  ===============  ======================

@@ -29,7 +29,7 @@ CLOCK_TREE_ENV = FLOW_VIEWS=$(FLOW_VIEWS) CLOCK_DEF=$(DEF) CLOCK_PARASITICS=$(PA
                  CLOCK_SPEF_SLOW=$(SPEF_SLOW) CLOCK_SPEF_FAST=$(SPEF_FAST)
 CLOCK_TREE_RUN = $(OPENROAD) -no_splash -threads $(THREADS) -exit $(CLOCK_TREE_SCRIPT)
 
-.PHONY: clock-tree-report clock-tree-report-bad trunk-budget
+.PHONY: clock-tree-report clock-tree-report-bad trunk-budget clock-path-arcs
 
 # ----------------------------------------------------------------------------
 # Report
@@ -70,6 +70,22 @@ trunk-budget:
 	@FLOW_VIEWS=$(FLOW_VIEWS) TRUNK_DEF=$(DEF) TRUNK_SPEF=$(TRUNK_SPEF) \
 	  $(OPENROAD) -no_splash -threads $(THREADS) -exit scripts/trunk_budget.tcl > $(CLOCK_TREE_DIR)/trunk.log 2>&1; \
 	status=$$?; grep '^TRUNK' $(CLOCK_TREE_DIR)/trunk.log || tail -20 $(CLOCK_TREE_DIR)/trunk.log; exit $$status
+
+# ----------------------------------------------------------------------------
+# Clock path arcs
+# ----------------------------------------------------------------------------
+
+# Arc by arc at the slow corner, to the converter port register that the
+# clock reaches last in ARCS_MODE
+ARCS_SPEF ?= $(TRUNK_SPEF)
+ARCS_MODE ?= hr
+ARCS_LOG  ?= $(CLOCK_TREE_DIR)/arcs_$(ARCS_MODE).log
+
+clock-path-arcs:
+	@mkdir -p $(dir $(ARCS_LOG))
+	@FLOW_VIEWS=$(FLOW_VIEWS) ARCS_DEF=$(DEF) ARCS_SPEF=$(ARCS_SPEF) ARCS_MODE=$(ARCS_MODE) \
+	  $(OPENROAD) -no_splash -threads $(THREADS) -exit scripts/clock_path_arcs.tcl > $(ARCS_LOG) 2>&1; \
+	status=$$?; grep '^ARCS' $(ARCS_LOG) || tail -20 $(ARCS_LOG); exit $$status
 
 # ----------------------------------------------------------------------------
 # Figures for the hand-off

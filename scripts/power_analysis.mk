@@ -64,3 +64,27 @@ power-compare-bad:
 	  { echo "power-compare-bad: failed for another reason"; cat $(POWER_DIR)/compare_bad/log.txt; exit 1; }
 	@cat $(POWER_DIR)/compare_bad/log.txt
 	@echo "power-compare-bad: failed as expected"
+
+# ----------------------------------------------------------------------------
+# Estimate at the tree stage
+# ----------------------------------------------------------------------------
+
+# Workload power of a layout whose clock tree is built, before routing, on
+# placement estimates or on PLACE_POWER_SPEF. The default is the revision
+# 2.0 layout under the activity of its sign-off run.
+PLACE_POWER_ODB      ?= $(BUILD)/rev2/flow/cts.odb
+PLACE_POWER_ACTIVITY ?= $(SIGNOFF_DIR)/demod_rev2/activity/activity.tcl
+PLACE_POWER_SPEF     ?=
+PLACE_POWER_LOG      ?= $(BUILD)/power/place_power.log
+
+.PHONY: place-power
+
+place-power:
+	@mkdir -p $(dir $(PLACE_POWER_LOG))
+	@POWER_ODB=$(PLACE_POWER_ODB) POWER_ACTIVITY=$(PLACE_POWER_ACTIVITY) POWER_SPEF=$(PLACE_POWER_SPEF) \
+	  FLOW_VIEWS=$(FLOW_VIEWS) $(PNR) $(PNR_BATCH) scripts/placement_power.tcl > $(PLACE_POWER_LOG) 2>&1; \
+	status=$$?; \
+	grep '^PLACEPOWER' $(PLACE_POWER_LOG) || tail -20 $(PLACE_POWER_LOG); \
+	if [ $$status -eq 0 ] && ! grep -q '^PLACEPOWER total' $(PLACE_POWER_LOG); then \
+	  echo "place-power: no total in $(PLACE_POWER_LOG)"; exit 1; fi; \
+	exit $$status
