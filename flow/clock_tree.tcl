@@ -56,6 +56,28 @@ proc gather_clock_source {} {
     }
     puts "clock source: [llength $outside] cells of $patterns moved to the south-west corner"
   }
+  hold_clock_places u_clock_mux.*
+}
+
+# A revision may hold the clock source's cells at given sites, so that the
+# clock pins' wires stay short. Each is held once the flow has made it.
+proc hold_clock_places {pattern} {
+  if {![info exists ::clock_source_places]} {
+    return
+  }
+  set block [ord::get_db_block]
+  foreach {name x y orient} $::clock_source_places {
+    if {![string match $pattern $name]} {
+      continue
+    }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      flow_error "clock source place names $name, which is no cell"
+    }
+    $inst setOrient [dict get {N R0 S R180 FN MY FS MX} $orient]
+    place_at $inst [to_dbu $x] [to_dbu $y]
+    $inst setPlacementStatus FIRM
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -223,6 +245,7 @@ proc build_sample_tree {} {
     set trunk_net($name) [[ord::get_db_block] findNet clock_trunk_${name}_net]
     lappend trunk_points $name $x_dbu $y_dbu
   }
+  hold_clock_places clock_trunk_*
   set tap_points {}
   set gate_tap_points {}
   foreach {tap buffer x y} $clock_taps {
@@ -235,6 +258,13 @@ proc build_sample_tree {} {
     }
     set tap_buffer($tap) $buffer
     set tap_location($tap) [list [to_dbu $x] [to_dbu $y]]
+  }
+  if {[info exists ::gate_taps]} {
+    foreach {patterns only_tap} $::gate_taps {
+      if {![info exists tap_location($only_tap)]} {
+        flow_error "gate taps name $only_tap, which is no tap"
+      }
+    }
   }
 
   # Sinks by group: the ramp by name, the body by nearest tap and gate
@@ -252,6 +282,15 @@ proc build_sample_tree {} {
     lassign [pin_center $iterm] x y
     set tap [nearest_point [expr {$gate eq "" ? $tap_points : $gate_tap_points}] $x $y]
     set gate_name [expr {$gate eq "" ? "" : [$gate getName]}]
+    # A revision may serve the registers of some gates from one tap alone
+    if {$gate ne "" && [info exists ::gate_taps]} {
+      foreach {patterns only_tap} $::gate_taps {
+        if {[matches_any [plain_name $gate_name] $patterns]} {
+          set tap $only_tap
+          break
+        }
+      }
+    }
     lappend members([list $tap $gate_name]) $iterm
   }
   foreach {iterm gate} $sinks {
@@ -347,9 +386,15 @@ proc build_sample_tree {} {
     # A gate named in leaf_gates drives one level of leaf buffers, as a
     # small free group does, in place of the tree builder's levels
     if {$gate_name ne "" && [info exists ::leaf_gates] && [llength $loads] > 1 \
-        && [matches_any [plain_name $gate_name] $::leaf_gates]} {
+        && [matches_any [plain_name $gate_name] $::leaf_gates] \
+        && (![info exists ::gated_leaf_limit] || [llength $loads] <= $::gated_leaf_limit)} {
       set leaf_size [expr {[info exists ::gated_leaf_size] ? $::gated_leaf_size : $sink_cluster_size}]
       set info [hang_leaves $group $loads $net $leaf_size]
+      # A revision may put such a gate amid its leaves rather than at the
+      # tap, where the gates of a whole block would pile up
+      if {[info exists ::gates_at_leaves] && [matches_any [plain_name $gate_name] $::gates_at_leaves]} {
+        place_at_centroid $driver [lindex $info 1]
+      }
       dict set groups $group [list [lindex $info 0] [list $driver] $step]
       lappend ::leaf_groups $group
       continue
@@ -524,6 +569,7 @@ proc buffer_leg_clocks {} {
     }
     puts "leg clock $port: [llength $flops] flops behind [$buffer getName]"
   }
+  hold_clock_places clock_leg_*
 }
 
 # The tree builder leaves buffers that drive a single buffer, often its own

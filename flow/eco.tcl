@@ -130,20 +130,31 @@ proc place_new_cells {locked} {
 
 set clock_groups [read_clock_groups [file join $::env(FLOW_BUILD) clock_groups.tcl]]
 report_clock_groups $clock_groups
-for {set round 0} {$round < $trim_rounds} {incr round} {
-  set locked [lock_placed_cells]
-  global_route -start_incremental
-  set changes [trim_clock_groups $clock_groups]
-  place_new_cells $locked
-  global_route -end_incremental
-  if {!$changes} {
-    break
+
+# A revision may stop the trim at the first round that costs setup
+proc trim_routed_groups {} {
+  global trim_rounds clock_groups spef_prefix report_dir route_end_iteration
+  set setup [report_eco_step "before trim"]
+  for {set round 0} {$round < $trim_rounds} {incr round} {
+    set locked [lock_placed_cells]
+    global_route -start_incremental
+    set changes [trim_clock_groups $clock_groups]
+    place_new_cells $locked
+    global_route -end_incremental
+    if {!$changes} {
+      break
+    }
+    detailed_route -output_drc [file join $report_dir eco_drc.rpt] \
+      -droute_end_iter $route_end_iteration -verbose 1
+    extract_corners $spef_prefix
+    report_clock_groups $clock_groups
+    set previous $setup
+    set setup [report_eco_step "trim $round"]
+    if {[info exists ::trim_setup_loss] && $previous - $setup > $::trim_setup_loss} {
+      puts [format "trim: round %d cost %.3f ns of setup, no further round" $round [expr {$previous - $setup}]]
+      break
+    }
   }
-  detailed_route -output_drc [file join $report_dir eco_drc.rpt] \
-    -droute_end_iter $route_end_iteration -verbose 1
-  extract_corners $spef_prefix
-  report_clock_groups $clock_groups
-  report_eco_step "trim $round"
 }
 
 # ----------------------------------------------------------------------------
@@ -182,38 +193,92 @@ proc free_slew_drivers {} {
   puts "eco: $freed drivers of slew misses free to resize"
 }
 
+# A revision keeps routed cells where they are and new buffers near the
+# place that repair gave them. A buffer that legalization moves farther is
+# taken out again (hold buffers stay), since in R17 such moves strung long wires through
+# chains of repair buffers and cost 1.4 ns of setup.
+proc place_near {locked limit} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set kept [dict create]
+  foreach name $locked {
+    dict set kept $name 1
+  }
+  set wanted [dict create]
+  foreach inst [$block getInsts] {
+    if {![dict exists $kept [$inst getName]]} {
+      dict set wanted [$inst getName] [$inst getLocation]
+    }
+  }
+  place_new_cells $locked
+  set far {}
+  set farthest 0.0
+  dict for {name place} $wanted {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    lassign $place x y
+    lassign [$inst getLocation] new_x new_y
+    set distance [expr {double(abs($new_x - $x) + abs($new_y - $y)) / $dbu}]
+    set farthest [expr {max($farthest, $distance)}]
+    if {$distance > $limit && [is_buffer $inst] && ![string match hold* $name]} {
+      lappend far $name
+    }
+  }
+  puts [format "eco: %d new cells, farthest moved %.1f um, %d buffers over %.0f um taken out" \
+    [dict size $wanted] $farthest [llength $far] $limit]
+  if {[llength $far]} {
+    foreach name $locked {
+      set inst [$block findInst $name]
+      if {$inst ne "NULL"} {
+        $inst setPlacementStatus LOCKED
+      }
+    }
+    remove_buffers {*}$far
+    place_new_cells $locked
+  }
+}
+
 # Timing is repaired once. Slew is repaired again on the routed result,
 # since the router takes some new nets around the macros, up to 2 mm for a
 # 0.2 mm connection through the channel between R0 and G0.
-for {set round 0} {$round < $slew_rounds} {incr round} {
-  set locked [lock_placed_cells]
-  if {$round > 0} {
-    free_slew_drivers
-  }
-  global_route -start_incremental
-  hold_clock_nets 1
-  hold_scan_enable_tree 1
-  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-  if {$round == 0} {
-    repair_timing -setup -setup_margin 0.0
-    repair_timing -hold -hold_margin $eco_hold_margin
-  }
-  hold_clock_nets 0
-  hold_scan_enable_tree 0
+proc repair_routed {} {
+  global slew_rounds slew_margin cap_margin eco_hold_margin spef_prefix report_dir route_end_iteration
+  for {set round 0} {$round < $slew_rounds} {incr round} {
+    set locked [lock_placed_cells]
+    if {$round > 0 && ![info exists ::repair_displacement]} {
+      free_slew_drivers
+    }
+    global_route -start_incremental
+    hold_clock_nets 1
+    hold_scan_enable_tree 1
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    if {$round == 0} {
+      repair_timing -setup -setup_margin 0.0
+      repair_timing -hold -hold_margin $eco_hold_margin
+    }
+    hold_clock_nets 0
+    hold_scan_enable_tree 0
 
-  place_new_cells $locked
-  global_route -end_incremental
+    if {[info exists ::repair_displacement]} {
+      place_near $locked $::repair_displacement
+    } else {
+      place_new_cells $locked
+    }
+    global_route -end_incremental
 
-  detailed_route -output_drc [file join $report_dir eco_drc.rpt] \
-    -droute_end_iter $route_end_iteration -verbose 1
-  repair_routed_antennas $report_dir eco
+    detailed_route -output_drc [file join $report_dir eco_drc.rpt] \
+      -droute_end_iter $route_end_iteration -verbose 1
+    repair_routed_antennas $report_dir eco
 
-  extract_corners $spef_prefix
-  set violations [sta::max_slew_violation_count]
-  puts "eco: repair round $round leaves $violations slew violations"
-  report_eco_step "repair $round"
-  if {!$violations} {
-    break
+    extract_corners $spef_prefix
+    set violations [sta::max_slew_violation_count]
+    puts "eco: repair round $round leaves $violations slew violations"
+    report_eco_step "repair $round"
+    if {!$violations} {
+      break
+    }
   }
 }
 
@@ -224,16 +289,22 @@ for {set round 0} {$round < $slew_rounds} {incr round} {
 # The timer wants a corner for each library once there are several, so the
 # typical Liberty is read for the first scene. The typical scenes name their
 # own libraries, and the slow and fast scenes keep theirs.
-lassign $typical_corner typical_name typical_pvt typical_rules
-read_liberty -corner [[lindex [get_scenes] 0] name] $liberty_dir/sky130_fd_sc_hd__$typical_pvt.lib
-set typical_libraries [list sky130_fd_sc_hd__$typical_pvt]
-foreach master $sram_masters {
-  lappend typical_libraries ${master}_TT_1p8V_25C_lib
-}
-set typical_scenes {}
-foreach mode $timing_modes {
-  define_scene ${mode}_$typical_name -mode $mode -liberty $typical_libraries
-  lappend typical_scenes ${mode}_$typical_name
+proc define_typical_scenes {} {
+  global typical_corner liberty_dir sram_masters timing_modes typical_scenes
+  if {[info exists typical_scenes]} {
+    return
+  }
+  lassign $typical_corner typical_name typical_pvt typical_rules
+  read_liberty -corner [[lindex [get_scenes] 0] name] $liberty_dir/sky130_fd_sc_hd__$typical_pvt.lib
+  set typical_libraries [list sky130_fd_sc_hd__$typical_pvt]
+  foreach master $sram_masters {
+    lappend typical_libraries ${master}_TT_1p8V_25C_lib
+  }
+  set typical_scenes {}
+  foreach mode $timing_modes {
+    define_scene ${mode}_$typical_name -mode $mode -liberty $typical_libraries
+    lappend typical_scenes ${mode}_$typical_name
+  }
 }
 
 proc extract_typical {prefix} {
@@ -400,7 +471,7 @@ proc moved_neighbour_nets {} {
 # Otherwise a copy of it on the same parent net takes the half of the sinks
 # farther from it, split across the longer side of their box, and sits at
 # their centroid. Returns the nets whose pins changed.
-proc mend_clock_slew {net_name} {
+proc mend_clock_slew {net_name {splits 1}} {
   global leaf_cells
   set block [ord::get_db_block]
   set net [$block findNet $net_name]
@@ -429,6 +500,10 @@ proc mend_clock_slew {net_name} {
     return [list $net $parent]
   }
 
+  if {!$splits} {
+    puts "clock slew: $net_name has its strongest driver and no split is allowed"
+    return {}
+  }
   if {[llength $loads] < 2} {
     # A revision may move a balance pad that drives its one sink over a
     # long wire next to that sink, so that the stronger stage before it
@@ -499,45 +574,103 @@ if {[info exists clock_slew_round_limit]} {
   set clock_slew_rounds $clock_slew_round_limit
 }
 
-extract_typical $spef_prefix
-set slews [clock_pin_slews]
-report_clock_pin_slews $slews before
-for {set round 0} {$round < $clock_slew_rounds} {incr round} {
-  set over {}
-  dict for {net info} $slews {
-    if {[lindex $info 3]} {
-      lappend over $net
-    }
-  }
-  if {![llength $over]} {
-    break
-  }
-
-  set locked [lock_placed_cells]
-  global_route -start_incremental
-  set touched {}
-  foreach net $over {
-    lappend touched {*}[mend_clock_slew $net]
-  }
-  place_new_cells $locked
-  lappend touched {*}[moved_neighbour_nets]
-  foreach net [lsort -unique $touched] {
-    drop_wire $net
-  }
-  global_route -end_incremental
-
-  detailed_route -output_drc [file join $report_dir eco_drc.rpt] \
-    -droute_end_iter $route_end_iteration -verbose 1
-  repair_routed_antennas $report_dir eco
-
-  extract_corners $spef_prefix
+# Each round splits or strengthens the leaves over the target. With splits
+# off, only a stronger cell is allowed. A revision checks the net that
+# feeds each new copy at the slow corner too.
+proc mend_clock_slews {rounds splits label} {
+  global spef_prefix report_dir route_end_iteration clock_slew_limit
   extract_typical $spef_prefix
   set slews [clock_pin_slews]
-  report_clock_pin_slews $slews "round $round"
-  report_eco_step "clock slew $round"
+  report_clock_pin_slews $slews "$label before"
+  for {set round 0} {$round < $rounds} {incr round} {
+    set over {}
+    dict for {net info} $slews {
+      if {[lindex $info 3]} {
+        lappend over $net
+      }
+    }
+    if {![llength $over]} {
+      break
+    }
+
+    set locked [lock_placed_cells]
+    global_route -start_incremental
+    set touched {}
+    set parents {}
+    foreach net $over {
+      set mended [mend_clock_slew $net $splits]
+      lappend touched {*}$mended
+      if {[llength $mended]} {
+        lappend parents [[lindex $mended 1] getName]
+      }
+    }
+    place_new_cells $locked
+    lappend touched {*}[moved_neighbour_nets]
+    foreach net [lsort -unique $touched] {
+      drop_wire $net
+    }
+    global_route -end_incremental
+
+    detailed_route -output_drc [file join $report_dir eco_drc.rpt] \
+      -droute_end_iter $route_end_iteration -verbose 1
+    repair_routed_antennas $report_dir eco
+
+    extract_corners $spef_prefix
+    extract_typical $spef_prefix
+    set slews [clock_pin_slews]
+    report_clock_pin_slews $slews "$label round $round"
+    report_eco_step "$label $round"
+    if {[info exists ::parent_slew_limit]} {
+      check_parent_slews [lsort -unique $parents]
+    }
+  }
+  if {[report_clock_pin_slews $slews "$label after"]} {
+    flow_error "register clock pins over $clock_slew_limit ns of slew at the typical corner"
+  }
 }
-if {[report_clock_pin_slews $slews after]} {
-  flow_error "register clock pins over $clock_slew_limit ns of slew at the typical corner"
+
+# Inputs of the cells on each net, against the limit at the slow corner
+proc check_parent_slews {nets} {
+  set over 0
+  foreach name $nets {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [input_iterms $net] {
+      set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      if {$slew > $::parent_slew_limit} {
+        puts [format "clock slew: %s at %.3f ns on %s, over %.2f ns" [get_full_name $pin] $slew $name \
+          $::parent_slew_limit]
+        incr over
+      }
+    }
+  }
+  puts "clock slew: [llength $nets] parent nets checked, $over pins over $::parent_slew_limit ns"
+  if {$over} {
+    flow_error "$over clock pins behind mended leaves over $::parent_slew_limit ns of slew"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Steps
+# ----------------------------------------------------------------------------
+
+# A revision may mend the clock slew on the first extraction, ahead of the
+# trim, so that the trim balances the split leaves. After the trim it then
+# allows stronger cells only.
+if {[info exists clock_slew_before_trim] && $clock_slew_before_trim} {
+  define_typical_scenes
+  mend_clock_slews $clock_slew_rounds 1 "clock slew"
+  trim_routed_groups
+  repair_routed
+  mend_clock_slews 1 0 "clock resize"
+} else {
+  trim_routed_groups
+  repair_routed
+  define_typical_scenes
+  mend_clock_slews $clock_slew_rounds 1 "clock slew"
 }
 
 # ----------------------------------------------------------------------------

@@ -26,7 +26,7 @@ CELL_VIEW    := $(FLOW_VIEWS)/sky130_fd_sc_hd.lef
 FLOW_REVISION_SETTINGS ?=
 
 FLOW_ENV := FLOW_BUILD=$(FLOW_BUILD) FLOW_VIEWS=$(FLOW_VIEWS) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) \
-            CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)" FLOW_REVISION_SETTINGS=$(FLOW_REVISION_SETTINGS)
+            CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)" FLOW_REVISION_SETTINGS="$(FLOW_REVISION_SETTINGS)"
 
 .PHONY: floorplan tapcell pdn place placed-image place-timing check-floorplan check-floorplan-bad FORCE
 .PHONY: cts global_route route eco final gds final-image

@@ -360,8 +360,93 @@ proc create_placement_regions {} {
     if {![llength [$group getInsts]]} {
       flow_error "placement region $name holds no cell"
     }
+
+    # The registers of a clock gate in the region join it
+    foreach gate [$group getInsts] {
+      set output [$gate findITerm GCLK]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        continue
+      }
+      foreach iterm [[$output getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm getIoType] eq "INPUT" && [$inst getGroup] eq "NULL"} {
+          $group addInst $inst
+        }
+      }
+    }
+    if {[info exists ::region_cones] && [dict exists $::region_cones $name]} {
+      add_read_cone $name $group [dict get $::region_cones $name]
+    }
     puts "placement region $name: [llength [$group getInsts]] cells"
   }
+}
+
+proc is_register {inst} {
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The logic that reads the registers joins their region: a gate whose
+# inputs come at least as often from the registers, or from gates that
+# joined already, as from elsewhere. The read multiplexer of a register
+# file joins so, while its select lines stay outside.
+proc add_read_cone {name group patterns} {
+  set members [dict create]
+  set sources {}
+  foreach inst [$group getInsts] {
+    dict set members [$inst getName] 1
+    if {[matches_any [plain_name [$inst getName]] $patterns]} {
+      lappend sources $inst
+    }
+  }
+  set added 0
+  while {[llength $sources]} {
+    set next {}
+    foreach source $sources {
+      foreach output [$source getITerms] {
+        if {[$output getIoType] ne "OUTPUT" || [$output getNet] eq "NULL"} {
+          continue
+        }
+        foreach load [[$output getNet] getITerms] {
+          set inst [$load getInst]
+          if {[$load getIoType] ne "INPUT" || [dict exists $members [$inst getName]] || \
+              [$inst getGroup] ne "NULL" || [is_register $inst] || [[$inst getMaster] isBlock]} {
+            continue
+          }
+          set inside 0
+          set outside 0
+          foreach input [$inst getITerms] {
+            if {[$input getIoType] ne "INPUT" || [$input getNet] eq "NULL" || [$input isSpecial]} {
+              continue
+            }
+            set driver ""
+            foreach other [[$input getNet] getITerms] {
+              if {[$other getIoType] eq "OUTPUT"} {
+                set driver [[$other getInst] getName]
+              }
+            }
+            if {$driver ne "" && [dict exists $members $driver]} {
+              incr inside
+            } else {
+              incr outside
+            }
+          }
+          if {$inside >= $outside} {
+            $group addInst $inst
+            dict set members [$inst getName] 1
+            lappend next $inst
+            incr added
+          }
+        }
+      }
+    }
+    set sources $next
+  }
+  puts "placement region $name: $added cells of the read logic joined"
 }
 
 # Lowest y (dbu) of the fence column that holds x, or the core top

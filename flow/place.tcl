@@ -8,6 +8,10 @@ source [file join [file dirname [file normalize [info script]]] setup.tcl]
 source $flow_dir/scan.tcl
 
 set timing_option [expr {$place_timing_driven ? "-timing_driven" : ""}]
+# A revision may add placer options
+if {[info exists place_options]} {
+  lappend timing_option {*}$place_options
+}
 
 # ----------------------------------------------------------------------------
 # First placement and scan chains

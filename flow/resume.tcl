@@ -6,9 +6,12 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
 source $flow_dir/backend_settings.tcl
-# A later revision's settings, read over those of the release
-if {[info exists ::env(FLOW_REVISION_SETTINGS)] && $::env(FLOW_REVISION_SETTINGS) ne ""} {
-  source $::env(FLOW_REVISION_SETTINGS)
+# A later revision's settings, read over those of the release, each file
+# over the ones before it
+if {[info exists ::env(FLOW_REVISION_SETTINGS)]} {
+  foreach settings_file $::env(FLOW_REVISION_SETTINGS) {
+    source $settings_file
+  }
 }
 source $flow_dir/lib.tcl
 source $flow_dir/backend_lib.tcl

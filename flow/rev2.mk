@@ -9,12 +9,14 @@
 REV2_BUILD    ?= $(BUILD)/rev2
 REV2_FLOW     := $(REV2_BUILD)/flow
 REV2_CONFIG   := signoff/demod_rev2.toml
-REV2_SETTINGS := flow/rev2_settings.tcl
+# Closure settings may be layered over the 2.0 ones, each file over those
+# before it
+REV2_SETTINGS ?= flow/rev2_settings.tcl
 
 # The release views serve every layout, as the sign-off configurations name
 # them
 REV2_FLOW_ARGS = FLOW_BUILD=$(REV2_FLOW) FLOW_VIEWS=$(BUILD)/flow/views FLOW_NETLIST=$(REV2_BUILD)/synth/demod.v \
-                 FLOW_REVISION_SETTINGS=$(REV2_SETTINGS)
+                 FLOW_REVISION_SETTINGS="$(REV2_SETTINGS)"
 
 .PHONY: rev2-place rev2-cts rev2-global-route rev2-layout rev2-gds rev2-image rev2-boundary-check \
         rev2-own-checks rev2-signoff rev2-early-checks rev2-placed-equiv rev2-check-floorplan
@@ -68,7 +70,7 @@ rev2-boundary-check: $(REV2_FLOW)/final.def
 
 REV2_OWN_DIR  := $(REV2_BUILD)/own
 REV2_OWN_ARGS := FLOW_BUILD=$(REV2_FLOW) FLOW_VIEWS=$(BUILD)/flow/views DEF=$(REV2_FLOW)/final.def \
-                 FLOW_NETLIST=$(REV2_BUILD)/synth/demod.v FLOW_REVISION_SETTINGS=$(REV2_SETTINGS) \
+                 FLOW_NETLIST=$(REV2_BUILD)/synth/demod.v FLOW_REVISION_SETTINGS="$(REV2_SETTINGS)" \
                  OWN_DIR=$(REV2_OWN_DIR) OWN_RTL=$(REV2_SOURCE)/rtl/files.f \
                  NETLIST=$(REV2_FLOW)/final.v FOUR_STATE_NETLIST=$(REV2_FLOW)/final.v \
                  CLOCK_TREE_DIR=$(REV2_BUILD)/clock_tree TIMED_REPORT=$(REV2_BUILD)/clock_tree/report.log \

@@ -216,8 +216,45 @@ proc ramp_order {insts} {
   }
   set order {}
   foreach step [lsort -integer [dict keys $parts]] {
-    lappend order {*}[serpentine_order [dict get $parts $step]]
+    if {$step == $ramp_steps} {
+      lappend order {*}[gate_group_order [dict get $parts $step]]
+    } else {
+      lappend order {*}[serpentine_order [dict get $parts $step]]
+    }
   }
+  return $order
+}
+
+# A revision may keep the registers behind some clock gates together in
+# the chain, gate by gate, so that a shift path crosses from one gated
+# group to another only where the gate changes
+proc gate_group_order {insts} {
+  if {![info exists ::scan_gate_groups]} {
+    return [serpentine_order $insts]
+  }
+  set rest {}
+  set gated [dict create]
+  foreach inst $insts {
+    set gate ""
+    set net [[$inst findITerm CLK] getNet]
+    if {$net ne "NULL"} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT" && [[$iterm getInst] findITerm GCLK] ne "NULL"} {
+          set gate [plain_name [[$iterm getInst] getName]]
+        }
+      }
+    }
+    if {$gate ne "" && [matches_any $gate $::scan_gate_groups]} {
+      dict lappend gated $gate $inst
+    } else {
+      lappend rest $inst
+    }
+  }
+  set order [serpentine_order $rest]
+  foreach gate [lsort -dictionary [dict keys $gated]] {
+    lappend order {*}[serpentine_order [dict get $gated $gate]]
+  }
+  puts "scan: [dict size $gated] gated groups kept together in the chain order"
   return $order
 }
 

@@ -104,11 +104,12 @@ dict for {group info} $groups {
 # ----------------------------------------------------------------------------
 
 # As the trim takes it: the latest mean arrival of a body group without
-# its pads. Gates that revision 2.0 adds (leaf_gates) must stay 0.1 ns
-# within the target that the other groups set, so that none of them sets it.
+# its pads. Gates that the revision adds must stay 0.1 ns within the target
+# that the other groups set, so that none of them sets it.
 proc is_new_gate {row} {
-  return [expr {[dict get $row gated] && [info exists ::leaf_gates] && \
-    [matches_any [plain_name [dict get $row driver]] $::leaf_gates]}]
+  set patterns [expr {[info exists ::revision_gates] ? $::revision_gates : \
+    ([info exists ::leaf_gates] ? $::leaf_gates : {})}]
+  return [expr {[dict get $row gated] && [matches_any [plain_name [dict get $row driver]] $patterns]}]
 }
 
 set body 0.0

@@ -95,7 +95,7 @@ set named_pins  [dict create]
 set named_ports 0
 
 proc ::sta::set_power_pin_activity {pin rate duty} {
-  dict set ::named_pins $pin 1
+  dict set ::named_pins $pin [list $rate $duty]
   set_power_activity -pins $pin -density [expr {$rate * $::density_scale}] -duty $duty
 }
 
@@ -110,17 +110,45 @@ if {[catch {source $activity_file} message]} {
   power_error "reading $activity_file: $message"
 }
 
+# Buffers and inverters
+set buffer_pattern   {^sky130_fd_sc_hd__(buf_|bufbuf_|clkbuf_|dlygate|clkdlybuf)}
+set inverter_pattern {^sky130_fd_sc_hd__(inv|bufinv|clkinv)_}
+set buffer_cells [dict create]
+foreach inst [sta::network_leaf_instances] {
+  set master [get_property $inst ref_name]
+  if {[regexp $inverter_pattern $master]} {
+    dict set buffer_cells $inst inverting 1
+  } elseif {[regexp $buffer_pattern $master]} {
+    dict set buffer_cells $inst inverting 0
+  }
+}
+
 # Connected signal pins of cells
 set with_activity    0
 set without_activity 0
+set net_activity     [dict create]
+set unnamed_pins     {}
 foreach pin [get_pins -hierarchical *] {
-  if {[$pin is_pwr_gnd] || [$pin net] eq "NULL" || [[$pin instance] liberty_cell] eq "NULL"} {
+  set net [$pin net]
+  if {[$pin is_pwr_gnd] || $net eq "NULL" || [[$pin instance] liberty_cell] eq "NULL"} {
     continue
   }
-  if {[dict exists $named_pins $pin]} {
-    incr with_activity
-  } else {
+  set inst [$pin instance]
+  if {[dict exists $buffer_cells $inst]} {
+    dict set buffer_cells $inst [expr {[$pin is_driver] ? "output" : "input"}] $pin
+  }
+  if {![dict exists $named_pins $pin]} {
     incr without_activity
+    lappend unnamed_pins $pin $net
+    continue
+  }
+  incr with_activity
+
+  # Driver first, else the first named load
+  if {[$pin is_driver]} {
+    dict set net_activity $net [dict get $named_pins $pin]
+  } elseif {![dict exists $net_activity $net]} {
+    dict set net_activity $net [dict get $named_pins $pin]
   }
 }
 set pin_count [expr {$with_activity + $without_activity}]
@@ -128,6 +156,55 @@ if {!$pin_count} {
   power_error "no cell pins in $odb_file"
 }
 set coverage [expr {100.0 * $with_activity / $pin_count}]
+
+# Another netlist of the same design renames the buffers that placement
+# and repair insert. Across such a chain the activity is that of its
+# input, inverted in duty for an inverter.
+set buffer_outputs 0
+set pending [dict keys $buffer_cells]
+while {[llength $pending]} {
+  set waiting {}
+  foreach inst $pending {
+    set cell [dict get $buffer_cells $inst]
+    if {![dict exists $cell input] || ![dict exists $cell output]} {
+      continue
+    }
+    set input_pin  [dict get $cell input]
+    set output_net [[dict get $cell output] net]
+    if {[dict exists $net_activity $output_net]} {
+      continue
+    }
+    if {[dict exists $named_pins $input_pin]} {
+      lassign [dict get $named_pins $input_pin] rate duty
+    } elseif {[dict exists $net_activity [$input_pin net]]} {
+      lassign [dict get $net_activity [$input_pin net]] rate duty
+    } else {
+      lappend waiting $inst
+      continue
+    }
+    if {[dict get $cell inverting]} {
+      set duty [expr {1.0 - $duty}]
+    }
+    dict set net_activity $output_net [list $rate $duty]
+    incr buffer_outputs
+  }
+  if {[llength $waiting] == [llength $pending]} {
+    break
+  }
+  set pending $waiting
+}
+
+# Unnamed pins take their net's activity
+set transferred 0
+foreach {pin net} $unnamed_pins {
+  if {[dict exists $net_activity $net]} {
+    lassign [dict get $net_activity $net] rate duty
+    set_power_activity -pins $pin -density [expr {$rate * $density_scale}] -duty $duty
+    incr transferred
+  }
+}
+set covered [expr {$with_activity + $transferred}]
+set transferred_coverage [expr {100.0 * $covered / $pin_count}]
 
 # ----------------------------------------------------------------------------
 # Power by group
@@ -226,6 +303,8 @@ puts "PLACEPOWER parasitics     $parasitics"
 puts "PLACEPOWER activity       $activity_file"
 puts [format "PLACEPOWER pins           %d with activity, %d without, %.1f %% covered, %d ports named" \
   $with_activity $without_activity $coverage $named_ports]
+puts [format "PLACEPOWER transferred    %d with activity, %d without, %.1f %% covered, %d pins from their net, %d buffer outputs" \
+  $covered [expr {$pin_count - $covered}] $transferred_coverage $transferred $buffer_outputs]
 puts [format "PLACEPOWER %-14s %8s mW  %d SRAMs, %s mW in their views and %s mW fixed" macro \
   [milliwatts $group_power(macro)] $sram_count [milliwatts $macro_cells] [milliwatts $fixed_power]]
 foreach group {sequential combinational clock} {
@@ -233,6 +312,7 @@ foreach group {sequential combinational clock} {
 }
 puts [format "PLACEPOWER %-14s %8s mW" total [milliwatts $total]]
 
-if {$coverage < $min_coverage} {
-  power_error [format "activity covers %.1f %% of pins, less than %.0f %%" $coverage $min_coverage]
+if {$transferred_coverage < $min_coverage} {
+  power_error [format "activity covers %.1f %% of pins after transfer, less than %.0f %%" \
+    $transferred_coverage $min_coverage]
 }
