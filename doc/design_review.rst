@@ -238,3 +238,44 @@ the layout of run R17), but the
 clock-tree report of run R17 fails the sample tree's insertion, local
 skew and port latency limits, through the gated FIFO leaves (run R16,
 section 3). Revision 2.0 is therefore not signed off.
+
+6 Revision 2.0 closure review
+=============================
+
+After the first 2.0 sign-off (run R17) the plan of the closure was
+reviewed, and the fault of the plan itself was listed with the findings.
+Each is shown with its fix and the run or test that covers it.
+
+======  ========  ==============================================  ==================================  ============================
+ID      Severity  Failing case                                    Fix                                 Covered by
+======  ========  ==============================================  ==================================  ============================
+R2-5    high      Gates were held within x + y = 3,000 um but     The FIFO storage, its gates and     gated-group table of runs
+                  their registers were not. The FIFO entries      read multiplexer held at tap fifo   R18 and R19; open, since no
+                  spread over 1.5 mm and their gate copies on     alone, in one region or in          attempt was routed
+                  the p_block net set the body target (3.70 ns),  quarters (flow/rev2_closure*.tcl)
+                  insertion 4.115 ns in R17.
+R2-6    high      A position line misjudges gated groups, and a   Each new gated group is judged by   make rev2-gated-groups
+                  tap on an inverted trunk net stops the flow.    its measured arrival against the    (runs R18 and R19); the
+                                                                  body target less 0.1 ns. The tap    flow stopped on a tap on
+                                                                  stays on the east_gates net.        east_repeat (run R19)
+R2-7    high      A rule on routed splits would fail the 1.0      The clock-slew mend before the      release-defs-check of the
+                  rebuild, and R17's 89 slew misses sit on the    trim, its parent nets held to 0.5   next release run; open for
+                  nets that feed the mend's copies.               ns at ss, resizes only after the    2.0, since no attempt
+                                                                  trim, all keyed on 2.0 settings.    reached the ECO stage
+R2-8    high      Setup is lost in the ECO stage, and the         A trim that stops on lost setup, a  the ECO step record of run
+                  judging step had no setup figure.               routed repair that keeps cells      R18 (repair round 2: -1.44
+                                                                  locked and drops buffers moved      ns); thresholds applied in
+                                                                  over 10 um, and setup judged at     run R19; the stage rules
+                                                                  global route and extraction.        were not exercised
+R2-9    medium    The port-register latency rose 139 ps in hr,    The clock source held at the 1.2    make clock-path-arcs (run
+                  mostly on clk_hr's own path.                    sites; the mux output keeps its     R18); clock-tree report of
+                                                                  four loads.                         attempt 3 (1.180 ns)
+R2-10   medium    Power has 0.13 mW of margin, and the FIFO move  A placement power estimate with at  make place-power (runs R18
+                  costs some.                                     least 1 mW of margin.               and R19); attempt 3 predicts
+                                                                                                      157.4 mW
+======  ========  ==============================================  ==================================  ============================
+
+The review's checks of the crossing bounds, the read-address round trip
+and the gate enables were not run again, since no closure layout was
+routed. Revision 2.0 stays unsigned (Afognak-DEMOD specification,
+section 11).

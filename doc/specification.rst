@@ -682,3 +682,16 @@ sample tree's insertion delay (4.115 ns), local skew (0.791 ns) and port
 register latency (1.546 ns) exceed the limits of section 6. The misses
 stand on the sign-off's pending list with their causes, and the trial
 layouts are recorded in run R16.
+
+The causes (run R18) are the routed slew repair, which freed, resized and
+moved a driver 71 um in full rows and then buffered the stretched nets,
+the spread FIFO entries with gate copies on the p_block trunk net, and
+the clock mux gates, which placement left up to 100 um from the clock
+pins. Three closure attempts (run R19) held the clock source at the sites
+of revision 1.2, which took the port register latency to about 1.18 ns
+on placement parasitics, and the FIFO storage beside tap fifo, which
+took its gates off the p_block net. None met the thresholds set for
+detailed routing: a body target of 3.45 ns, global-route overflow within
+that of revision 1.2, setup of +1.0 ns at global route and 1 mW of power
+margin at placement. Their settings are kept as layers over those of
+revision 2.0 and are not part of the 2.0 layout that the sign-off builds.

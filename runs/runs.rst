@@ -80,4 +80,6 @@ R17   6740c0f   release,     -1.585 / 0 / 0       -0.049    +3.74 / +0.176   15 
                 2.0 signoff                                                                      46.0% utilized
 R18   R17       2.0 causes   -1.894 / n/a / n/a   -0.016    n/a              n/a       n/a       n/a              r18_rev2_causes.rst
                              (ECO re-run)         (flow)
+R19   51178de   2.0 closure  +0.82 at global      n/a       n/a              24        n/a       core 6.24 mm2    r19_rev2_closure.rst
+                attempts     route (attempt 3)              tracks
 ====  ========  ===========  ===================  ========  ===============  ========  ========  ===============  ======================
