@@ -26,7 +26,8 @@ make signoff and releases 1.0, 1.1 and 1.2 build as before::
       flow/rev2_closure.tcl [flow/rev2_closure_quads.tcl [flow/rev2_closure_leaves.tcl]]"
 
 Attempt 3, built again from the committed files, gave the same global-route
-DEF (sha256 fe14f252...). The settings common to every attempt
+DEF (sha256 fe14f252...), and attempt 1 the same tree (port registers
+1.440 ns, body target 3.414 ns at balance). The settings common to every attempt
 (flow/rev2_closure.tcl), each at a cause that R18 found, are:
 
 * the clock source (mux gates, mux output buffers and leg clock buffers)
@@ -60,7 +61,7 @@ Body target, gated-group table, ns           3.346       3.961       3.633      
 New gated groups over their budget (0)       11          0           1           23
 Global-route overflow (32 tracks)            840         45          24          15
 Setup after global-route repair (+1.0 ns)    +0.817      +0.724      +0.822      +0.975
-Predicted sign-off power (155.0 mW)          n/a         158.46      157.38      155.87 signed
+Predicted sign-off power (155.0 mW)          157.84      158.46      157.38      155.87 signed
 ===========================================  ==========  ==========  ==========  =============
 
 A first run of attempt 1 with the FIFO in one box of 235 by 370 um (50%
@@ -92,7 +93,8 @@ builder's levels (3.620 ns; 547 registers over 364 by 470 um and 3.125 ns
 in the 1.0 layout at the same stage). Its repair at global route put 428
 hold buffers in and took setup from +1.218 to +0.822 ns, the worst path
 then a gauge_diff partial product. The power estimate of its placed tree,
-158.75 mW, predicts 157.4 mW at sign-off, with 44.5 mW of combinational
+158.75 mW, predicts 157.4 mW at sign-off (attempt 1: 159.21 mW placed,
+157.8 mW predicted), with 44.5 mW of combinational
 power against 42.8 mW in R17 and 2.1% of the pins without a measured
 activity.
 
@@ -117,6 +119,14 @@ by whichever big group the placement spreads most, which moves by up to
 thresholds, so none went on to detailed routing, and the ECO rules of
 flow/rev2_closure.tcl did not run on a routed layout.
 
+The flow code that the attempts brought in (settings read as a list of
+files, the ECO stage cut into steps with a step record, the new placement
+and tree options) leaves the other layouts as they were. From clean
+checkouts of commit 51178de, ``make final`` rebuilt release 1.0, the 1.1
+and 1.2 ECO layouts were built on it, and ``make release-defs-check``
+gave OK for all three R14 DEFs, and ``make rev2-layout`` rebuilt the 2.0
+layout of R17 to the byte (final.def sha256 c9d5031b...).
+
 4 What was not done
 ===================
 
@@ -127,6 +137,4 @@ middle band, on a new trunk inverter on the east_repeat net) was not laid
 out, since the placed power of attempt 3 already exceeded the goal and
 its buses would be about 1 mm longer. The copy of each entry's gate per
 placement cluster was not tried, since it would add one balanced group,
-with its pads, for each cluster. The placement power estimate of attempt
-1 was not made on the estimate that carries activity across renamed
-cells, as its placed tree was not kept.
+with its pads, for each cluster.
