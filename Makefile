@@ -185,7 +185,8 @@ own-checks: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v $(FLOW_BUILD)/place.de
 # is kept in SIGNOFF_DIR/rev2-signoff.log and shown at the end. Each layout
 # keeps its own thread count. Every part runs whatever the verdict of the
 # one before, and the target fails if any failed. SIGNOFF_FLAGS=--record
-# writes runs/signoff.csv.
+# writes runs/signoff.csv. SIGNOFF_FLAGS=--release reaches the three
+# released levels alone, since revision 2.0's target drops it.
 signoff: $(SRAM_VIEWS) $(CELL_VIEW)
 	@mkdir -p $(SIGNOFF_DIR)
 	@$(MAKE) --no-print-directory rev2-signoff THREADS=$(THREADS) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" \

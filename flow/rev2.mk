@@ -100,12 +100,15 @@ rev2-own-checks: $(REV2_FLOW)/final.def $(REV2_FLOW)/final.v rev2-source
 # ----------------------------------------------------------------------------
 
 # From the sources: the 2.0 layout, then its sign-off run and the own
-# checks side by side
+# checks side by side. Revision 2.0 is not released, so its run never takes
+# --release, under which its pending rows would count as failures.
+REV2_SIGNOFF_FLAGS = $(filter-out --release,$(SIGNOFF_FLAGS))
+
 rev2-signoff: rev2-gds
 	@mkdir -p $(SIGNOFF_DIR) $(REV2_OWN_DIR)
 	@$(MAKE) --no-print-directory rev2-own-checks THREADS=$(THREADS) > $(REV2_OWN_DIR)/all.log 2>&1 & own=$$!; \
 	status=0; \
-	$(SIGNOFF) run $(REV2_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/demod_rev2 || status=1; \
+	$(SIGNOFF) run $(REV2_CONFIG) -j $(THREADS) $(REV2_SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/demod_rev2 || status=1; \
 	wait $$own || status=1; \
 	cat $(REV2_OWN_DIR)/all.log; \
 	exit $$status
