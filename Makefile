@@ -66,6 +66,7 @@ include flow/flow.mk
 include tb/bench.mk
 include tools/simulate.mk
 include tests/own/own.mk
+include tests/units/units.mk
 include scripts/clock_tree.mk
 include eco/eco.mk
 include eco/bench.mk
@@ -219,6 +220,7 @@ release-signoff: gds
 
 ci: tool-check function-checks place place-timing placed-equiv early-checks check-floorplan check-floorplan-bad \
     eco-bench eco2-bench eco-bench-bad reset-check-bad \
+    unit-benches unit-benches-bad \
     rev2-bench rev2-gates-bad rev2-place rev2-placed-equiv rev2-early-checks rev2-check-floorplan
 
 .PHONY: ci
