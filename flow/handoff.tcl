@@ -94,9 +94,13 @@ foreach mode $timing_modes {
 # Timing views
 # ----------------------------------------------------------------------------
 
+# These models give the hand-off views their pins, capacitances and limits.
+# Their arcs are taken again, at each table point, from the timer.
+set model_dir $::env(HANDOFF_MODELS)
+file mkdir $model_dir
 foreach mode $timing_modes {
   write_timing_model -scene ${mode}_$corner -library_name demod_${mode}_$corner \
-    [file join $output_dir demod_${mode}_$corner.lib]
+    [file join $model_dir demod_${mode}_$corner.lib]
 }
 
 # ----------------------------------------------------------------------------

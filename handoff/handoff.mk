@@ -9,28 +9,32 @@
 
 # The newest signed-off release is the default; revision 2.0, not signed
 # off yet, is built with RELEASE=2.0. Each release is built from its own
-# layout and compared with its own sign-off run.
-RELEASE ?= 1.2
+# layout and compared with its own sign-off run. Release 1.2.1 re-issues
+# the views of the 1.2 layout.
+RELEASE ?= 1.2.1
 
-#   release              layout
-release_layout_1.0  := $(BUILD)/flow
-release_layout_1.1  := $(BUILD)/eco1/flow
-release_layout_1.2  := $(BUILD)/eco2/flow
-release_layout_2.0  := $(BUILD)/rev2/flow
+#   release                layout
+release_layout_1.0    := $(BUILD)/flow
+release_layout_1.1    := $(BUILD)/eco1/flow
+release_layout_1.2    := $(BUILD)/eco2/flow
+release_layout_1.2.1  := $(BUILD)/eco2/flow
+release_layout_2.0    := $(BUILD)/rev2/flow
 
-#   release              sign-off configuration and run
-release_signoff_1.0 := demod
-release_signoff_1.1 := demod_eco1
-release_signoff_1.2 := demod_eco2
-release_signoff_2.0 := demod_rev2
+#   release                sign-off configuration and run
+release_signoff_1.0   := demod
+release_signoff_1.1   := demod_eco1
+release_signoff_1.2   := demod_eco2
+release_signoff_1.2.1 := demod_eco2
+release_signoff_2.0   := demod_rev2
 
 # From 1.2 the layout keeps its wires clear of the die edge, and the
 # abstract's obstructions show the band
-release_clearance_1.2 := 1
-release_clearance_2.0 := 1
+release_clearance_1.2   := 1
+release_clearance_1.2.1 := 1
+release_clearance_2.0   := 1
 
 ifeq ($(release_layout_$(RELEASE)),)
-$(error RELEASE=$(RELEASE) is none of 1.0, 1.1, 1.2 and 2.0)
+$(error RELEASE=$(RELEASE) is none of 1.0, 1.1, 1.2, 1.2.1 and 2.0)
 endif
 
 HANDOFF_LAYOUT  := $(release_layout_$(RELEASE))
@@ -71,7 +75,7 @@ HANDOFF_SETTINGS := $(HANDOFF_WORK)/layout.sha256 $(MODE_SDCS) $(wildcard $(FLOW
                     $(addprefix $(FLOW_DIR)/,settings.tcl backend_settings.tcl lib.tcl backend_lib.tcl)
 HANDOFF_ENV      := $(if $(release_clearance_$(RELEASE)),HANDOFF_CLEARANCE=1) \
                     FLOW_VIEWS=$(FLOW_VIEWS) FLOW_SDC=$(FLOW_SDC) HANDOFF_DIR=$(HANDOFF_DIR) \
-                    HANDOFF_LAYOUT=$(HANDOFF_LAYOUT)/final.odb
+                    HANDOFF_LAYOUT=$(HANDOFF_LAYOUT)/final.odb HANDOFF_MODELS=$(HANDOFF_WORK)/models
 
 # ----------------------------------------------------------------------------
 # Parasitics
@@ -101,11 +105,37 @@ $(HANDOFF_WORK)/session_%.done: $(HANDOFF_DIR)/demod_%.spef $(HANDOFF_SETTINGS) 
 	@grep -h '^handoff:' $(HANDOFF_WORK)/logs/session_$*.log
 	@touch $@
 
-# Views of each session. The recipe makes make read their dates again.
-$(foreach corner,$(HANDOFF_CORNERS),$(eval \
-  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/demod_$(mode)_$(corner).lib): \
-    $(HANDOFF_WORK)/session_$(corner).done ; @test -f $$@))
+# Views of the typical session. The recipe makes make read their dates again.
 $(HANDOFF_DIR)/demod.lef $(HANDOFF_NETLISTS): $(HANDOFF_WORK)/session_typical.done
+	@test -f $@
+
+# ----------------------------------------------------------------------------
+# Timing views
+# ----------------------------------------------------------------------------
+
+# The timer writes a model of each mode and corner at every pair of data and
+# clock transitions of handoff/table_points.txt, on the block netlist and the
+# hand-off parasitics, and the models are merged into one view with tables.
+# The reset pins' checks become recovery and removal. The same views with
+# the reset checks as written are kept apart for the compare's bad case.
+HANDOFF_TABLES := scripts/handoff_tables.py scripts/handoff_points.tcl scripts/liberty_tables.py \
+                  handoff/table_points.txt
+HANDOFF_WRITER_RESETS := $(HANDOFF_WORK)/writer_resets
+HANDOFF_SINGLE_POINT  := $(HANDOFF_WORK)/single_point
+
+$(HANDOFF_WORK)/tables.done: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/session_$(corner).done) \
+                             $(HANDOFF_SPEFS) $(HANDOFF_DIR)/demod_without_fill.v $(HANDOFF_TABLES) $(MODE_SDCS) \
+                             $(wildcard $(FLOW_SDC_DIR)*.tcl) $(SRAM_VIEWS)
+	@mkdir -p $(HANDOFF_WORK)/logs
+	@python3 scripts/handoff_tables.py --sta $(STA) --kit $(KIT_REF) --views $(FLOW_VIEWS) --constraints $(FLOW_SDC_DIR) \
+	  --netlist $(HANDOFF_DIR)/demod_without_fill.v --spef-dir $(HANDOFF_DIR) --base-dir $(HANDOFF_WORK)/models \
+	  --points handoff/table_points.txt --work $(HANDOFF_WORK)/points --output $(HANDOFF_DIR) \
+	  --bad $(HANDOFF_WRITER_RESETS) --single $(HANDOFF_SINGLE_POINT) --threads $(THREADS) > $(HANDOFF_WORK)/logs/tables.log 2>&1 || \
+	  { tail -5 $(HANDOFF_WORK)/logs/tables.log; exit 1; }
+	@cat $(HANDOFF_WORK)/logs/tables.log
+	@touch $@
+
+$(HANDOFF_LIBS): $(HANDOFF_WORK)/tables.done
 	@test -f $@
 
 # The constraints of each mode, resolved on the slow and fast parasitics
@@ -148,7 +178,7 @@ $(HANDOFF_DIR)/tree_compare.rst: $(HANDOFF_DIR)/tree_figures.rst scripts/tree_fi
 # the hand-off folder only when every read passed.
 HANDOFF_CHECKS := scripts/handoff_checks.py scripts/liberty_arcs.py scripts/gds_read.py \
                   $(wildcard scripts/handoff_*.tcl)
-HANDOFF_CHECK_ARGS = --sta $(STA) --openroad $(OPENROAD) --python-exe $(PYTHON_EXE) \
+HANDOFF_CHECK_ARGS = --sta $(STA) --openroad $(OPENROAD) --pnr $(PNR) --python-exe $(PYTHON_EXE) \
                      --threads $(THREADS) --kit $(KIT_REF) --views $(FLOW_VIEWS) --layout-def $(HANDOFF_LAYOUT)/final.def \
                      --constraints $(FLOW_SDC_DIR) --top-ports $(HANDOFF_DIR)/demod_without_fill.v
 
@@ -174,18 +204,24 @@ handoff: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/read_checks.txt $(HANDOFF_DIR)/tree_com
 # Timing views against flat timing
 # ----------------------------------------------------------------------------
 
-# Each interface is timed at a test top with the budgets of the
-# specification, once through the timing view and once through the block's
-# netlist on the same parasitics. A gap over 10 ps fails unless it is
-# listed with its cause in the accepted gaps.
-HANDOFF_GAPS := handoff/accepted_gaps.txt
+# Each interface and reset pin is timed at a test top with the budgets of
+# the specification, once through the timing view and once through the
+# block's netlist on the same parasitics, at five points: the four pairs of
+# the ends of the table points, data (or load) and clock taken apart, and a
+# buf_4 on every pin. The view may lie at most 1 ps above flat slack, and
+# at most 20 ps below it (10 ps on a reset pin). A row outside that fails
+# unless it is listed with its cause in the accepted gaps.
+HANDOFF_GAPS    := handoff/accepted_gaps.txt
+HANDOFF_COMPARE := scripts/handoff_compare.py scripts/handoff_compare.tcl scripts/handoff_tables.py \
+                   handoff/test_top.tcl handoff/table_points.txt
+HANDOFF_COMPARE_ARGS = --sta $(STA) --kit $(KIT_REF) --views $(FLOW_VIEWS) --constraints $(FLOW_SDC_DIR) \
+                       --handoff $(HANDOFF_DIR) --gaps $(HANDOFF_GAPS) --threads $(THREADS)
 
 $(HANDOFF_DIR)/timing_compare.rst: $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_NETLISTS) $(HANDOFF_GAPS) \
-                                   scripts/handoff_compare.py scripts/handoff_compare.tcl $(MODE_SDCS)
+                                   $(HANDOFF_COMPARE) $(MODE_SDCS) $(wildcard $(FLOW_SDC_DIR)*.tcl)
 	@mkdir -p $(HANDOFF_WORK)/compare
-	python3 scripts/handoff_compare.py --sta $(STA) --kit $(KIT_REF) --views $(FLOW_VIEWS) --constraints $(FLOW_SDC_DIR) \
-	  --handoff $(HANDOFF_DIR) --work $(HANDOFF_WORK)/compare --gaps $(HANDOFF_GAPS) --run "$(HANDOFF_RUN)" \
-	  --threads $(THREADS) --rst $@.new
+	python3 scripts/handoff_compare.py $(HANDOFF_COMPARE_ARGS) --work $(HANDOFF_WORK)/compare \
+	  --run "$(HANDOFF_RUN)" --rst $@.new
 	@mv $@.new $@
 
 handoff-compare: $(HANDOFF_DIR)/timing_compare.rst
@@ -197,12 +233,16 @@ handoff-compare: $(HANDOFF_DIR)/timing_compare.rst
 
 # A constraints file that sources a file of this machine, an abstract that
 # lost a pin and a GDS that is not the signed-off one must fail their reads.
-# A tree figure 6 ps off sign-off and a timing gap of 11 ps that is not
-# accepted must fail their comparisons.
+# A tree figure 6 ps off sign-off and a view 2 ps optimistic that is not
+# accepted must fail their comparisons. So must three sets of views on the
+# flat timing of the release's comparison: the router's own models, the
+# timer's models at the single point of no transition, and the table views
+# with the reset checks left as setup and hold.
 HANDOFF_BAD_DIR := $(BUILD)/handoff_bad/$(RELEASE)
 
 handoff-check-bad: $(HANDOFF_DIR)/demod.lef $(HANDOFF_DIR)/demod_hr.sdc $(HANDOFF_DIR)/demod_hr_typical.lib \
-                   $(HANDOFF_DIR)/demod_without_fill.v $(HANDOFF_DIR)/demod.gds $(HANDOFF_DIR)/tree_compare.rst
+                   $(HANDOFF_DIR)/demod_without_fill.v $(HANDOFF_DIR)/demod.gds $(HANDOFF_DIR)/tree_compare.rst \
+                   $(HANDOFF_DIR)/timing_compare.rst
 	@rm -rf $(HANDOFF_BAD_DIR)
 	@mkdir -p $(HANDOFF_BAD_DIR)
 	@sed '/^current_design/i source /opt/signoff/sdc.tcl' $(HANDOFF_DIR)/demod_hr.sdc > $(HANDOFF_BAD_DIR)/demod_hr.sdc
@@ -234,8 +274,26 @@ handoff-check-bad: $(HANDOFF_DIR)/demod.lef $(HANDOFF_DIR)/demod_hr.sdc $(HANDOF
 	  { echo "handoff-check-bad: the figure off sign-off was not named"; exit 1; }
 	@if python3 scripts/handoff_compare.py --table-only tests/handoff_bad/timing_rows.csv --gaps $(HANDOFF_GAPS) \
 	    --run "bad case" --rst $(HANDOFF_BAD_DIR)/timing_compare.rst > $(HANDOFF_BAD_DIR)/timing_compare.log 2>&1; then \
-	  echo "handoff-check-bad: the timing comparison passed an 11 ps gap"; exit 1; fi
+	  echo "handoff-check-bad: the timing comparison passed a view 2 ps optimistic"; exit 1; fi
 	@grep 'timing comparison:' $(HANDOFF_BAD_DIR)/timing_compare.log
-	@grep -q 'gap of 11.0 ps' $(HANDOFF_BAD_DIR)/timing_compare.log || \
-	  { echo "handoff-check-bad: the 11 ps gap was not named"; exit 1; }
+	@grep -q 'view optimistic by 2.0 ps' $(HANDOFF_BAD_DIR)/timing_compare.log || \
+	  { echo "handoff-check-bad: the optimistic row was not named"; exit 1; }
+	@$(call handoff_bad_views,router_models,$(HANDOFF_WORK)/models,view optimistic by)
+	@$(call handoff_bad_views,single_point,$(HANDOFF_SINGLE_POINT),view optimistic by)
+	@$(call handoff_bad_views,writer_resets,$(HANDOFF_WRITER_RESETS),where recovery and removal are due)
 	@echo "handoff-check-bad: failed as expected"
+
+# A set of views compared on the flat sessions of the release's comparison,
+# which must fail and name the expected fault
+# $(call handoff_bad_views,name,views folder,expected text)
+define handoff_bad_views
+mkdir -p $(HANDOFF_BAD_DIR)/$(1); \
+if python3 scripts/handoff_compare.py $(HANDOFF_COMPARE_ARGS) --libraries $(2) --reuse-flat $(HANDOFF_WORK)/compare \
+    --work $(HANDOFF_BAD_DIR)/$(1) --run "bad case $(1)" --rst $(HANDOFF_BAD_DIR)/$(1)/timing_compare.rst \
+    > $(HANDOFF_BAD_DIR)/$(1)/compare.log 2>&1; then \
+  echo "handoff-check-bad: the timing comparison passed the views $(1)"; exit 1; fi; \
+grep -c '$(3)' $(HANDOFF_BAD_DIR)/$(1)/compare.log | sed 's/^/handoff-check-bad: $(1): rows with "$(3)": /'; \
+grep -m 2 '$(3)' $(HANDOFF_BAD_DIR)/$(1)/compare.log; \
+grep -q '$(3)' $(HANDOFF_BAD_DIR)/$(1)/compare.log || \
+  { echo "handoff-check-bad: the views $(1) did not fail on: $(3)"; exit 1; }
+endef

@@ -243,7 +243,18 @@ def check_lef(args, text):
             f'shapes on met4 and met5, obstructions on met1 to met4')
 
 
-def check_liberty(args, text):
+def second_read(args, liberty, work, name):
+    """The view read alone by the router, whose reader is not the writer's"""
+    text = run([args.pnr, '-no_splash', '-exit', os.path.join(SCRIPTS, 'handoff_liberty.tcl')],
+               os.path.join(work, f'{name}.log'), {'BLOCK_LIBERTY': liberty})
+    read = between(text, 'LIBERTY_READ')
+    errors = [line for line in complaints(read) if re.search(r'error', line, re.IGNORECASE)]
+    require(not errors, f'read by the router: {errors[0] if errors else ""}')
+    require(field(text, r'^cells (\d+)', int) == 1, 'the router finds no cell demod in the view')
+    return field(text, r'^pins (\d+)', int)
+
+
+def check_liberty(args, text, second):
     missing = field(text, r'^pins missing in lef (\d+)', int)
     require(missing == 0, f'{missing} pins have no LEF pin')
     figures = []
@@ -256,7 +267,10 @@ def check_liberty(args, text):
                 f'worst {label} path does not pass the block')
         figures.append(f'{label} {slack:+.3f} ns')
     pins = field(text, r'^pins lef \d+ liberty (\d+)', int)
-    return f'{pins} pins linked under a test top, worst {" and ".join(figures)} at the block pins'
+    read = second.result()
+    require(read >= pins, f'the router reads {read} pins where the timer links {pins}')
+    return (f'{pins} pins linked under a test top, worst {" and ".join(figures)} at the block pins, '
+            f'read alone by the router ({read} pins with buses)')
 
 
 def check_netlist(args, kind, netlist, work):
@@ -387,6 +401,7 @@ def main():
     parser.add_argument('--work', required=True)
     parser.add_argument('--sta', default='sta')
     parser.add_argument('--openroad', default='openroad')
+    parser.add_argument('--pnr', required=True, help='the router, whose Liberty reader reads each view again')
     parser.add_argument('--python-exe', default='python3')
     parser.add_argument('--threads', type=int, default=4)
     parser.add_argument('--jobs', type=int, default=3)
@@ -432,7 +447,9 @@ def main():
             else:
                 checks.append((os.path.basename(args.lef), from_session(first, check_lef)))
         for key, path in args.liberty.items():
-            checks.append((os.path.basename(path), from_session(key, check_liberty)))
+            second = pool.submit(second_read, args, path, args.work, f'liberty_{key[0]}_{key[1]}')
+            checks.append((os.path.basename(path),
+                           lambda key=key, second=second: check_liberty(args, sessions[key].result(), second)))
         for kind, path in args.netlist.items():
             checks.append((os.path.basename(path), lambda kind=kind, path=path: check_netlist(args, kind, path, args.work)))
         for corner, path in args.spef.items():
