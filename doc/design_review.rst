@@ -279,3 +279,39 @@ The review's checks of the crossing bounds, the read-address round trip
 and the gate enables were not run again, since no closure layout was
 routed. Revision 2.0 stays unsigned (Afognak-DEMOD specification,
 section 11).
+
+7 Release 1.2.1 review
+======================
+
+The plan of release 1.2.1, a new hand-off of the 1.2 layout with table
+views, reset arcs and unit testbenches (Afognak-DEMOD specification,
+section 12), was reviewed before any of it was built. Each finding is
+shown with its fix and the run or test that covers it.
+
+======  ========  ==============================================  ==================================  ============================
+ID      Severity  Failing case                                    Fix                                 Covered by
+======  ========  ==============================================  ==================================  ============================
+H-1     high      An assertion on inner signals cannot run in     One unit testbench for the module   make unit-benches and
+                  sign-off's bench, whose mutant runs ignore      of each of the five changes, run    make unit-benches-bad (run
+                  assertions, and in RTL the chain tails are      by the simulator beside sign-off    R20, and CI): every bench
+                  tied to 0, so the scan output gate shows        and in CI, passing on the RTL and   passes on the 1.2 RTL and
+                  nothing at the ports.                           seen to fail on its change.         stops on its change
+H-2     high      A new level whose layout is the R14 DEF,        No new level. demod_eco2 signs      SIGNOFF PASS of demod_eco2
+                  frozen against that same DEF, can never pass.   off the layout as it is.            and release-defs-check in
+                                                                                                      the release run R21
+H-3     high      Under the block's own exceptions the reset      Arcs derived and compared in a      recovery and removal rows
+                  ports have no removal path and a recovery       session that drops only the reset   of make handoff-compare,
+                  bound that ignores the clock.                   ports' exceptions. The notes tell   and its bad case on views
+                                                                  the chip how to treat the pins.     with the writer's arcs
+H-4     medium    A single value per check is optimistic at one   Tables over data and clock          make handoff-compare at the
+                  end of the transition range, and a compare      transition (and load), written at   four end pairs and the buf_4
+                  through one buffer type misses the cross        every pair of points, and a         point (run R20), with its bad
+                  corners.                                        compare at the cross corners.       cases
+H-5     medium    One SIGNOFF_FLAGS reaches every level, so a     --release reaches demod,            release run R21: SIGNOFF PASS
+                  release run gives --release to demod_rev2,      demod_eco1 and demod_eco2 alone,    for the three, OPEN for 2.0;
+                  whose pending rows then fail the run.           and 2.0's own checks are judged     it exited 2 on 2.0's two
+                                                                  against the pending list.           listed own checks, now open
+                                                                                                      by make rev2-own-verdict; a
+                                                                                                      whole run with exit 0 not
+                                                                                                      seen
+======  ========  ==============================================  ==================================  ============================

@@ -465,8 +465,8 @@ basis, against 3.322 and 1.416 ns now.
 
 ``make handoff`` writes the views of one release from the final files of
 that release's layout into build/handoff/RELEASE and reads each back once.
-The release is 1.2, the newest signed off, unless ``RELEASE`` names 1.0,
-1.1 or 2.0, and its layout is taken as in the table below. A view that is missing or fails its read
+The release is 1.2.1, the newest signed off, unless ``RELEASE`` names 1.0,
+1.1, 1.2 or 2.0, and its layout is taken as in the table below. A view that is missing or fails its read
 fails the target.
 
 =======  ================  =============================================
@@ -475,6 +475,7 @@ Release  Layout            Sign-off run it is compared with
 1.0      build/flow        demod (signoff/demod.toml)
 1.1      build/eco1/flow   demod_eco1 (signoff/demod_eco1.toml)
 1.2      build/eco2/flow   demod_eco2 (signoff/demod_eco2.toml)
+1.2.1    build/eco2/flow   demod_eco2 (signoff/demod_eco2.toml)
 2.0      build/rev2/flow   demod_rev2 (signoff/demod_rev2.toml)
 =======  ================  =============================================
 
@@ -496,7 +497,7 @@ demod_with_fill_power.v     50.8 MB   netlist with every cell and its supply pin
 demod_slow.spef             77.3 MB   parasitics, maximum RC
 demod_fast.spef             75.9 MB   parasitics, minimum RC
 demod_typical.spef          76.6 MB   parasitics, nominal RC
-demod_MODE_CORNER.lib       0.7 MB    timing view of one mode (hr, lr, shift) at one
+demod_MODE_CORNER.lib       1.2 MB    timing view of one mode (hr, lr, shift) at one
                                       corner (slow, fast, typical), nine files
 demod_hr.sdc                0.1 MB    constraints of mode hr
 demod_lr.sdc                0.1 MB    constraints of mode lr
@@ -528,44 +529,92 @@ corners loaded a fast view takes slow delays and hides hold misses.
 ----------------
 
 Each mode has its own timing views, since the converter, reset and scan
-pins are timed against clk_hr, clk_lr or scan_clk by mode (hr and lr each
-have 305 arcs that the other lacks, and shift 317). The views are written
-without the constraints' ``set_driving_cell`` lines, because the chip puts
-its own drivers on the pins.
+pins are timed against clk_hr, clk_lr or scan_clk by mode (in the 1.2.1
+views hr and lr each have 308 arcs that the other lacks, and shift 316).
+The views carry
+nominal delays. The block closed with derates of 5% on cells and nets and
+10% on the SRAMs (demod constraints, derates.tcl), and the chip must apply
+its own. The views are written without the constraints' drivers, port
+budgets and derates, because the chip puts its own drivers on the pins.
 
-The views carry nominal delays. The block closed with derates of 5% on
-cells and nets and 10% on the SRAMs (demod constraints, derates.tcl), and
-the chip must apply its own. The view writer keeps derates in the input
-checks but leaves them out of the clock-to-output arcs, so a view written
-with derates would be derated on its inputs alone. In the 1.1 views
-before this change the stream outputs were 0.19 ns optimistic at tt
-against the derated flat timing.
+From release 1.2.1 every check and delay arc is a table. The timer writes
+a timing model of the block netlist on the hand-off parasitics of one
+mode and corner at every pair of the data and clock transitions below,
+with the transition set on the data pins and on the clock pins apart, and
+scripts/liberty_tables.py merges the 49 models into one view. A setup,
+hold, recovery or removal arc is indexed by the clock transition
+(related_pin_transition) and the data transition
+(constrained_pin_transition). A clock-to-output arc is indexed by the
+clock transition and the load beyond the pin, and is made of the late and
+early arrivals and transitions at the output, which the timer measures at
+each clock transition with each load set in a session of its own. The
+early times stand in a second timing group with an sdf_cond, so that a
+reader takes the early group for hold and the late one for setup. The
+model writer gives one table for both and took the late times alone,
+which was up to 60 ps optimistic on scan_out hold at tt. The output pins
+carry no capacitance of their own, since their tables already hold the
+block's wire.
 
-The views were compared with flat timing by ``make handoff-compare``. A
-test top drives every pin through a buf_4 and loads every output with
-0.02 pF, and gives each interface of section 4 its budget against the
-clock at the block's pin: the converter inputs 1.0 ns minimum and 4.4 ns
-(hr), 6.4 ns (lr) or 20 ns (shift) maximum, the stream 6.0 ns, the ring
-20 ns and the scan ports half their clock period. The worst setup and hold
-slack of each interface, mode and corner is taken once through the view
-and once on the block netlist with the same parasitics and the block's
-own exceptions, both without derates. In run R11 the two agreed within
-10 ps at ff and tt. At ss the converter and scan_in interfaces and the
-scan_out hold were 10 to 16 ps optimistic in the view, because its checks
-are single values written with no slew at the pins, while a buf_4 gives
-up to 0.12 ns at ss. These gaps are listed with their cause in
-handoff/accepted_gaps.txt. A chip that drives these pins with a slow
-edge should keep 20 ps of margin on them at ss.
+The table below gives the points. The transition ranges hold a buf_16 and
+a buf_1 driving any pin of the test top at each corner (0.037 to
+1.504 ns at ss, 0.023 to 0.949 ns at tt and 0.018 to 0.715 ns at ff, as
+measured by the compare), and a buf_4 falls between two points.
 
-The view gives ``sample_rst_n`` a setup arc to the falling sample clock
-edge, and the chip must time it as the asynchronous input it is. The
-reset ends at the asynchronous clears of the two-flop synchronizer and
-of the clock mux legs, whose checks are recovery and removal. The view
-writer turns every check it finds into a setup or hold arc: the nine views
-of run R11 hold 175 setup_rising, 1 to 3 setup_falling and 172 hold_rising
-arcs and no recovery or removal arc, and the writer has no setting for
-them. Liberty could carry the arcs, but only an edit of the written file
-would put them there, and that was not done.
+=======  ==============================================  ======================================
+Corner   Data and clock transition points (ns)           Output loads (pF)
+=======  ==============================================  ======================================
+ss       0.02, 0.05, 0.10, 0.20, 0.40, 0.80, 1.60        0.0005, 0.002, 0.005, 0.01, 0.015,
+                                                         0.025, 0.05, 0.15, 0.5
+tt       0.015, 0.03, 0.06, 0.12, 0.25, 0.50, 1.00       the same
+ff       0.01, 0.02, 0.045, 0.09, 0.18, 0.36, 0.75       the same
+=======  ==============================================  ======================================
+
+A view's pin stands as a lumped capacitance, so a driver at the chip sees
+more load on it than on the block's wire and gives a slightly slower edge
+(0.073 against 0.071 ns for a buf_4 on clk_sys at ss). The merge therefore
+takes the early output times 2 ps earlier and adds 2 ps to every hold and
+removal check. The file's header names the writer and the merge script.
+The router's own timing model gives the views their pins, capacitances,
+limits and units. Its own tables take no account of the transition set at
+the pins and lie 15 to 17 ps off flat timing at ss (demod flow tools,
+section 7), so its arcs are not used.
+
+Asynchronous resets. sample_rst_n, sys_rst_n and ring_rst_n end at
+asynchronous clears. In hr and lr these are the two-flop synchronizers
+and the clock mux legs (clk_hr rising and falling, clk_lr falling for
+sample_rst_n), and in shift every sample-domain register, through the
+synchronizer's bypass, against scan_clk. The block's constraints cut hold
+from these ports and bound them by a maximum delay that ignores clock
+latency, since in hr and lr they are asynchronous to every clock. The
+views are written with those exceptions alone dropped, so each reset pin
+carries recovery and removal arcs to the clock edges that check its
+clears, and no setup or hold arc. The model writer turns every check into
+setup or hold, and the merge script rewrites the reset pins' checks. The
+chip should treat the three pins as asynchronous in hr and lr, where the
+block's synchronizers take the release, and time them by the arcs where a
+tester drives them in shift.
+
+Comparison with flat timing. ``make handoff-compare`` times every
+interface of section 4 and every reset pin against each of its clocks at
+a test top, once through the view and once on the block netlist with the
+hand-off parasitics, the block's own exceptions but those of the reset
+ports, and no derates. Each of five points has a session of its own: the
+four pairs of the ends of the transition range, with the data pins (or,
+for outputs, the load, 0.0005 or 0.5 pF) and the clock pins taken to
+opposite ends, and a buf_4 on every pin with 0.02 pF on every output. The
+view's slack may lie at most 1 ps above flat slack at any point, and at
+most 20 ps below it (10 ps on a reset pin), and a reset pin must show
+recovery and removal checks in both. The compare also fails where a buf_16
+or a buf_1 would drive a pin beyond the table points. Rows outside these
+bounds fail unless handoff/accepted_gaps.txt lists them with a cause, and
+it lists none.
+
+``make handoff-check-bad`` runs the compare on three sets of views that
+must fail: the router's own models, as the 1.2 hand-off shipped them (296
+rows above flat slack, up to 16.5 ps on the converter hold at ss), the
+timer's model written at the single point of no transition (385 rows, up
+to 374 ps), and the table views with the reset checks left as setup and
+hold (330 reset rows). The results of the release run are in section 8.6.
 
 8.3 Abstract, constraints and GDS
 ---------------------------------
@@ -691,117 +740,51 @@ shift  clk_sys   tt_025C_1v80  1.225 / 1.225  1.309 / 1.309  1.296 / 1.296  0.08
 shift  clk_ring  tt_025C_1v80  0.789 / 0.789  0.816 / 0.816  0.803 / 0.803  0.027 / 0.027  -              0.4
 =====  ========  ============  =============  =============  =============  =============  =============  ========
 
-The table below gives the worst slack of each interface at the test top,
-flat on the block netlist and through the timing view, for 1.2 in R14.
-The seven gaps over 10 ps at ss are those of section 8.2, with the same
-cause, and are listed in handoff/accepted_gaps.txt.
+The 1.2 views were compared with flat timing at a buf_4 alone in R14. Seven
+rows at ss were then 10 to 16 ps optimistic and were accepted with their
+cause (runs/r12_eco2.rst). Those views are replaced by the table views of
+release 1.2.1 (section 8.6).
 
-.. Written by scripts/handoff_compare.py from the hand-off of release 1.2 in run R14; not edited by hand.
+8.6 Views of release 1.2.1
+--------------------------
 
-=====  ============  ===============  ==========  ==========  =========  =========  ===============
-Mode   Corner        Interface        Setup flat  Setup view  Hold flat  Hold view  Largest
-                                      (ns)        (ns)        (ns)       (ns)       gap (ps)
-=====  ============  ===============  ==========  ==========  =========  =========  ===============
-hr     ss_100C_1v60  converter        +5.778      +5.775      +0.227     +0.242     15.0 (accepted)
-hr     ss_100C_1v60  stream_in        +3.794      +3.795      -0.910     -0.912     1.2
-hr     ss_100C_1v60  stream_out       -0.061      -0.064      +3.593     +3.591     2.8
-hr     ss_100C_1v60  ring_in          +14.123     +14.123     -0.329     -0.330     0.6
-hr     ss_100C_1v60  ring_out         +15.067     +15.062     +2.676     +2.677     4.2
-hr     ss_100C_1v60  scan_in          +5.469      +5.466      -1.871     -1.855     15.6 (accepted)
-hr     ss_100C_1v60  scan_out         -           -           -          -          -
-hr     ss_100C_1v60  scan_stream_in   +5.604      +5.604      +0.302     +0.302     0.2
-hr     ss_100C_1v60  scan_stream_out  -           -           -          -          -
-hr     ss_100C_1v60  scan_ring_in     +17.023     +17.024     +1.374     +1.375     1.2
-hr     ss_100C_1v60  scan_ring_out    -           -           -          -          -
-hr     ff_n40C_1v95  converter        +6.295      +6.294      +0.633     +0.639     6.3
-hr     ff_n40C_1v95  stream_in        +6.053      +6.053      -0.411     -0.411     0.4
-hr     ff_n40C_1v95  stream_out       +4.479      +4.479      +1.272     +1.271     0.7
-hr     ff_n40C_1v95  ring_in          +17.430     +17.430     -0.202     -0.202     0.3
-hr     ff_n40C_1v95  ring_out         +17.485     +17.484     +0.944     +0.944     0.8
-hr     ff_n40C_1v95  scan_in          +5.418      +5.417      -0.726     -0.719     6.7
-hr     ff_n40C_1v95  scan_out         -           -           -          -          -
-hr     ff_n40C_1v95  scan_stream_in   +6.096      +6.096      +0.023     +0.023     0.2
-hr     ff_n40C_1v95  scan_stream_out  -           -           -          -          -
-hr     ff_n40C_1v95  scan_ring_in     +18.261     +18.261     +0.405     +0.405     0.1
-hr     ff_n40C_1v95  scan_ring_out    -           -           -          -          -
-hr     tt_025C_1v80  converter        +6.204      +6.203      +0.499     +0.508     8.4
-hr     tt_025C_1v80  stream_in        +5.365      +5.365      -0.569     -0.569     0.1
-hr     tt_025C_1v80  stream_out       +3.167      +3.164      +1.947     +1.947     3.2
-hr     tt_025C_1v80  ring_in          +16.497     +16.498     -0.241     -0.242     0.2
-hr     tt_025C_1v80  ring_out         +16.804     +16.803     +1.445     +1.445     1.4
-hr     tt_025C_1v80  scan_in          +5.484      +5.482      -1.063     -1.055     8.5
-hr     tt_025C_1v80  scan_out         -           -           -          -          -
-hr     tt_025C_1v80  scan_stream_in   +5.954      +5.954      +0.099     +0.099     0.2
-hr     tt_025C_1v80  scan_stream_out  -           -           -          -          -
-hr     tt_025C_1v80  scan_ring_in     +17.900     +17.900     +0.688     +0.688     0.1
-hr     tt_025C_1v80  scan_ring_out    -           -           -          -          -
-lr     ss_100C_1v60  converter        +8.538      +8.548      +0.209     +0.212     10.2 (accepted)
-lr     ss_100C_1v60  stream_in        +3.794      +3.795      -0.910     -0.912     1.2
-lr     ss_100C_1v60  stream_out       -0.061      -0.064      +3.593     +3.591     2.8
-lr     ss_100C_1v60  ring_in          +14.123     +14.123     -0.329     -0.330     0.6
-lr     ss_100C_1v60  ring_out         +15.067     +15.062     +2.676     +2.677     4.2
-lr     ss_100C_1v60  scan_in          +7.785      +7.796      -1.888     -1.885     11.0 (accepted)
-lr     ss_100C_1v60  scan_out         -           -           -          -          -
-lr     ss_100C_1v60  scan_stream_in   +5.604      +5.604      +0.302     +0.302     0.2
-lr     ss_100C_1v60  scan_stream_out  -           -           -          -          -
-lr     ss_100C_1v60  scan_ring_in     +17.023     +17.024     +1.374     +1.375     1.2
-lr     ss_100C_1v60  scan_ring_out    -           -           -          -          -
-lr     ff_n40C_1v95  converter        +9.049      +9.053      +0.622     +0.624     3.6
-lr     ff_n40C_1v95  stream_in        +6.053      +6.053      -0.411     -0.411     0.4
-lr     ff_n40C_1v95  stream_out       +4.479      +4.479      +1.272     +1.271     0.7
-lr     ff_n40C_1v95  ring_in          +17.430     +17.430     -0.202     -0.202     0.3
-lr     ff_n40C_1v95  ring_out         +17.485     +17.484     +0.944     +0.944     0.8
-lr     ff_n40C_1v95  scan_in          +7.728      +7.731      -0.737     -0.735     3.1
-lr     ff_n40C_1v95  scan_out         -           -           -          -          -
-lr     ff_n40C_1v95  scan_stream_in   +6.096      +6.096      +0.023     +0.023     0.2
-lr     ff_n40C_1v95  scan_stream_out  -           -           -          -          -
-lr     ff_n40C_1v95  scan_ring_in     +18.261     +18.261     +0.405     +0.405     0.1
-lr     ff_n40C_1v95  scan_ring_out    -           -           -          -          -
-lr     tt_025C_1v80  converter        +8.961      +8.966      +0.486     +0.488     5.4
-lr     tt_025C_1v80  stream_in        +5.365      +5.365      -0.569     -0.569     0.1
-lr     tt_025C_1v80  stream_out       +3.167      +3.164      +1.947     +1.947     3.2
-lr     tt_025C_1v80  ring_in          +16.497     +16.498     -0.241     -0.242     0.2
-lr     tt_025C_1v80  ring_out         +16.804     +16.803     +1.445     +1.445     1.4
-lr     tt_025C_1v80  scan_in          +7.797      +7.801      -1.077     -1.075     4.6
-lr     tt_025C_1v80  scan_out         -           -           -          -          -
-lr     tt_025C_1v80  scan_stream_in   +5.954      +5.954      +0.099     +0.099     0.2
-lr     tt_025C_1v80  scan_stream_out  -           -           -          -          -
-lr     tt_025C_1v80  scan_ring_in     +17.900     +17.900     +0.688     +0.688     0.1
-lr     tt_025C_1v80  scan_ring_out    -           -           -          -          -
-shift  ss_100C_1v60  converter        +18.183     +18.198     -0.758     -0.754     14.9 (accepted)
-shift  ss_100C_1v60  stream_in        +3.794      +3.795      -0.910     -0.912     1.2
-shift  ss_100C_1v60  stream_out       -0.061      -0.064      +3.593     +3.591     2.8
-shift  ss_100C_1v60  ring_in          +14.123     +14.123     -0.329     -0.330     0.6
-shift  ss_100C_1v60  ring_out         +15.067     +15.062     +2.676     +2.677     4.2
-shift  ss_100C_1v60  scan_in          +19.030     +19.046     -1.856     -1.851     16.0 (accepted)
-shift  ss_100C_1v60  scan_out         +11.748     +11.746     +4.750     +4.765     15.8 (accepted)
-shift  ss_100C_1v60  scan_stream_in   +5.604      +5.604      +0.302     +0.302     0.2
-shift  ss_100C_1v60  scan_stream_out  +0.142      +0.138      +6.072     +6.072     4.3
-shift  ss_100C_1v60  scan_ring_in     +17.023     +17.024     +1.374     +1.375     1.2
-shift  ss_100C_1v60  scan_ring_out    +10.066     +10.057     +8.246     +8.248     9.5
-shift  ff_n40C_1v95  converter        +18.718     +18.723     -0.368     -0.365     5.1
-shift  ff_n40C_1v95  stream_in        +6.053      +6.053      -0.411     -0.411     0.4
-shift  ff_n40C_1v95  stream_out       +4.479      +4.479      +1.272     +1.271     0.7
-shift  ff_n40C_1v95  ring_in          +17.430     +17.430     -0.202     -0.202     0.3
-shift  ff_n40C_1v95  ring_out         +17.485     +17.484     +0.944     +0.944     0.8
-shift  ff_n40C_1v95  scan_in          +18.996     +19.001     -0.727     -0.724     4.6
-shift  ff_n40C_1v95  scan_out         +16.262     +16.265     +1.682     +1.688     5.3
-shift  ff_n40C_1v95  scan_stream_in   +6.096      +6.096      +0.023     +0.023     0.2
-shift  ff_n40C_1v95  scan_stream_out  +4.077      +4.076      +2.124     +2.123     1.1
-shift  ff_n40C_1v95  scan_ring_in     +18.261     +18.261     +0.405     +0.405     0.1
-shift  ff_n40C_1v95  scan_ring_out    +15.744     +15.743     +2.871     +2.871     1.6
-shift  tt_025C_1v80  converter        +18.622     +18.630     -0.498     -0.494     7.9
-shift  tt_025C_1v80  stream_in        +5.365      +5.365      -0.569     -0.569     0.1
-shift  tt_025C_1v80  stream_out       +3.167      +3.164      +1.947     +1.947     3.2
-shift  tt_025C_1v80  ring_in          +16.497     +16.498     -0.241     -0.242     0.2
-shift  tt_025C_1v80  ring_out         +16.804     +16.803     +1.445     +1.445     1.4
-shift  tt_025C_1v80  scan_in          +19.058     +19.065     -1.061     -1.057     7.1
-shift  tt_025C_1v80  scan_out         +14.938     +14.938     +2.572     +2.579     6.8
-shift  tt_025C_1v80  scan_stream_in   +5.954      +5.954      +0.099     +0.099     0.2
-shift  tt_025C_1v80  scan_stream_out  +2.937      +2.935      +3.278     +3.276     1.4
-shift  tt_025C_1v80  scan_ring_in     +17.900     +17.900     +0.688     +0.688     0.1
-shift  tt_025C_1v80  scan_ring_out    +14.108     +14.103     +4.403     +4.403     4.7
-=====  ============  ===============  ==========  ==========  =========  =========  ===============
+Release 1.2.1 gives new views of the 1.2 layout, whose DEF is still
+the R14 DEF, with the table views and reset arcs of section 8.2. They were
+built by ``make handoff`` in the release run R21, in a clean checkout
+beside the lock at commit 9e64e6a, from the layout that the run's
+``make signoff`` had rebuilt to the R14 DEF and signed off as demod_eco2.
+All 19 reads passed (the router
+read every timing view back with 278 pins), and the clock-tree figures
+lay within 0.7 ps of sign-off's. The GDS is a copy of that run's final.gds
+and its read check holds it to the sha256 that sign-off recorded.
+
+The table below sums up ``make handoff-compare`` of R21 for each mode and
+corner: the rows timed on both sides (interfaces times checks times five
+points, and the reset pins against each of their clocks) and how far the
+view lay above (optimistic) and below (pessimistic) flat slack at the
+worst row. Of the 1,320 rows, 180 have no timed path on either side, such
+as the scan outputs outside shift. No row lies outside its bounds and none
+is accepted. The full table is runs/r21_timing_compare.rst.
+
+=====  ============  ==========  ==========  ===========  ======  ==========  ===========
+Mode   Corner        Interface   Most        Most         Reset   Most        Most
+                     rows        optimistic  pessimistic  rows    optimistic  pessimistic
+                                 (ps)        (ps)                 (ps)        (ps)
+=====  ============  ==========  ==========  ===========  ======  ==========  ===========
+hr     ss_100C_1v60  80          +0.5        2.6          40      +0.1        3.0
+hr     ff_n40C_1v95  80          +0.0        2.3          40      +0.8        2.3
+hr     tt_025C_1v80  80          +0.1        2.2          40      +0.6        2.6
+lr     ss_100C_1v60  80          +0.5        2.5          40      +0.1        2.4
+lr     ff_n40C_1v95  80          +0.1        2.3          40      +0.8        2.7
+lr     tt_025C_1v80  80          +0.1        2.2          40      +0.6        2.6
+shift  ss_100C_1v60  110         +0.5        2.5          30      +0.7        2.1
+shift  ff_n40C_1v95  110         +0.0        2.3          30      +0.3        2.3
+shift  tt_025C_1v80  110         +0.1        2.2          30      +0.1        2.1
+=====  ============  ==========  ==========  ===========  ======  ==========  ===========
+
+``make handoff-check-bad`` of R21 failed as it must on each bad case: the
+reads on the changed LEF, SDC and GDS, the tree figure 6 ps off, a row
+2 ps optimistic, and the three sets of bad views of section 8.2.
 
 9 Configuration
 ===============
@@ -841,15 +824,15 @@ Clock root at the die edge      In 1.0 and 1.1, met3 of the clock root lies
                                 layer's spacing of an edge. Revision 1.2
                                 moves them clear (run R14), and its boundary
                                 check passes.
-sample_rst_n in the timing      The views give the reset a setup arc to the
-views                           falling sample clock edge, since the view
-                                writer has no recovery or removal arc
-                                (section 8.2), so the chip must time it as an
-                                asynchronous input.
-Timing views at ss              The converter and scan_in checks of the views
-                                are 10 to 16 ps optimistic at ss against flat
-                                timing with a buf_4 at the pins (run R11,
-                                section 8.2).
+Reset pins in the timing        From release 1.2.1 the views carry recovery
+views                           and removal arcs for the three reset pins
+                                (section 8.2). Before, sample_rst_n had a
+                                setup arc alone.
+Margin of the timing views      The views of 1.2.1 take early output times
+                                2 ps earlier and hold and removal 2 ps larger,
+                                for the lumped pin capacitance (section 8.2).
+                                Without it, a buf_4 row at ss lay 1.5 ps above
+                                flat slack.
 Derates of the timing views     The views are nominal, and the chip applies
                                 the block's 5% (10% on SRAMs) itself.
 Timed clock-switch runs         Timing checks run on every cell, and a

@@ -695,3 +695,32 @@ detailed routing: a body target of 3.45 ns, global-route overflow within
 that of revision 1.2, setup of +1.0 ns at global route and 1 mW of power
 margin at placement. Their settings are kept as layers over those of
 revision 2.0 and are not part of the 2.0 layout that the sign-off builds.
+
+12 Release 1.2.1
+================
+
+Release 1.2.1 hands off revision 1.2 again. Its layout, netlist,
+RTL, testbench, constraints and sign-off are those of 1.2: the DEF is the
+R14 DEF, rebuilt to the byte, and demod_eco2 signs it off. What changes is
+what the chip receives with the block and the tests beside sign-off.
+
+Every check and delay arc of the timing views is a table. The input
+checks are indexed by the data and the clock transition at the pins, the
+clock-to-output arcs by the clock transition and the output load, with
+seven points on each transition axis. The timer writes a model of the
+block at every pair of points, and a script merges the models into one
+view of each mode and corner. A single value cannot serve both ends of
+the range, since the input setup grows with the data transition and
+falls with the clock transition, and hold the other way.
+
+The three reset pins end at asynchronous clears. Each view carries them as
+recovery and removal arcs to the clock edges at which those clears are
+checked in its mode, and has no setup or hold arc for them. The values
+come from the block's constraints with the reset ports' exceptions alone
+dropped, since those exceptions hide the checks.
+
+Five changes that no port of the block shows, four survivors of the 1.2
+mutant draw and the bypassed stream reset synchronizer, are each caught
+by a unit testbench of the module they lie in (testbench notes, section
+6). The integration notes (section 8) give the views, their ranges and
+their comparison with flat timing.

@@ -21,7 +21,11 @@ its record names; its row gives the flow's own figures of trial 18 (commit 6740c
 end of the ECO stage. Trial 18 and R17 built the same 2.0 DEF (sha256
 c9d5031b...). R17 is the release run of commit 6740c0f, with
 --record; its row gives revision 2.0, which failed sign-off, and its record
-the results of 1.0, 1.1 and 1.2.
+the results of 1.0, 1.1 and 1.2. R20 built and compared the 1.2.1 views in
+the working tree, at the commits its record names, on the layout of the
+R21 checkout. R21 is the release run of 1.2.1: its first sign-off ran at
+commit 0a86a74 and its hand-off, second sign-off and CI at 9e64e6a, which
+differ in hand-off, test and make files alone; its row gives revision 1.2.
 The figure given as flop to flop is the worst endpoint once the mux latch
 is set aside. In modes lr and shift that is the m_axis_tready input path,
 and the worst register-to-register setup there is +2.11 and +5.38 ns
@@ -82,4 +86,8 @@ R18   R17       2.0 causes   -1.894 / n/a / n/a   -0.016    n/a              n/a
                              (ECO re-run)         (flow)
 R19   51178de   2.0 closure  +0.82 at global      n/a       n/a              24        n/a       core 6.24 mm2    r19_rev2_closure.rst
                 attempts     route (attempt 3)              tracks
+R20   cffe73b   1.2.1 views  n/a                  n/a       n/a              n/a       n/a       n/a              r20_table_views.rst
+R21   9e64e6a   release      0 / 0 / 0; flop to   +0.063    +4.71 / +0.169   n/a       0         core 6.24 mm2,   r21_release.rst
+                1.2.1        flop as R14 (same                                                   46.0% utilized
+                             DEF)
 ====  ========  ===========  ===================  ========  ===============  ========  ========  ===============  ======================
