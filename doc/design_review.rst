@@ -311,7 +311,7 @@ H-5     medium    One SIGNOFF_FLAGS reaches every level, so a     --release reac
                   release run gives --release to demod_rev2,      demod_eco1 and demod_eco2 alone,    for the three, OPEN for 2.0;
                   whose pending rows then fail the run.           and 2.0's own checks are judged     it exited 2 on 2.0's two
                                                                   against the pending list.           listed own checks, now open
-                                                                                                      by make rev2-own-verdict; a
-                                                                                                      whole run with exit 0 not
-                                                                                                      seen
+                                                                                                      by make rev2-own-verdict;
+                                                                                                      release run R22: the whole
+                                                                                                      target exited 0
 ======  ========  ==============================================  ==================================  ============================

@@ -26,6 +26,8 @@ the working tree, at the commits its record names, on the layout of the
 R21 checkout. R21 is the release run of 1.2.1: its first sign-off ran at
 commit 0a86a74 and its hand-off, second sign-off and CI at 9e64e6a, which
 differ in hand-off, test and make files alone; its row gives revision 1.2.
+R22 repeated the release run of 1.2.1 at commit 2c84037, which restores
+the testbench notes' table that the 1.1 and 2.0 testbench patches use.
 The figure given as flop to flop is the worst endpoint once the mux latch
 is set aside. In modes lr and shift that is the m_axis_tready input path,
 and the worst register-to-register setup there is +2.11 and +5.38 ns
@@ -89,5 +91,8 @@ R19   51178de   2.0 closure  +0.82 at global      n/a       n/a              24 
 R20   cffe73b   1.2.1 views  n/a                  n/a       n/a              n/a       n/a       n/a              r20_table_views.rst
 R21   9e64e6a   release      0 / 0 / 0; flop to   +0.063    +4.71 / +0.169   n/a       0         core 6.24 mm2,   r21_release.rst
                 1.2.1        flop as R14 (same                                                   46.0% utilized
+                             DEF)
+R22   2c84037   release      0 / 0 / 0; flop to   +0.063    +4.71 / +0.169   n/a       0         core 6.24 mm2,   r22_release.rst
+                1.2.1 again  flop as R14 (same                                                   46.0% utilized
                              DEF)
 ====  ========  ===========  ===================  ========  ===============  ========  ========  ===============  ======================
