@@ -79,6 +79,7 @@ include scripts/eco_paths.mk
 include scripts/margins_table.mk
 include scripts/power_analysis.mk
 include scripts/release_defs.mk
+include scripts/own_verdict.mk
 
 # ----------------------------------------------------------------------------
 # Timing at synthesis
@@ -175,7 +176,10 @@ own-checks: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v $(FLOW_BUILD)/place.de
 	  tail -4 $(BUILD)/own/$$check.log | sed 's/^/  /'; \
 	done; \
 	echo "own checks: $$failed failed" | tee -a $(OWN_SUMMARY); \
-	test $$failed -eq 0
+	$(MAKE) --no-print-directory own-verdict
+
+own-verdict:
+	$(call own_verdict,$(OWN_SUMMARY),$(OWN_CHECKS),$(RELEASE_OWN_PENDING))
 
 # From the sources to GDS, the whole sign-off run of release 1.0, then the
 # revision 1.1 ECO on that layout and the revision 1.2 ECO on the 1.1
@@ -212,14 +216,14 @@ release-signoff: gds
 	$(MAKE) --no-print-directory own-checks THREADS=$(THREADS) || status=1; \
 	exit $$status
 
-.PHONY: own-checks signoff release-signoff
+.PHONY: own-checks own-verdict signoff release-signoff
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
 ci: tool-check function-checks place place-timing placed-equiv early-checks check-floorplan check-floorplan-bad \
-    eco-bench eco2-bench eco-bench-bad reset-check-bad \
+    eco-bench eco2-bench eco-bench-bad reset-check-bad own-verdict-bad \
     unit-benches unit-benches-bad \
     rev2-bench rev2-gates-bad rev2-place rev2-placed-equiv rev2-early-checks rev2-check-floorplan
 

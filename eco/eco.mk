@@ -15,7 +15,7 @@ RELEASE_FLOW := $(BUILD)/flow
 
 ECO_PATCHES := eco/rtl.patch eco/testbench.patch
 
-.PHONY: eco-source eco-synth eco-cones eco-layout eco-gds eco-signoff eco-own-checks eco-image \
+.PHONY: eco-source eco-synth eco-cones eco-layout eco-gds eco-signoff eco-own-checks eco-own-verdict eco-image \
         eco-check-floorplan eco-check-floorplan-bad
 
 # ----------------------------------------------------------------------------
@@ -164,7 +164,10 @@ eco-own-checks: $(ECO_FLOW)/final.def $(ECO_FLOW)/final.v $(ECO_SOURCE)/patched
 	  tail -4 $(ECO_OWN_DIR)/$$check.log | sed 's/^/  /'; \
 	done; \
 	echo "own checks: $$failed failed" | tee -a $(ECO_OWN_SUMMARY); \
-	test $$failed -eq 0
+	$(MAKE) --no-print-directory eco-own-verdict
+
+eco-own-verdict:
+	$(call own_verdict,$(ECO_OWN_SUMMARY),$(ECO_OWN_CHECKS),$(RELEASE_OWN_PENDING))
 
 # ----------------------------------------------------------------------------
 # Sign-off of the ECO

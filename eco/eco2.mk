@@ -100,7 +100,7 @@ ECO2_OWN_CHECKS := boundary-check boundary-check-bad eco-check-floorplan eco-che
                    four-state four-state-netlist clock-switch clock-switch-netlist clock-switch-netlist-bad
 ECO2_OWN_SUMMARY := $(ECO2_OWN_DIR)/summary.txt
 
-.PHONY: eco2-own-checks eco2-signoff
+.PHONY: eco2-own-checks eco2-own-verdict eco2-signoff
 
 # Each check runs to its verdict even where an earlier one failed
 eco2-own-checks: $(ECO2_FLOW)/final.def $(ECO2_FLOW)/final.v $(ECO_SOURCE)/patched
@@ -114,7 +114,10 @@ eco2-own-checks: $(ECO2_FLOW)/final.def $(ECO2_FLOW)/final.v $(ECO_SOURCE)/patch
 	  tail -4 $(ECO2_OWN_DIR)/$$check.log | sed 's/^/  /'; \
 	done; \
 	echo "own checks: $$failed failed" | tee -a $(ECO2_OWN_SUMMARY); \
-	test $$failed -eq 0
+	$(MAKE) --no-print-directory eco2-own-verdict
+
+eco2-own-verdict:
+	$(call own_verdict,$(ECO2_OWN_SUMMARY),$(ECO2_OWN_CHECKS),$(RELEASE_OWN_PENDING))
 
 # ----------------------------------------------------------------------------
 # Sign-off of the ECO

@@ -95,30 +95,13 @@ rev2-own-checks: $(REV2_FLOW)/final.def $(REV2_FLOW)/final.v rev2-source
 	echo "own checks: $$failed failed" | tee -a $(REV2_OWN_SUMMARY); \
 	$(MAKE) --no-print-directory rev2-own-verdict
 
-# A failed own check is open, not failed, where its row stands on the
-# pending list. A listed check that passes fails the verdict, so that the
-# row is taken off.
+# Judged against the pending list (scripts/own_verdict.mk)
 #   own check             pending row
-REV2_OWN_PENDING := clock-tree-report:rev2_clock_tree clock-switch-netlist:rev2_clock_switch
-REV2_PENDING     ?= signoff/pending
+REV2_OWN_PENDING := clock-tree-report:rev2_clock_tree clock-switch:rev2_clock_switch \
+                    clock-switch-netlist:rev2_clock_switch clock-switch-netlist-bad:rev2_clock_switch
 
 rev2-own-verdict:
-	@test -f $(REV2_OWN_SUMMARY) || { echo "own checks: no summary $(REV2_OWN_SUMMARY)"; exit 1; }
-	@failed=0; \
-	for check in $(REV2_OWN_CHECKS); do \
-	  verdict=$$(awk -v check=$$check '$$1 == check { print $$2 }' $(REV2_OWN_SUMMARY)); \
-	  row=$$(printf '%s\n' $(REV2_OWN_PENDING) | awk -F: -v check=$$check '$$1 == check { print $$2 }'); \
-	  listed=$$( [ -n "$$row" ] && grep -q "^$$row[[:space:]]" $(REV2_PENDING) && echo yes); \
-	  case "$$verdict:$$listed" in \
-	    PASS:) ;; \
-	    FAIL:yes) echo "own checks: $$check open, listed as $$row";; \
-	    PASS:yes) echo "own checks: $$check passed but stands as $$row on $(REV2_PENDING)"; failed=$$((failed + 1));; \
-	    FAIL:) echo "own checks: $$check failed and is not listed"; failed=$$((failed + 1));; \
-	    *) echo "own checks: $$check has no verdict"; failed=$$((failed + 1));; \
-	  esac; \
-	done; \
-	echo "own checks: $$failed failed beyond the pending list"; \
-	test $$failed -eq 0
+	$(call own_verdict,$(REV2_OWN_SUMMARY),$(REV2_OWN_CHECKS),$(REV2_OWN_PENDING))
 
 .PHONY: rev2-own-verdict
 

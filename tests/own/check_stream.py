@@ -47,11 +47,17 @@ class Segment:
         self.words = []
 
 
+# A word of a new leg belongs after the restart that the leg start raises,
+# so the words logged between a leg start and the next restart go to the
+# front of the segment that restart opens
 def read_log(path):
     lanes = seed = style = None
     segments = []
     beats = []
     problems = []
+    new_leg = False
+    waiting = []
+    moved = 0
     with open(path) as log:
         for number, line in enumerate(log, 1):
             fields = line.split()
@@ -63,6 +69,12 @@ def read_log(path):
             elif kind == "R":
                 rate, k, g, d, n = (int(value) for value in fields[1:6])
                 segments.append(Segment(rate, model.Config(k=k, g=g, d=d, n=n), number))
+                segments[-1].words.extend(waiting)
+                moved += len(waiting)
+                new_leg = False
+                waiting = []
+            elif kind == "L":
+                new_leg = True
             elif kind == "C":
                 loaded = tuple(int(value) for value in fields[1:5])
                 config = segments[-1].config
@@ -70,13 +82,18 @@ def read_log(path):
                     problems.append(f"line {number}: the design loaded K, G, D, N = {loaded}, "
                                     f"the registers hold {(config.k, config.g, config.d, config.n)}")
             elif kind == "W":
-                if not segments:
+                word = (int(fields[1]), fields[2] == "1")
+                if new_leg:
+                    waiting.append(word)
+                elif not segments:
                     problems.append(f"line {number}: a word was taken before the first restart")
-                    continue
-                segments[-1].words.append((int(fields[1]), fields[2] == "1"))
+                else:
+                    segments[-1].words.append(word)
             elif kind == "B":
                 beats.append((int(fields[1], 16), int(fields[2], 16), int(fields[3]), number))
-    return lanes, seed, style, segments, beats, problems
+    if waiting:
+        problems.append(f"{len(waiting)} words of a new leg with no restart after them")
+    return lanes, seed, style, segments, beats, problems, moved
 
 
 def expected_beats(lanes, seed, style, segments):
@@ -109,7 +126,7 @@ def main():
     parser.add_argument("log")
     arguments = parser.parse_args()
 
-    lanes, seed, style, segments, received, problems = read_log(arguments.log)
+    lanes, seed, style, segments, received, problems, moved = read_log(arguments.log)
     if lanes is None or not segments:
         print(f"{arguments.log}: no data line or no restart")
         print("MODEL FAIL")
@@ -133,8 +150,8 @@ def main():
             break
 
     words = sum(len(segment.words) for segment in segments)
-    print(f"{arguments.log}: {len(segments)} segments, {words} words taken, "
-          f"{len(expected)} beats expected, {len(received)} received")
+    print(f"{arguments.log}: {len(segments)} segments, {words} words taken ({moved} of a new leg "
+          f"before its restart), {len(expected)} beats expected, {len(received)} received")
     for problem in problems:
         print(f"ERROR {problem}")
     print("MODEL PASS" if not problems else "MODEL FAIL")

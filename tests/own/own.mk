@@ -68,7 +68,7 @@ define own_traffic
 	  if $(own_passed); then verdict=PASS; else verdict=FAIL; failed=$$((failed + 1)); fi; \
 	  if [ $$model -eq 0 ]; then against=PASS; else against=FAIL; failed=$$((failed + 1)); fi; \
 	  echo "$(4) seed $$seed: simulation $$verdict, model $$against, $$seconds s"; \
-	  grep -h '^RUN .*restarts' $$log | sed 's/^/  /'; \
+	  grep -h '^RUN .*\(restarts\|new leg words\)' $$log | sed 's/^/  /'; \
 	  grep -h '^ERROR' $$log $$run/model.log | head -10 | sed 's/^/  /'; \
 	done; \
 	test $$failed -eq 0
@@ -111,6 +111,7 @@ timed_ff := fast min
 # Rise and fall through the mux differ by up to 0.04 ns at ss in R05, so
 # a phase without a leg start may exceed the half period of clk_lr by 0.2 ns
 TIMED_MARGIN   ?= 0.2
+TIMED_CROSSINGS ?= constraints/crossings.toml
 
 TIMED_RUNS = $(foreach corner,$(TIMED_CORNERS),$(foreach seed,$(TIMED_SEEDS),$(TIMED_DIR)/$(corner)/seed$(seed)/verdict))
 
@@ -132,7 +133,7 @@ define timed_prepare
 	@test -f $(TIMED_REPORT) || { echo "no clock-tree report $(TIMED_REPORT)"; exit 1; }
 	@mkdir -p $(1)
 	@python3 tests/own/netlist_probes.py $(2) --output $(1)/probes.svh --clock-report $(TIMED_REPORT)
-	@python3 tests/own/timing_checks.py $(2) --crossings constraints/crossings.toml --output $(1)/excused.txt
+	@python3 tests/own/timing_checks.py $(2) --crossings $(TIMED_CROSSINGS) --output $(1)/excused.txt
 	$(call own_list,$(1)/files.f,$(1)/probes.svh $(2),tests/own/traffic.f)
 endef
 

@@ -314,11 +314,21 @@ module traffic_tb #(
   bit      start_seen  = 0;
   int      start_edges = 0;
 
+  // A new leg's words, from its first edge until its restart ends
+  realtime leg_start_time    = 0;
+  bit      new_leg           = 0;
+  bit      leg_word_taken    = 0;
+  int      starts_with_words = 0;
+
   always @(leg_start_toggle) begin
     if (watch_mux) begin
       leg_starts++;
       start_seen = 1;
       start_edges = 0;
+      leg_start_time = $realtime;
+      new_leg = 1;
+      leg_word_taken = 0;
+      $fdisplay(log_file, "L %0.3f", $realtime);
     end
   end
 
@@ -337,6 +347,7 @@ module traffic_tb #(
 
   always @(negedge busy) begin
     busy_fall = $realtime;
+    new_leg = 0;
   end
 
   // ==========================================================================
@@ -366,6 +377,7 @@ module traffic_tb #(
   bit          offered_start;
   longint      port_word   = -1;
   bit          port_start;
+  bit          port_new_leg;
   logic [4:0]  busy_history;
   logic        port_busy;
 
@@ -421,11 +433,12 @@ module traffic_tb #(
   always @(posedge clk_sample) begin
     port_word <= offered_word;
     port_start <= offered_start;
+    port_new_leg <= new_leg;
   end
 
-  // Hold passes four retiming registers before the port register, so the
-  // word at an edge is judged by the restart state four cycles earlier. The
-  // sample reset sets those registers at once, as it sets busy.
+  // Hold passes four retiming registers before the port register, so a
+  // word outside a new leg is judged by the restart state four cycles before
+  // its edge. The sample reset sets those registers at once, as it sets busy.
   always @(posedge clk_sample or negedge sample_rst_n) begin
     if (!sample_rst_n)
       busy_history <= '1;
@@ -442,11 +455,21 @@ module traffic_tb #(
   int      restarts    = 0;
   realtime start_taken = 0;
 
-  // Words taken, restarts and trace starts
+  // Words taken, restarts and trace starts. No word presented from the
+  // first edge of a new leg until its restart ends may be taken. A leg start
+  // whose words are taken is listed once here and fails the run at the
+  // summary, so that the run goes on and counts every such leg start.
   always @(negedge clk_sample) begin
     bit taken;
     taken = port_valid === 1'b1 && port_hold === 1'b0;
-    if (watch_mux && taken != (port_word >= 0 && port_busy === 1'b0))
+    if (watch_mux && taken && port_new_leg) begin
+      if (!leg_word_taken) begin
+        $display("LEG %0.3f ns: word %0d taken %0.3f ns after its leg started, before the restart ended",
+                 $realtime, port_word, $realtime - leg_start_time);
+        starts_with_words++;
+        leg_word_taken = 1;
+      end
+    end else if (watch_mux && taken != (port_word >= 0 && port_busy === 1'b0 && !port_new_leg))
       report($sformatf("word %0d %s, restart %s four cycles before its edge", port_word,
                        taken ? "taken" : "not taken", port_busy ? "running" : "not running"));
     if (taken && port_word >= 0)
@@ -871,6 +894,10 @@ module traffic_tb #(
 `else
     $display("PHASES seed %0d: mux high %0.3f low %0.3f ns", seed, shortest_high, shortest_low);
 `endif
+    summary = $sformatf("new leg words taken at %0d of %0d leg starts", starts_with_words, leg_starts);
+    $display("RUN %s seed %0d: %s", test, seed, summary);
+    if (starts_with_words > 0)
+      report(summary);
     if (errors == 0)
       $display("OWN PASS");
     else
