@@ -66,11 +66,13 @@ include flow/flow.mk
 include tb/bench.mk
 include tools/simulate.mk
 include tests/own/own.mk
+include tests/own/reset_phase.mk
 include tests/units/units.mk
 include scripts/clock_tree.mk
 include eco/eco.mk
 include eco/bench.mk
 include eco/eco2.mk
+include eco/eco3.mk
 include eco/rev2.mk
 include flow/rev2.mk
 include scripts/image.mk
@@ -182,16 +184,17 @@ own-verdict:
 	$(call own_verdict,$(OWN_SUMMARY),$(OWN_CHECKS),$(RELEASE_OWN_PENDING))
 
 # From the sources to GDS, the whole sign-off run of release 1.0, then the
-# revision 1.1 ECO on that layout and the revision 1.2 ECO on the 1.1
-# layout, each with its own sign-off run and the own checks on its layout,
-# and the check that the three rebuilt to the signed-off DEFs. Beside that
+# revision 1.1 ECO on that layout, the revision 1.2 ECO on the 1.1 layout
+# and the revision 1.3 ECO on the 1.2 layout, each with its own sign-off run
+# and the own checks on its layout, and the check that they rebuilt to the
+# signed-off DEFs. Beside that
 # chain, from the start, the revision 2.0 layout, which shares only the
 # run-time views with it, with its sign-off run and own checks; its output
 # is kept in SIGNOFF_DIR/rev2-signoff.log and shown at the end. Each layout
 # keeps its own thread count. Every part runs whatever the verdict of the
 # one before, and the target fails if any failed. SIGNOFF_FLAGS=--record
-# writes runs/signoff.csv. SIGNOFF_FLAGS=--release reaches the three
-# released levels alone, since revision 2.0's target drops it.
+# writes runs/signoff.csv. SIGNOFF_FLAGS=--release reaches the released
+# levels alone, since revision 2.0's target drops it.
 signoff: $(SRAM_VIEWS) $(CELL_VIEW)
 	@mkdir -p $(SIGNOFF_DIR)
 	@$(MAKE) --no-print-directory rev2-signoff THREADS=$(THREADS) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" \
@@ -202,6 +205,7 @@ signoff: $(SRAM_VIEWS) $(CELL_VIEW)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/demod || status=1; \
 	$(MAKE) --no-print-directory eco-signoff THREADS=$(THREADS) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" || status=1; \
 	$(MAKE) --no-print-directory eco2-signoff THREADS=$(THREADS) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" || status=1; \
+	$(MAKE) --no-print-directory eco3-signoff THREADS=$(THREADS) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" || status=1; \
 	$(MAKE) --no-print-directory release-defs-check || status=1; \
 	rev2_status=0; wait $$rev2 || rev2_status=1; \
 	cat $(SIGNOFF_DIR)/rev2-signoff.log; \
@@ -223,7 +227,7 @@ release-signoff: gds
 # ----------------------------------------------------------------------------
 
 ci: tool-check function-checks place place-timing placed-equiv early-checks check-floorplan check-floorplan-bad \
-    eco-bench eco2-bench eco-bench-bad reset-check-bad own-verdict-bad \
+    eco-bench eco2-bench eco-bench-bad reset-check-bad eco3-bench eco3-bench-bad own-verdict-bad \
     unit-benches unit-benches-bad \
     rev2-bench rev2-gates-bad rev2-place rev2-placed-equiv rev2-early-checks rev2-check-floorplan
 

@@ -41,6 +41,15 @@ every figure of these notes holds for it to the digits given: hold at ff
 +0.063 ns, the sample tree's arrivals within 0.02 ps of 1.1's, IR drop
 0.64%. Section 8.5 gives the views of 1.2.
 
+Revision 1.3 is the 1.2 layout with a functional ECO. The converter port
+is held from a new leg's first edge, so no word of the new leg reaches the
+trace that was open before a switch, and a sample reset turns the running
+leg off at a falling edge of its clock, so the mux output cuts no runt
+(Afognak-DEMOD specification, section 13). Its pins, outline and macros
+are those of 1.2. Six scan flops join chain 0, which grows to 1,280
+flops. Its sign-off run is R23, and section 10 lists what changed at the
+ports. No hand-off views of 1.3 have been built.
+
 1 Pin map
 =========
 
@@ -137,7 +146,11 @@ with the block's own case analysis.
 
 The mux output's high and low phases stay at or above 5.5 ns at both
 corners. The timed figures are in section 7, and section 2.3 gives the
-clock-switch simulation on the routed netlist with routed delays.
+clock-switch simulation on the routed netlist with routed delays. From
+revision 1.3 a sample reset clears only the first stage of each leg
+synchronizer at once, and the running leg turns off at the second falling
+edge of its clock after the assertion, so the phases keep their length
+at any phase of the assertion (section 3).
 
 2.3 Range change
 ----------------
@@ -153,10 +166,11 @@ which is asynchronous and may come at any time. It runs as follows:
    off. The mux output stays low through the hand-over. A pulse on
    ``rate_sel`` shorter than a switch leaves at most one switch pending.
 3. Every start of a leg causes a restart. The restart stops taking
-   converter words, closes an open trace on the stream with a cut beat
-   (``m_axis_tuser[2]``), loads the K, G and D registers of the new rate and
-   clears the history. STATUS.BUSY reads 1 until it ends, and STATUS.RATE
-   and ``m_axis_tuser[3]`` give the running rate.
+   converter words from the new leg's first edge, closes an open trace on
+   the stream with a cut beat (``m_axis_tuser[2]``), loads the K, G and D
+   registers of the new rate and clears the history. STATUS.BUSY reads 1
+   until it ends, and STATUS.RATE and ``m_axis_tuser[3]`` give the running
+   rate.
 4. Output resumes with a beat carrying FIRST and SEED at the first trace
    start on a sample n >= D + G after the restart.
 
@@ -183,18 +197,32 @@ ff      5.547       5.563       5.563       5.547       19 to 21      31 to 39
 The shortest phases are those of the steady clk_hr. No switch made a
 shorter one. The far register's low phase at ss is measured, not judged.
 
+The test also judges every word taken at the port. No word presented
+from a new leg's first edge until its restart ends may be taken, and the
+reference model places the words of a new leg after the restart, so the
+trace open before the switch must end with its held bin dropped and one
+cut beat. Releases 1.0 to 1.2 take such words at 173 of 271 leg starts
+over seeds 1 to 8 and fail the test; revision 1.3 takes none (run R23).
+The bench of revision 1.3 checks the same rule at four switches with a
+bin held and the next bin two samples short, with and without a trace
+start on the new leg's first word (demod testbench, section 3.7).
+
 3 Resets
 ========
 
 The three resets are asynchronous and low active, one per functional
 domain. Each is released through a two-flop synchronizer in its domain, so
-the chip needs no reset order and no clock during assertion. The table below
+the chip needs no reset order. The registers need no clock during
+assertion, but the running mux leg turns off only at the second falling
+edge of its own clock after sample_rst_n falls, so that clock must run
+then. The table below
 gives the effect of each reset alone at the ports.
 
 =============  ========  =====================================================
 Reset          Domain    Effect of this reset alone at the ports
 =============  ========  =====================================================
-sample_rst_n   sample    The sample clock stops and the converter input is
+sample_rst_n   sample    The sample clock stops at the second falling edge of
+                         the running leg's clock, and the converter input is
                          ignored until the restart that follows release ends.
                          An open trace on the stream is closed with a cut
                          beat. A beat presented on m_axis stays presented
@@ -208,7 +236,8 @@ ring_rst_n     clk_ring  Every register returns to its reset value and
 =============  ========  =====================================================
 
 At power-up the three may be released in any order. The sample clock runs
-only while ``sample_rst_n`` is high and a converter clock toggles. After
+only while a converter clock toggles, and stops within two falling edges
+of the running leg's clock after ``sample_rst_n`` falls. After
 ``ring_rst_n`` rises, the first ring word accepted is the one presented at
 the third rising edge of clk_ring. After ``sys_rst_n`` rises, the stream
 can present a beat from the third rising edge of clk_sys. In scan mode each
@@ -844,6 +873,31 @@ Timed clock-switch runs         Timing checks run on every cell, and a
 Mutant of the shift enable      A mutant on the shift enable gate survives the
 gate                            RTL testbench and is caught on the netlist by
                                 scan-capture-bad.
+Edges after a sample reset      From revision 1.3 the mux output gives up to
+                                two whole cycles after sample_rst_n falls. The
+                                timed reset sweep of run R23 found setup
+                                violations there at the start-toggle readers
+                                (the restart control and the port registers)
+                                and at ramp_start[0], which the reset clears,
+                                and at ff in mode hr also at the SRAMs, at
+                                ref_tracker's previous_high registers and at
+                                six clock-gate latches of u_gauge_diff and
+                                u_ref_tracker, in the datapath whose contents
+                                the restart after release discards; none at
+                                the mux or the FIFO write pointer and count.
+                                What a gated clock gives after such a latch
+                                violation, and a pointer step whose reset
+                                reaches the pointer with one of those edges,
+                                were not examined.
+Leg state at power-up           From revision 1.3 u_sync_second and u_on of
+                                each leg are cleared by scan_mode alone, so
+                                after power-up with scan_mode 0 they hold their
+                                value until two falling edges of their clock
+                                have passed under sample_rst_n.
+APPLY words                     The restart of an APPLY still takes the words
+                                of its first four cycles, up to the seventh
+                                or eighth sample edge after the CONTROL write
+                                (interface specification, section 7).
 ==============================  ===============================================
 
 

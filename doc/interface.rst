@@ -57,11 +57,13 @@ has the effects below.
 =============  ===============================================================
 Reset          Effect of this reset alone
 =============  ===============================================================
-sample_rst_n   The sample clock stops and the datapath is reset. The stream
-               side discards the FIFO contents and, if a trace is open on the
-               stream, presents a cut beat (section 6.4). The beat presented
-               on m_axis when the reset asserts stays presented until it is
-               accepted. After release a restart follows (section 7).
+sample_rst_n   The datapath is reset, and the sample clock stops at the
+               second falling edge of the running leg's clock (section 3).
+               The stream side discards the FIFO contents and, if a trace is
+               open on the stream, presents a cut beat (section 6.4). The
+               beat presented on m_axis when the reset asserts stays
+               presented until it is accepted. After release a restart
+               follows (section 7).
 sys_rst_n      m_axis_tvalid goes low at once and the beat held on the
                stream is lost. The FIFO is emptied on both sides. The sample
                side drops bins until both sides are ready again and then
@@ -100,10 +102,13 @@ at the mux output is at least 5.5 ns long. Both clk_hr and clk_lr must run
 while a switch may take place, because the request is synchronized on
 clk_hr and each leg turns on and off on its own clock.
 
-While ``sample_rst_n`` is asserted both functional legs are off. After its
-release the leg that the synchronized request names starts. Every start of
-a leg, including the start that ends a ``rate_sel`` pulse too short to
-complete a switch, causes a restart (section 7).
+When ``sample_rst_n`` asserts, the running leg turns off at the second
+falling edge of its own clock, so the mux output can carry two more whole
+cycles and every phase keeps its length. The leg's clock must run for it
+to turn off. While the reset stays asserted both functional legs are off.
+After its release the leg that the synchronized request names starts.
+Every start of a leg, including the start that ends a ``rate_sel`` pulse
+too short to complete a switch, causes a restart (section 7).
 
 The running leg selects which set of K, G and D registers a restart loads
 (section 8) and is reported in STATUS.RATE and in ``m_axis_tuser[3]``.
@@ -315,6 +320,14 @@ ignored and STATUS.BUSY is 1. A restart
 6. takes converter words again. The first valid word after this holds
    sample 0.
 
+At the start of a leg the converter input is ignored from the new leg's
+first rising edge, so every word of the new leg waits for the restart to
+end. An APPLY's restart stops taking words later: a word presented up to
+the seventh rising edge of the sample clock after the clk_ring edge that
+takes the CONTROL write is still taken, and up to the eighth where the
+APPLY flag meets its synchronizer's setup window. Such words count in the
+epoch before the restart.
+
 An event during a restart starts it again from step 1. Output resumes at
 the first trace start on a sample n >= D + G.
 
@@ -371,9 +384,11 @@ Addr    Name         R/W  Reset    Content
 ======  ===========  ===  =======  ==============================================
 
 Revision 1.0 read ID as 0xD301 and wrapped DROPPED modulo 65,536.
-Revisions 1.2 and 2.0 keep the function, ports and registers of revision
-1.1 and read ID as 0xD302 (Afognak-DEMOD specification, sections 10 and
-11).
+Revisions 1.2, 1.3 and 2.0 keep the ports and registers of revision 1.1
+and read ID as 0xD302 (Afognak-DEMOD specification, sections 10, 11 and
+13). Revisions 1.0 to 1.2 and 2.0 take the words of a new leg's first
+five edges into the epoch before the restart, and turn the running leg
+off at once at a sample reset.
 
 STATUS and DROPPED are synchronized from the other domains. They may lag
 the datapath by a few clk_ring cycles, and DROPPED may read any value in

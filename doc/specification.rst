@@ -113,7 +113,8 @@ Each region is reset by a register that sits in it (section 3.4).
 ======  =========================================================  ==============
 Region  Registers                                                  Reset register
 ======  =========================================================  ==============
-port    port_valid, port_start, port_hold, port_data               u_input_reset
+port    port_valid, port_start, port_hold, port_data,              u_input_reset
+        port_toggle_seen, port_start_hold
 ramp0   ramp_*[0], hold_retime[0]                                  u_ramp0_reset
 ramp1   ramp_*[1], hold_retime[1], sample_count, start_threshold   u_ramp1_reset
 ramp2   ramp_*[2], hold_retime[2], restart_retime[2],              u_ramp2_reset
@@ -138,13 +139,24 @@ D + G    threshold_retime[3], threshold_retime[2],               trace start fil
 
 Hold reaches port_hold five cycles after it leaves the body, so a word is
 taken only if hold was 0 four cycles before the cycle in which the word
-is presented. The port therefore still takes the words of the first four
-cycles of a restart. They leave the input stage within nine cycles, long
-before the restart's wait of 128 cycles ends. They also come before
-STATUS.BUSY can read 1. BUSY crosses a two-register synchronizer on
-clk_ring and reads 1 no sooner than 80 ns after the restart begins, which
-at clk_lr is the end of its fifth cycle, so no word presented after BUSY
-reads 1 is taken.
+is presented. A leg start is therefore seen in the port region itself.
+port_toggle_seen takes the two start toggles of the clock mux at every
+edge, and a toggle that differs from it marks the new leg's first edge.
+From that edge port_hold is set, and port_start_hold carries the mark
+through the next four edges, until the hold of the restart arrives. The
+toggles come from the mux, not from a register of the sample domain, so
+the latency regions stay as they are, and the first word of a new leg is
+never taken.
+
+The restart of an APPLY starts in the body, so the port still takes the
+words of its first four cycles. With the two-register synchronizer of the
+APPLY flag and the edge that starts the sequence, the last word taken is
+the one presented at the seventh sample edge after the clk_ring edge that
+takes the CONTROL write, or the eighth where the flag meets the
+synchronizer's setup window (Afognak-DEMOD interface specification,
+section 7). These words belong to the epoch before the restart and leave
+the input stage within nine cycles, long before the restart's wait of 128
+cycles ends.
 
 Restart reaches sample_count two cycles after it leaves the body and hold
 reaches the port five cycles after. After a restart pulse in cycle t the
@@ -190,6 +202,15 @@ and MUX cells would cut each low phase to about 5.1 ns through unequal
 rise and fall, while the NAND stage costs about 0.24 ns and keeps both
 phases above 5.5 ns. Every start of a leg toggles a flag that the sample
 domain reads at its first edge and turns into a restart.
+
+The sample reset clears only the first stage of each leg synchronizer at
+once. The second stage and the leg state follow at the next two falling
+edges of the leg's clock, so leg_on, and with it the latch input, changes
+only at a falling edge and never late in the low phase, where a change
+would cut a runt from the output gate. The running leg thus stops at the
+second falling edge after the assertion. scan_mode still clears the whole
+leg at once through u_test_reset, since test mode is set while the clocks
+are stopped.
 
 3.3 Timing modes
 ----------------
@@ -507,6 +528,12 @@ ring and sample resets are released (Afognak-DEMOD integration notes,
 section 3). The build still makes the release 1.0 and revision 1.1
 layouts byte for byte.
 
+Revision 1.3 is a functional ECO on the revision 1.2 layout, described in
+section 13. It holds the converter port from a new leg's first edge and
+turns a leg off at a sample reset only at a falling edge of its clock.
+ID still reads 0xD302. The build still makes the 1.0, 1.1 and 1.2 layouts
+byte for byte.
+
 9 Revision 1.1 ECO
 ==================
 
@@ -724,3 +751,48 @@ mutant draw and the bypassed stream reset synchronizer, are each caught
 by a unit testbench of the module they lie in (testbench notes, section
 6). The integration notes (section 8) give the views, their ranges and
 their comparison with flat timing.
+
+13 Revision 1.3 ECO
+===================
+
+Revision 1.3 mends two faults of revision 1.2. At a leg start the port
+took the words of the new leg's first five edges into the trace that was
+open before the switch, since hold reaches the port five cycles after it
+leaves the body. A sample reset that fell late in the low phase of the
+running clock cleared the leg state within the enable latch's D-to-Q time
+before a rising edge, and the output gate cut a high phase of 0.08 to
+0.4 ns. Section 2.5 gives the port hold of a leg start and section 3.2 the
+leg reset.
+
+The RTL and testbench changes are patches applied to a copy of the
+sources after those of revision 1.1. The edit of the 1.2 netlist is
+written by hand, since it adds registers, and is proved equal to the
+revision 1.3 RTL at sign-off. It adds six port registers, five gates and
+the inverter u_test_reset, moves the reset pins of u_sync_second and u_on
+in both legs to it, and takes port_hold's D from the new OR gate. The six
+registers are scan flops on port_hold's clock leaf (clock_port_leaf_3) and
+scan enable, and join its chain between u_input_reset and port_hold, so
+chain 0 grows to 1,280 flops.
+
+=====================  =====================================================
+Cells                  Place
+=====================  =====================================================
+port registers and     filler sites west of the SRAM R0 and just north of
+their gates            port_hold (x = 10 to 26 um, y = 236 to 256 um), since
+                       the port registers fill every row from x = 10 to
+                       210 um around it
+u_test_reset           beside u_leg_reset
+=====================  =====================================================
+
+The edit runs as that of revision 1.1 (section 9), with the clearance
+bands of revision 1.2 (section 10) in place while it routes, so that no
+new wire comes near the die edge. The bands are taken out while antenna
+misses are cured, because the router cures nothing while their markers
+stand, and for good at the end. New cells take filler sites near their
+place before empty sites, which in the 1.2 layout lie at row ends beside
+macros and under supply wires. The bounds of the ECO follow from the plan:
+12 new cells and 22 nets whose pins change. Repair may buffer each of
+those nets once, so at most 34 cells are added and 44 nets rerouted, no
+start cell may move, change size or go, and the six new registers are the
+only change to the clock tree.
+

@@ -11,7 +11,7 @@ MAGICK     ?= magick
 
 IMAGE_LAYOUT  ?=
 README_IMAGE  := doc/images/final.png
-README_LAYOUT ?= $(ECO2_FLOW)
+README_LAYOUT ?= $(ECO3_FLOW)
 README_COLORS ?= 256
 
 # Cells are drawn only where a row (2.72 um) spans at least one pixel

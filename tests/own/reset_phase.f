@@ -1,0 +1,1 @@
+tests/own/reset_phase_tb.sv
