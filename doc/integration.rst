@@ -169,8 +169,8 @@ which is asynchronous and may come at any time. It runs as follows:
    converter words from the new leg's first edge, closes an open trace on
    the stream with a cut beat (``m_axis_tuser[2]``), loads the K, G and D
    registers of the new rate and clears the history. STATUS.BUSY reads 1
-   until it ends, and STATUS.RATE and ``m_axis_tuser[3]`` give the running
-   rate.
+   until it ends. STATUS.RATE and ``m_axis_tuser[3]`` give the rate of the
+   loaded configuration, which changes to the new rate as the restart ends.
 4. Output resumes with a beat carrying FIRST and SEED at the first trace
    start on a sample n >= D + G after the restart.
 
@@ -229,7 +229,9 @@ sample_rst_n   sample    The sample clock stops at the second falling edge of
                          until it is accepted.
 sys_rst_n      clk_sys   m_axis_tvalid falls at once and the held beat is
                          lost. The sample side drops bins until both sides
-                         are ready and then writes from the next trace start.
+                         are ready and then writes from the first trace
+                         whose bin 0 reaches the FIFO after both sides are
+                         ready.
 ring_rst_n     clk_ring  Every register returns to its reset value and
                          ring_out_valid is 0. The datapath keeps its running
                          configuration until its next restart.

@@ -60,14 +60,17 @@ Reset          Effect of this reset alone
 sample_rst_n   The datapath is reset, and the sample clock stops at the
                second falling edge of the running leg's clock (section 3).
                The stream side discards the FIFO contents and, if a trace is
-               open on the stream, presents a cut beat (section 6.4). The
-               beat presented on m_axis when the reset asserts stays
-               presented until it is accepted. After release a restart
-               follows (section 7).
+               open on the stream, presents a cut beat (section 6.4). For up
+               to three rising edges of clk_sys after the assertion the
+               stream side may still load beats from the FIFO. The beat
+               presented on m_axis when the reset asserts stays presented
+               until it is accepted. After release a restart follows
+               (section 7).
 sys_rst_n      m_axis_tvalid goes low at once and the beat held on the
                stream is lost. The FIFO is emptied on both sides. The sample
                side drops bins until both sides are ready again and then
-               writes from the next trace start.
+               writes from the first trace whose bin 0 reaches the FIFO
+               after both sides are ready.
 ring_rst_n     Every register returns to its reset value. Ring words are
                neither accepted nor forwarded (ring_out_valid is 0). The
                datapath keeps its running configuration and takes the
@@ -111,7 +114,8 @@ Every start of a leg, including the start that ends a ``rate_sel`` pulse
 too short to complete a switch, causes a restart (section 7).
 
 The running leg selects which set of K, G and D registers a restart loads
-(section 8) and is reported in STATUS.RATE and in ``m_axis_tuser[3]``.
+(section 8). STATUS.RATE and ``m_axis_tuser[3]`` report the rate of the
+loaded configuration, which changes as the restart after a switch ends.
 
 4 Converter input
 =================
@@ -250,7 +254,7 @@ tdata[63:32]    32          A(t, b), unsigned, 0 in a cut beat
 tuser[0]        1           FIRST: bin 0 of its trace
 tuser[1]        1           SEED: Phi was seeded (section 5.4)
 tuser[2]        1           CUT: a cut beat
-tuser[3]        1           RATE: the running leg, 0 for clk_hr, 1 for clk_lr
+tuser[3]        1           RATE: the loaded rate, 0 for clk_hr, 1 for clk_lr
 tlast           1           last beat of the trace
 ==============  ==========  ===================================================
 
@@ -274,9 +278,10 @@ A trace is *open* on the stream from its FIRST beat until its tlast beat.
 6.3 Overflow
 ------------
 
-The stream FIFO has 16 entries. One entry is kept in reserve. A bin's
-beat is written only if at least two entries are free as seen by the
-sample side. When a bin cannot be written:
+The stream FIFO has 16 entries besides the output register that presents
+the beat on m_axis. One entry is kept in reserve. A bin's beat is written
+only if at least two entries are free as seen by the sample side. When a
+bin cannot be written:
 
 * if its trace is open, a cut beat is written into the reserve entry and
   closes the trace,
@@ -285,15 +290,18 @@ sample side. When a bin cannot be written:
 
 DROPPED starts from 0 at sample reset and holds at 0xFFFF once it gets
 there, until the next sample reset. A reading of 0xFFFF therefore means
-that 65,535 or more bins were dropped.
+that 65,535 or more bins were dropped. Bins dropped while the FIFO is not
+ready (section 2) are not counted, and neither is a held bin that a
+restart drops.
 
 6.4 Cut beats
 -------------
 
-A cut beat has tdata = 0, CUT = 1, FIRST = 0, SEED = 0, the running RATE and
+A cut beat has tdata = 0, CUT = 1, FIRST = 0, SEED = 0, the loaded RATE and
 tlast = 1. It is written when overflow cuts an open trace, at a restart
 that finds a trace open (the held bin is dropped), and by the stream side
-after a sample reset if its last presented beat had no tlast.
+after a sample reset if its last presented beat had no tlast. A cut beat
+of the stream side carries the RATE of the beat before it.
 
 6.5 Throughput
 --------------
@@ -311,11 +319,11 @@ every APPLY (section 8.3). During a restart the converter input is
 ignored and STATUS.BUSY is 1. A restart
 
 1. stops taking converter words,
-2. fetches the register values over the configuration transfer and loads
-   the set for the running leg,
+2. fetches the register values over the configuration transfer,
 3. waits 128 sample-clock cycles so that no earlier sample is still in
    the datapath,
-4. drops any held bin and, if a trace is open, writes a cut beat,
+4. loads the set for the running leg, drops any held bin and, if a trace
+   is open, writes a cut beat,
 5. sets the seed count to 0, and
 6. takes converter words again. The first valid word after this holds
    sample 0.
@@ -363,6 +371,8 @@ unmapped or read-only address is ignored. Both are still marked DONE.
 ----------------
 
 The registers are 16 bits wide. Reset values are given in hexadecimal.
+Unlisted bits read 0 and ignore writes, and writing APPLY = 0 has no
+effect.
 
 ======  ===========  ===  =======  ==============================================
 Addr    Name         R/W  Reset    Content
@@ -370,7 +380,9 @@ Addr    Name         R/W  Reset    Content
 0x00    ID           R    0xD302   block identifier, revision 1.1 and later
 0x01    CONTROL      R/W  0x0000   bit 0 APPLY: write 1 to request a restart,
                                    reads 1 until the restart fetches the values
-0x02    STATUS       R    0x0000   bit 0 RATE, bit 1 BUSY (restart in progress),
+0x02    STATUS       R    0x0000   bit 0 RATE (rate of the loaded configuration;
+                                   after a switch it changes as the restart
+                                   ends), bit 1 BUSY (restart in progress),
                                    bit 2 READY (stream FIFO ready on both sides)
 0x03    DROPPED      R    0x0000   bins dropped by overflow since sample reset,
                                    saturating at 0xFFFF (section 6.3)
