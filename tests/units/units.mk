@@ -18,12 +18,13 @@ UNITS_TABLE := tests/units/changes.txt
 # Benches and changes
 # ----------------------------------------------------------------------------
 
-UNIT_BENCHES := scan_out_gate gauge_diff stream_flush demod
+UNIT_BENCHES := scan_out_gate gauge_diff stream_flush stream_write_side demod
 
 # Top module of each bench, in tests/units/<top>.sv
 unit_top_scan_out_gate := scan_out_gate_tb
 unit_top_gauge_diff    := gauge_diff_tb
 unit_top_stream_flush  := stream_flush_tb
+unit_top_stream_write_side := stream_write_side_tb
 unit_top_demod         := demod_unit_tb
 
 # Signal that the bench's own $error must name on each change
@@ -33,6 +34,7 @@ unit_signal_flush_leave_to_park   := LEAVE
 unit_signal_flush_leave_to_stop   := LEAVE
 unit_signal_scan_en_stuck_high    := scan_shift_en
 unit_signal_sys_reset_bypass      := sys_rst_sync_n
+unit_signal_write_ready_unreset   := ready
 
 # Columns of the table: change, file:line, patch, bench
 UNIT_CHANGES = $(shell awk '!/^\#/ && NF { print $$1 }' $(UNITS_TABLE))
