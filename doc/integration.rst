@@ -47,8 +47,14 @@ trace that was open before a switch, and a sample reset turns the running
 leg off at a falling edge of its clock, so the mux output cuts no runt
 (Afognak-DEMOD specification, section 13). Its pins, outline and macros
 are those of 1.2. Six scan flops join chain 0, which grows to 1,280
-flops. Its sign-off run is R23, and section 10 lists what changed at the
-ports. No hand-off views of 1.3 have been built.
+flops. Its sign-off run is R23. The six registers load the port
+registers' clock leaf, so the port registers' clock latency at ss is 1.433,
+1.450 and 1.418 ns in modes hr, lr and shift (1.2: 1.407, 1.425 and 1.392
+ns) and their clock pins' slew at tt up to 138 ps (1.2: 133 ps); the
+sample tree's skew at ss is 0.556 ns and the timed mux phases 5.597 /
+5.514 ns.
+Sections 2.2, 2.3 and 3 give what changed at the ports and section 10 its
+open items. No hand-off views of 1.3 have been built.
 
 1 Pin map
 =========
@@ -345,6 +351,9 @@ Chain  Clock     Flops   Ports
 6      clk_sys   100     scan_in[6], scan_out[6]
 7      clk_ring  212     scan_in[7], scan_out[7]
 =====  ========  ======  ==========================================
+
+In revision 1.3 chain 0 has 1,280 flops: the six port registers of
+section 2.3 stand between u_input_reset and port_hold.
 
 ``scan_mode`` = 1 selects the test leg of the clock mux and bypasses the
 reset synchronizers. With ``scan_mode`` = 1, ``scan_en`` = 1 shifts the

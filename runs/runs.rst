@@ -28,6 +28,9 @@ commit 0a86a74 and its hand-off, second sign-off and CI at 9e64e6a, which
 differ in hand-off, test and make files alone; its row gives revision 1.2.
 R22 repeated the release run of 1.2.1 at commit 2c84037, which restores
 the testbench notes' table that the 1.1 and 2.0 testbench patches use.
+R23 signed off the revision 1.3 layout of the working tree, with the
+files of commit 62d79a8, and R24 rebuilt it from a clean clone of commit
+a4df194 and signed it off with the release bars.
 The figure given as flop to flop is the worst endpoint once the mux latch
 is set aside. In modes lr and shift that is the m_axis_tready input path,
 and the worst register-to-register setup there is +2.11 and +5.38 ns
@@ -94,5 +97,11 @@ R21   9e64e6a   release      0 / 0 / 0; flop to   +0.063    +4.71 / +0.169   n/a
                              DEF)
 R22   2c84037   release      0 / 0 / 0; flop to   +0.063    +4.71 / +0.169   n/a       0         core 6.24 mm2,   r22_release.rst
                 1.2.1 again  flop as R14 (same                                                   46.0% utilized
+                             DEF)
+R23   62d79a8   1.3 ECO      0 / 0 / 0; flop to   +0.063    +4.71 / +0.169   n/a       0         core 6.24 mm2,   r23_eco3.rst
+                signoff      flop +0.39 / +0.99                                                  46.0% utilized
+                             / +0.99
+R24   a4df194   1.3 release  0 / 0 / 0; flop to   +0.063    +4.71 / +0.169   n/a       0         core 6.24 mm2,   r23_eco3.rst
+                             flop as R23 (same                                                   46.0% utilized
                              DEF)
 ====  ========  ===========  ===================  ========  ===============  ========  ========  ===============  ======================
