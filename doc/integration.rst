@@ -156,7 +156,9 @@ clock-switch simulation on the routed netlist with routed delays. From
 revision 1.3 a sample reset clears only the first stage of each leg
 synchronizer at once, and the running leg turns off at the second falling
 edge of its clock after the assertion, so the phases keep their length
-at any phase of the assertion (section 3).
+at any phase of the assertion. From the fifth falling edge of clk_hr in
+the reset, and at its release, the mux also clears the state of a leg
+whose clock does not run (section 3).
 
 2.3 Range change
 ----------------
@@ -219,10 +221,16 @@ start on the new leg's first word (demod testbench, section 3.7).
 The three resets are asynchronous and low active, one per functional
 domain. Each is released through a two-flop synchronizer in its domain, so
 the chip needs no reset order. The registers need no clock during
-assertion, but the running mux leg turns off only at the second falling
-edge of its own clock after sample_rst_n falls, so that clock must run
-then. The table below
-gives the effect of each reset alone at the ports.
+assertion. The running mux leg turns off at the second falling edge of
+its own clock after sample_rst_n falls. Both legs are then held off from
+the fifth falling edge of clk_hr, or from the release where clk_hr has not
+given five, until the second falling edge of clk_hr after the release,
+also a leg whose clock does not run. clk_lr may therefore be stopped
+while ``rate_sel`` stays low. sample_rst_n must stay asserted for at
+least 40 ns, and for at least 40 ns after a converter clock starts under
+it, so that a running leg is off before the release turns the legs off
+at any phase (interface specification, section 3). The table below gives
+the effect of each reset alone at the ports.
 
 =============  ========  =====================================================
 Reset          Domain    Effect of this reset alone at the ports
@@ -243,7 +251,8 @@ ring_rst_n     clk_ring  Every register returns to its reset value and
                          configuration until its next restart.
 =============  ========  =====================================================
 
-At power-up the three may be released in any order. The sample clock runs
+At power-up the three may be released in any order, and the converter
+clocks may start before or after the release. The sample clock runs
 only while a converter clock toggles, and stops within two falling edges
 of the running leg's clock after ``sample_rst_n`` falls. After
 ``ring_rst_n`` rises, the first ring word accepted is the one presented at
@@ -900,11 +909,13 @@ Edges after a sample reset      From revision 1.3 the mux output gives up to
                                 violation, and a pointer step whose reset
                                 reaches the pointer with one of those edges,
                                 were not examined.
-Leg state at power-up           From revision 1.3 u_sync_second and u_on of
-                                each leg are cleared by scan_mode alone, so
-                                after power-up with scan_mode 0 they hold their
-                                value until two falling edges of their clock
-                                have passed under sample_rst_n.
+Sample reset length            The leg state clear of revision 1.3 finds a
+                                running leg off only if sample_rst_n has been
+                                low for 40 ns, and for 40 ns after a
+                                converter clock started under it (section 3).
+                                A shorter reset is outside the rules. It can
+                                turn a running leg off at its release at any
+                                phase, and was not simulated.
 APPLY words                     The restart of an APPLY still takes the words
                                 of its first four cycles, up to the seventh
                                 or eighth sample edge after the CONTROL write

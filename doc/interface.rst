@@ -107,9 +107,19 @@ clk_hr and each leg turns on and off on its own clock.
 
 When ``sample_rst_n`` asserts, the running leg turns off at the second
 falling edge of its own clock, so the mux output can carry two more whole
-cycles and every phase keeps its length. The leg's clock must run for it
-to turn off. While the reset stays asserted both functional legs are off.
-After its release the leg that the synchronized request names starts.
+cycles and every phase keeps its length. From the fifth falling edge of
+clk_hr after the assertion both functional legs are held off, also a leg
+whose clock does not run, and they stay off while the reset stays
+asserted. At the release they are held off in the same way if clk_hr has
+not yet given five falling edges, and they stay off until the second
+falling edge of clk_hr after the release. Then the leg that the
+synchronized request names starts, whatever state the legs had at
+power-up, so clk_lr may be stopped while ``rate_sel`` stays low.
+
+``sample_rst_n`` must stay asserted for at least 40 ns, and for at least
+40 ns after clk_hr or clk_lr starts if that clock starts while the reset
+is asserted. A running leg is then off before the release, where the
+legs are turned off without regard to the phase of their clocks.
 Every start of a leg, including the start that ends a ``rate_sel`` pulse
 too short to complete a switch, causes a restart (section 7).
 

@@ -208,9 +208,25 @@ once. The second stage and the leg state follow at the next two falling
 edges of the leg's clock, so leg_on, and with it the latch input, changes
 only at a falling edge and never late in the low phase, where a change
 would cut a runt from the output gate. The running leg thus stops at the
-second falling edge after the assertion. scan_mode still clears the whole
-leg at once through u_test_reset, since test mode is set while the clocks
-are stopped.
+second falling edge after the assertion.
+
+A leg whose clock does not run keeps its state through such a reset, and
+an lr leg left on from power-up would hold the hr leg off for good. The
+mux therefore also clears the second stage and the leg state of both legs
+through u_state_reset, from the fifth falling edge of clk_hr after the
+assertion, or from the release if clk_hr has not given five, until the run
+synchronizer has seen the release. u_reset_first and u_reset_second take
+the reset on clk_hr, and u_reset_delay_0 to u_reset_delay_2 count three
+more edges. The fifth edge comes at least 44 ns after the assertion, and a
+running leg is off 32 ns after it at the latest (two clk_lr periods), so
+the clear finds it off. At the release this holds if sample_rst_n has been
+low for at least 40 ns, and for 40 ns after a converter clock started
+under it, which the interface specification requires (section 3). The
+clear's input reset_fresh rises straight from sample_rst_n when the reset
+asserts, ahead of the fall of run, which comes through the leg reset and
+the run register, so the clear gives no pulse then. scan_mode clears the
+leg state and the five registers at once through u_test_reset, since test
+mode is set while the clocks are stopped.
 
 3.3 Timing modes
 ----------------
@@ -767,12 +783,16 @@ leg reset.
 The RTL and testbench changes are patches applied to a copy of the
 sources after those of revision 1.1. The edit of the 1.2 netlist is
 written by hand, since it adds registers, and is proved equal to the
-revision 1.3 RTL at sign-off. It adds six port registers, five gates and
-the inverter u_test_reset, moves the reset pins of u_sync_second and u_on
-in both legs to it, and takes port_hold's D from the new OR gate. The six
-registers are scan flops on port_hold's clock leaf (clock_port_leaf_3) and
-scan enable, and join its chain between u_input_reset and port_hold, so
-chain 0 grows to 1,280 flops.
+revision 1.3 RTL at sign-off. It adds six port registers and five gates,
+takes port_hold's D from the new OR gate, and adds the leg state clear of
+section 3.2: the inverter u_test_reset, five mux registers on clk_hr and
+three gates, with the reset pins of u_sync_second and u_on in both legs
+moved to u_state_reset. The six port registers are scan flops on
+port_hold's clock leaf (clock_port_leaf_3) and scan enable, and join its
+chain between u_input_reset and port_hold, so chain 0 grows to 1,280
+flops. The five mux registers stay out of the chains, as every mux
+register does, and load the clk_hr net of the mux
+(clock_leg_clk_hr_drive).
 
 =====================  =====================================================
 Cells                  Place
@@ -781,7 +801,9 @@ port registers and     filler sites west of the SRAM R0 and just north of
 their gates            port_hold (x = 10 to 26 um, y = 236 to 256 um), since
                        the port registers fill every row from x = 10 to
                        210 um around it
-u_test_reset           beside u_leg_reset
+u_test_reset and the   beside u_leg_reset
+clear's gates
+clear's registers      beside u_run_second
 =====================  =====================================================
 
 The edit runs as that of revision 1.1 (section 9), with the clearance
@@ -790,9 +812,10 @@ new wire comes near the die edge. The bands are taken out while antenna
 misses are cured, because the router cures nothing while their markers
 stand, and for good at the end. New cells take filler sites near their
 place before empty sites, which in the 1.2 layout lie at row ends beside
-macros and under supply wires. The bounds of the ECO follow from the plan:
-12 new cells and 22 nets whose pins change. Repair may buffer each of
-those nets once, so at most 34 cells are added and 44 nets rerouted, no
-start cell may move, change size or go, and the six new registers are the
-only change to the clock tree.
+macros and under supply wires. The bounds of the ECO are those of the
+port hold alone, 12 new cells and 22 nets whose pins change, each of
+which repair may buffer once: at most 34 cells added and 44 nets
+rerouted. They stand for the whole plan, which adds 20 cells and changes
+the pins of 33 nets. No start cell may move, change size or go, and the
+eleven new registers are the only change to the clock tree.
 

@@ -13,7 +13,7 @@ ECO3_SYNTH    := $(ECO3_BUILD)/synth
 ECO3_FLOW     := $(ECO3_BUILD)/flow
 ECO3_CONFIG   := signoff/demod_$(ECO3_NAME).toml
 ECO3_TB_PATCH := $(wildcard eco/eco3_testbench.patch)
-ECO3_PATCHES  := $(ECO2_PATCHES) eco/eco3_rtl.patch $(ECO3_TB_PATCH)
+ECO3_PATCHES  := $(ECO2_PATCHES) eco/eco3_rtl.patch eco/eco3_leg_clear.patch $(ECO3_TB_PATCH)
 
 export ECO3_SOURCE
 
@@ -39,6 +39,23 @@ $(ECO3_SOURCE)/patched: $(ECO3_SOURCE)/inputs.sha256
 	touch $@
 
 eco3-source: $(ECO3_SOURCE)/patched
+
+# The same copy without the leg state clear, the bad case of the mux
+# power-up test
+ECO3_UNCLEARED         := $(ECO3_BUILD)/source_uncleared
+ECO3_UNCLEARED_PATCHES := $(filter-out eco/eco3_leg_clear.patch,$(ECO3_PATCHES))
+
+$(ECO3_UNCLEARED)/inputs.sha256: FORCE
+	$(call update_stamp,$(ECO3_SOURCE_INPUTS),$(ECO3_UNCLEARED))
+
+$(ECO3_UNCLEARED)/patched: $(ECO3_UNCLEARED)/inputs.sha256
+	rm -rf $(ECO3_UNCLEARED)/rtl $(ECO3_UNCLEARED)/tb $(ECO3_UNCLEARED)/design.json $@
+	cp -r $(ECO_COPIED) $(ECO3_UNCLEARED)/
+	for patch in $(ECO3_UNCLEARED_PATCHES); do patch -p1 -s -d $(ECO3_UNCLEARED) < $$patch || exit 1; done
+	sed -i 's|^rtl/|$(ECO3_UNCLEARED)/rtl/|' $(ECO3_UNCLEARED)/rtl/files.f
+	sed -i 's|^tb/|$(ECO3_UNCLEARED)/tb/|' $(ECO3_UNCLEARED)/tb/bench.f
+	sed -i -e 's|"rtl/|"$(ECO3_UNCLEARED)/rtl/|' -e 's|"tb/|"$(ECO3_UNCLEARED)/tb/|' $(ECO3_UNCLEARED)/design.json
+	touch $@
 
 # ----------------------------------------------------------------------------
 # Synthesis of the copy
@@ -71,6 +88,17 @@ $(ECO3_BENCH_BAD)/demod_tb: $(ECO3_SOURCE)/patched $(ECO2_SOURCE)/patched
 
 eco3-bench-bad: $(ECO3_BENCH_BAD)/demod_tb $(ECO3_BENCH_EXPECTED)
 	$(call bench_runs,$(ECO3_BENCH_BAD),$(ECO3_SOURCE)/design.json,$(ECO3_BENCH_EXPECTED))
+
+# The mux power-up test on the 1.3 RTL, and on the copy without the leg
+# state clear, which must hang after the release
+.PHONY: eco3-leg-power-up eco3-leg-power-up-bad
+
+eco3-leg-power-up: $(ECO3_SOURCE)/patched
+	@$(MAKE) --no-print-directory leg-power-up OWN_RTL=$(ECO3_SOURCE)/rtl/files.f OWN_DIR=$(ECO3_BUILD)/own
+
+eco3-leg-power-up-bad: $(ECO3_UNCLEARED)/patched
+	@$(MAKE) --no-print-directory leg-power-up-bad LEG_POWER_UP_BAD_RTL=$(ECO3_UNCLEARED)/rtl/files.f \
+	  OWN_DIR=$(ECO3_BUILD)/own
 
 # ----------------------------------------------------------------------------
 # Layout
@@ -115,19 +143,21 @@ eco3-image:
 # ----------------------------------------------------------------------------
 
 # The revision 1.2 checks on the 1.3 RTL and layout, with the crossing list
-# of revision 1.3 and the mux phases under a sample reset, whose bad case
-# is the 1.2 layout
+# of revision 1.3, the mux phases under a sample reset, whose bad case is
+# the 1.2 layout, and the mux power-up with clk_lr stopped, whose bad case
+# is the 1.3 RTL without the leg state clear
 ECO3_OWN_DIR  := $(ECO3_BUILD)/own
 ECO3_OWN_ARGS := FLOW_BUILD=$(ECO3_FLOW) FLOW_VIEWS=$(FLOW_VIEWS) DEF=$(ECO3_FLOW)/final.def \
                  OWN_DIR=$(ECO3_OWN_DIR) OWN_RTL=$(ECO3_SOURCE)/rtl/files.f \
                  NETLIST=$(ECO3_FLOW)/final.v FOUR_STATE_NETLIST=$(ECO3_FLOW)/final.v \
                  CLOCK_TREE_DIR=$(ECO3_BUILD)/clock_tree TIMED_REPORT=$(ECO3_BUILD)/clock_tree/report.log \
                  TIMED_LAYOUT=$(ECO3_FLOW)/final.odb TIMED_NETLIST=$(ECO3_FLOW)/final.v TIMED_SDF_DIR=$(ECO3_BUILD)/sdf \
-                 TIMED_CROSSINGS=constraints/crossings_eco3.toml ECO_CHECK_LAYOUT=$(ECO3_FLOW)/final.def
+                 TIMED_CROSSINGS=constraints/crossings_eco3.toml ECO_CHECK_LAYOUT=$(ECO3_FLOW)/final.def \
+                 LEG_POWER_UP_NETLIST=$(ECO3_FLOW)/final.v LEG_POWER_UP_BAD_RTL=$(ECO3_UNCLEARED)/rtl/files.f
 ECO3_OWN_CHECKS := eco3-boundary-check boundary-check-bad eco-check-floorplan eco-check-floorplan-bad \
                    clock-tree-report clock-tree-report-bad scan-shift scan-shift-bad scan-capture-bad \
                    four-state four-state-netlist clock-switch clock-switch-netlist clock-switch-netlist-bad \
-                   reset-phase-netlist reset-phase-netlist-bad
+                   reset-phase-netlist reset-phase-netlist-bad leg-power-up leg-power-up-netlist leg-power-up-bad
 ECO3_OWN_SUMMARY := $(ECO3_OWN_DIR)/summary.txt
 
 .PHONY: eco3-boundary-check eco3-own-checks eco3-signoff
@@ -138,7 +168,7 @@ eco3-boundary-check: $(ECO3_FLOW)/final.def
 	@tail -2 $(ECO3_BUILD)/boundary/final.txt
 
 # Each check runs to its verdict even where an earlier one failed
-eco3-own-checks: $(ECO3_FLOW)/final.def $(ECO3_FLOW)/final.v $(ECO3_SOURCE)/patched
+eco3-own-checks: $(ECO3_FLOW)/final.def $(ECO3_FLOW)/final.v $(ECO3_SOURCE)/patched $(ECO3_UNCLEARED)/patched
 	@mkdir -p $(ECO3_OWN_DIR)
 	@: > $(ECO3_OWN_SUMMARY)
 	@failed=0; \
