@@ -67,6 +67,7 @@ include tb/bench.mk
 include tools/simulate.mk
 include tests/own/own.mk
 include tests/own/reset_phase.mk
+include tests/own/leg_power_up.mk
 include tests/units/units.mk
 include scripts/clock_tree.mk
 include eco/eco.mk
@@ -227,7 +228,8 @@ release-signoff: gds
 # ----------------------------------------------------------------------------
 
 ci: tool-check function-checks place place-timing placed-equiv early-checks check-floorplan check-floorplan-bad \
-    eco-bench eco2-bench eco-bench-bad reset-check-bad eco3-bench eco3-bench-bad own-verdict-bad \
+    eco-bench eco2-bench eco-bench-bad reset-check-bad eco3-bench eco3-bench-bad eco3-leg-power-up \
+    eco3-leg-power-up-bad own-verdict-bad \
     unit-benches unit-benches-bad \
     rev2-bench rev2-gates-bad rev2-place rev2-placed-equiv rev2-early-checks rev2-check-floorplan
 

@@ -1,0 +1,1 @@
+tests/own/leg_power_up_tb.sv
