@@ -44,15 +44,17 @@ every figure of these notes holds for it to the digits given: hold at ff
 Revision 1.3 is the 1.2 layout with a functional ECO. The converter port
 is held from a new leg's first edge, so no word of the new leg reaches the
 trace that was open before a switch, and a sample reset turns the running
-leg off at a falling edge of its clock, so the mux output cuts no runt
-(Afognak-DEMOD specification, section 13). Its pins, outline and macros
-are those of 1.2. Six scan flops join chain 0, which grows to 1,280
-flops. Its sign-off run is R23. The six registers load the port
-registers' clock leaf, so the port registers' clock latency at ss is 1.433,
-1.450 and 1.418 ns in modes hr, lr and shift (1.2: 1.407, 1.425 and 1.392
-ns) and their clock pins' slew at tt up to 138 ps (1.2: 133 ps); the
-sample tree's skew at ss is 0.556 ns and the timed mux phases 5.597 /
-5.514 ns.
+leg off at a falling edge of its clock, so the mux output cuts no runt,
+while a leg whose clock does not run is turned off from the fifth falling
+edge of clk_hr in the reset or at its release (Afognak-DEMOD
+specification, section 13). Its pins, outline and macros are those of
+1.2. Six scan flops join chain 0, which grows to 1,280 flops, and five
+registers join the mux. Its sign-off run is R25. The six port registers
+load the port registers' clock leaf, so the port registers' clock latency
+at ss is 1.432, 1.449 and 1.416 ns in modes hr, lr and shift (1.2: 1.407,
+1.425 and 1.392 ns) and their clock pins' slew at tt up to 137 ps (1.2:
+133 ps); the sample tree's skew at ss is 0.556 ns and the timed mux
+phases 5.597 / 5.514 ns.
 Sections 2.2, 2.3 and 3 give what changed at the ports and section 10 its
 open items. No hand-off views of 1.3 have been built.
 
@@ -210,7 +212,7 @@ from a new leg's first edge until its restart ends may be taken, and the
 reference model places the words of a new leg after the restart, so the
 trace open before the switch must end with its held bin dropped and one
 cut beat. Releases 1.0 to 1.2 take such words at 173 of 271 leg starts
-over seeds 1 to 8 and fail the test; revision 1.3 takes none (run R23).
+over seeds 1 to 8 and fail the test; revision 1.3 takes none (run R25).
 The bench of revision 1.3 checks the same rule at four switches with a
 bin held and the next bin two samples short, with and without a trace
 start on the new leg's first word (demod testbench, section 3.7).
@@ -895,7 +897,7 @@ gate                            RTL testbench and is caught on the netlist by
                                 scan-capture-bad.
 Edges after a sample reset      From revision 1.3 the mux output gives up to
                                 two whole cycles after sample_rst_n falls. The
-                                timed reset sweep of run R23 found setup
+                                timed reset sweep of run R25 found setup
                                 violations there at the start-toggle readers
                                 (the restart control and the port registers)
                                 and at ramp_start[0], which the reset clears,
@@ -909,6 +911,16 @@ Edges after a sample reset      From revision 1.3 the mux output gives up to
                                 violation, and a pointer step whose reset
                                 reaches the pointer with one of those edges,
                                 were not examined.
+Legs at power-up                A leg keeps its power-up state until the first
+                                sample reset, and in that reset until its own
+                                second falling edge or the fifth falling edge
+                                of clk_hr. Where both legs come up on with
+                                their clocks running, the mux output can carry
+                                edges of both legs in that time, before the
+                                sample domain has left its first reset. The
+                                mux RTL asserts that the legs are never on
+                                together, and the power-up test holds that
+                                assertion off until the reset.
 Sample reset length            The leg state clear of revision 1.3 finds a
                                 running leg off only if sample_rst_n has been
                                 low for 40 ns, and for 40 ns after a

@@ -31,6 +31,10 @@ the testbench notes' table that the 1.1 and 2.0 testbench patches use.
 R23 signed off the revision 1.3 layout of the working tree, with the
 files of commit 62d79a8, and R24 rebuilt it from a clean clone of commit
 a4df194 and signed it off with the release bars.
+R25 signed off revision 1.3 with the mux leg state clear in the working
+tree, with the layout and sign-off files of commit 3e9d9aa, and R26
+rebuilt it from a clean clone of commit 0295caa and signed it off with
+the release bars.
 The figure given as flop to flop is the worst endpoint once the mux latch
 is set aside. In modes lr and shift that is the m_axis_tready input path,
 and the worst register-to-register setup there is +2.11 and +5.38 ns
@@ -103,5 +107,11 @@ R23   62d79a8   1.3 ECO      0 / 0 / 0; flop to   +0.063    +4.71 / +0.169   n/a
                              / +0.99
 R24   a4df194   1.3 release  0 / 0 / 0; flop to   +0.063    +4.71 / +0.169   n/a       0         core 6.24 mm2,   r23_eco3.rst
                              flop as R23 (same                                                   46.0% utilized
+                             DEF)
+R25   3e9d9aa   1.3 leg      0 / 0 / 0; flop to   +0.063    +4.71 / +0.169   n/a       0         core 6.24 mm2,   r25_leg_clear.rst
+                clear        flop +0.39 / +0.99                                                  46.0% utilized
+                             / +0.99
+R26   0295caa   1.3 release  0 / 0 / 0; flop to   +0.063    +4.71 / +0.169   n/a       0         core 6.24 mm2,   r25_leg_clear.rst
+                             flop as R25 (same                                                   46.0% utilized
                              DEF)
 ====  ========  ===========  ===================  ========  ===============  ========  ========  ===============  ======================
