@@ -114,14 +114,14 @@ asserted. At the release they are held off in the same way if clk_hr has
 not yet given five falling edges, and they stay off until the second
 falling edge of clk_hr after the release. Then the leg that the
 synchronized request names starts, whatever state the legs had at
-power-up, so clk_lr may be stopped while ``rate_sel`` stays low.
+power-up, so clk_lr may be stopped while ``rate_sel`` stays low. Every
+start of a leg, including the start that ends a ``rate_sel`` pulse too
+short to complete a switch, causes a restart (section 7).
 
 ``sample_rst_n`` must stay asserted for at least 40 ns, and for at least
 40 ns after clk_hr or clk_lr starts if that clock starts while the reset
 is asserted. A running leg is then off before the release, where the
 legs are turned off without regard to the phase of their clocks.
-Every start of a leg, including the start that ends a ``rate_sel`` pulse
-too short to complete a switch, causes a restart (section 7).
 
 The running leg selects which set of K, G and D registers a restart loads
 (section 8). STATUS.RATE and ``m_axis_tuser[3]`` report the rate of the
