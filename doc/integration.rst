@@ -223,16 +223,16 @@ start on the new leg's first word (demod testbench, section 3.7).
 The three resets are asynchronous and low active, one per functional
 domain. Each is released through a two-flop synchronizer in its domain, so
 the chip needs no reset order. The registers need no clock during
-assertion. The running mux leg turns off at the second falling edge of
-its own clock after sample_rst_n falls. Both legs are then held off from
-the fifth falling edge of clk_hr, or from the release where clk_hr has not
+assertion. The running mux leg turns off at the second falling edge of its
+own clock after sample_rst_n falls. Both legs are then held off from the
+fifth falling edge of clk_hr, or from the release where clk_hr has not
 given five, until the second falling edge of clk_hr after the release,
-also a leg whose clock does not run. clk_lr may therefore be stopped
-while ``rate_sel`` stays low. sample_rst_n must stay asserted for at
-least 40 ns, and for at least 40 ns after a converter clock starts under
-it, so that a running leg is off before the release turns the legs off
-at any phase (interface specification, section 3). The table below gives
-the effect of each reset alone at the ports.
+also a leg whose clock does not run, whether it rests high or low. clk_lr
+may therefore be stopped while ``rate_sel`` stays low. sample_rst_n must
+stay asserted for at least 40 ns, and for at least 40 ns after a converter
+clock starts under it, so that a running leg is off before the release
+turns the legs off at any phase (interface specification, section 3). The
+table below gives the effect of each reset alone at the ports.
 
 =============  ========  =====================================================
 Reset          Domain    Effect of this reset alone at the ports

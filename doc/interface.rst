@@ -109,11 +109,11 @@ When ``sample_rst_n`` asserts, the running leg turns off at the second
 falling edge of its own clock, so the mux output can carry two more whole
 cycles and every phase keeps its length. From the fifth falling edge of
 clk_hr after the assertion both functional legs are held off, also a leg
-whose clock does not run, and they stay off while the reset stays
-asserted. At the release they are held off in the same way if clk_hr has
-not yet given five falling edges, and they stay off until the second
-falling edge of clk_hr after the release. Then the leg that the
-synchronized request names starts, whatever state the legs had at
+whose clock does not run, whether it rests high or low, and they stay off
+while the reset stays asserted. At the release they are held off in the
+same way if clk_hr has not yet given five falling edges, and they stay off
+until the second falling edge of clk_hr after the release. Then the leg
+that the synchronized request names starts, whatever state the legs had at
 power-up, so clk_lr may be stopped while ``rate_sel`` stays low. Every
 start of a leg, including the start that ends a ``rate_sel`` pulse too
 short to complete a switch, causes a restart (section 7).

@@ -212,21 +212,24 @@ second falling edge after the assertion.
 
 A leg whose clock does not run keeps its state through such a reset, and
 an lr leg left on from power-up would hold the hr leg off for good. The
-mux therefore also clears the second stage and the leg state of both legs
-through u_state_reset, from the fifth falling edge of clk_hr after the
-assertion, or from the release if clk_hr has not given five, until the run
-synchronizer has seen the release. u_reset_first and u_reset_second take
-the reset on clk_hr, and u_reset_delay_0 to u_reset_delay_2 count three
-more edges. The fifth edge comes at least 44 ns after the assertion, and a
-running leg is off 32 ns after it at the latest (two clk_lr periods), so
-the clear finds it off. At the release this holds if sample_rst_n has been
-low for at least 40 ns, and for 40 ns after a converter clock started
-under it, which the interface specification requires (section 3). The
-clear's input reset_fresh rises straight from sample_rst_n when the reset
-asserts, ahead of the fall of run, which comes through the leg reset and
-the run register, so the clear gives no pulse then. scan_mode clears the
-leg state and the five registers at once through u_test_reset, since test
-mode is set while the clocks are stopped.
+mux therefore also clears the second stage, the leg state and the enable
+latch of both legs through u_state_reset, from the fifth falling edge of
+clk_hr after the assertion, or from the release if clk_hr has not given
+five, until the run synchronizer has seen the release. u_reset_first and
+u_reset_second take the reset on clk_hr, and u_reset_delay_0 to
+u_reset_delay_2 count three more edges. The fifth edge comes at least 44
+ns after the assertion, and a running leg is off 32 ns after it at the
+latest (two clk_lr periods), so the clear finds it off, with its latch
+holding 0 since the low phase after leg_on fell. The latch has a reset of
+its own because a leg whose clock rests high never opens it, and its
+enable would keep the output gate open. At the release this holds if
+sample_rst_n has been low for at least 40 ns, and for 40 ns after a
+converter clock started under it, which the interface specification
+requires (section 3). The clear's input reset_fresh rises straight from
+sample_rst_n when the reset asserts, ahead of the fall of run, which comes
+through the leg reset and the run register, so the clear gives no pulse
+then. scan_mode clears the leg state and the five registers at once
+through u_test_reset, since test mode is set while the clocks are stopped.
 
 3.3 Timing modes
 ----------------

@@ -13,7 +13,8 @@ ECO3_SYNTH    := $(ECO3_BUILD)/synth
 ECO3_FLOW     := $(ECO3_BUILD)/flow
 ECO3_CONFIG   := signoff/demod_$(ECO3_NAME).toml
 ECO3_TB_PATCH := $(wildcard eco/eco3_testbench.patch)
-ECO3_PATCHES  := $(ECO2_PATCHES) eco/eco3_rtl.patch eco/eco3_leg_clear.patch $(ECO3_TB_PATCH)
+ECO3_PATCHES  := $(ECO2_PATCHES) eco/eco3_rtl.patch eco/eco3_leg_clear.patch eco/eco3_latch_clear.patch \
+                 $(ECO3_TB_PATCH)
 
 export ECO3_SOURCE
 
@@ -40,10 +41,13 @@ $(ECO3_SOURCE)/patched: $(ECO3_SOURCE)/inputs.sha256
 
 eco3-source: $(ECO3_SOURCE)/patched
 
-# The same copy without the leg state clear, the bad case of the mux
+# The same copy without the leg state clear, and the same copy whose
+# state clear leaves the enable latch alone: the bad cases of the mux
 # power-up test
 ECO3_UNCLEARED         := $(ECO3_BUILD)/source_uncleared
-ECO3_UNCLEARED_PATCHES := $(filter-out eco/eco3_leg_clear.patch,$(ECO3_PATCHES))
+ECO3_UNCLEARED_PATCHES := $(filter-out eco/eco3_leg_clear.patch eco/eco3_latch_clear.patch,$(ECO3_PATCHES))
+ECO3_LATCH_KEPT         := $(ECO3_BUILD)/source_latch_kept
+ECO3_LATCH_KEPT_PATCHES := $(filter-out eco/eco3_latch_clear.patch,$(ECO3_PATCHES))
 
 $(ECO3_UNCLEARED)/inputs.sha256: FORCE
 	$(call update_stamp,$(ECO3_SOURCE_INPUTS),$(ECO3_UNCLEARED))
@@ -55,6 +59,18 @@ $(ECO3_UNCLEARED)/patched: $(ECO3_UNCLEARED)/inputs.sha256
 	sed -i 's|^rtl/|$(ECO3_UNCLEARED)/rtl/|' $(ECO3_UNCLEARED)/rtl/files.f
 	sed -i 's|^tb/|$(ECO3_UNCLEARED)/tb/|' $(ECO3_UNCLEARED)/tb/bench.f
 	sed -i -e 's|"rtl/|"$(ECO3_UNCLEARED)/rtl/|' -e 's|"tb/|"$(ECO3_UNCLEARED)/tb/|' $(ECO3_UNCLEARED)/design.json
+	touch $@
+
+$(ECO3_LATCH_KEPT)/inputs.sha256: FORCE
+	$(call update_stamp,$(ECO3_SOURCE_INPUTS),$(ECO3_LATCH_KEPT))
+
+$(ECO3_LATCH_KEPT)/patched: $(ECO3_LATCH_KEPT)/inputs.sha256
+	rm -rf $(ECO3_LATCH_KEPT)/rtl $(ECO3_LATCH_KEPT)/tb $(ECO3_LATCH_KEPT)/design.json $@
+	cp -r $(ECO_COPIED) $(ECO3_LATCH_KEPT)/
+	for patch in $(ECO3_LATCH_KEPT_PATCHES); do patch -p1 -s -d $(ECO3_LATCH_KEPT) < $$patch || exit 1; done
+	sed -i 's|^rtl/|$(ECO3_LATCH_KEPT)/rtl/|' $(ECO3_LATCH_KEPT)/rtl/files.f
+	sed -i 's|^tb/|$(ECO3_LATCH_KEPT)/tb/|' $(ECO3_LATCH_KEPT)/tb/bench.f
+	sed -i -e 's|"rtl/|"$(ECO3_LATCH_KEPT)/rtl/|' -e 's|"tb/|"$(ECO3_LATCH_KEPT)/tb/|' $(ECO3_LATCH_KEPT)/design.json
 	touch $@
 
 # ----------------------------------------------------------------------------
