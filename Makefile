@@ -229,7 +229,7 @@ release-signoff: gds
 
 ci: tool-check function-checks place place-timing placed-equiv early-checks check-floorplan check-floorplan-bad \
     eco-bench eco2-bench eco-bench-bad reset-check-bad eco3-bench eco3-bench-bad eco3-leg-power-up \
-    eco3-leg-power-up-bad own-verdict-bad \
+    eco3-leg-power-up-bad eco3-leg-power-up-latch-bad own-verdict-bad \
     unit-benches unit-benches-bad \
     rev2-bench rev2-gates-bad rev2-place rev2-placed-equiv rev2-early-checks rev2-check-floorplan
 

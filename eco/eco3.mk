@@ -105,15 +105,20 @@ $(ECO3_BENCH_BAD)/demod_tb: $(ECO3_SOURCE)/patched $(ECO2_SOURCE)/patched
 eco3-bench-bad: $(ECO3_BENCH_BAD)/demod_tb $(ECO3_BENCH_EXPECTED)
 	$(call bench_runs,$(ECO3_BENCH_BAD),$(ECO3_SOURCE)/design.json,$(ECO3_BENCH_EXPECTED))
 
-# The mux power-up test on the 1.3 RTL, and on the copy without the leg
-# state clear, which must hang after the release
-.PHONY: eco3-leg-power-up eco3-leg-power-up-bad
+# The mux power-up test on the 1.3 RTL, and on the copies without the leg
+# state clear and without the latch clear, which must hang after the
+# release
+.PHONY: eco3-leg-power-up eco3-leg-power-up-bad eco3-leg-power-up-latch-bad
 
 eco3-leg-power-up: $(ECO3_SOURCE)/patched
 	@$(MAKE) --no-print-directory leg-power-up OWN_RTL=$(ECO3_SOURCE)/rtl/files.f OWN_DIR=$(ECO3_BUILD)/own
 
 eco3-leg-power-up-bad: $(ECO3_UNCLEARED)/patched
 	@$(MAKE) --no-print-directory leg-power-up-bad LEG_POWER_UP_BAD_RTL=$(ECO3_UNCLEARED)/rtl/files.f \
+	  OWN_DIR=$(ECO3_BUILD)/own
+
+eco3-leg-power-up-latch-bad: $(ECO3_LATCH_KEPT)/patched
+	@$(MAKE) --no-print-directory leg-power-up-latch-bad LEG_POWER_UP_LATCH_BAD_RTL=$(ECO3_LATCH_KEPT)/rtl/files.f \
 	  OWN_DIR=$(ECO3_BUILD)/own
 
 # ----------------------------------------------------------------------------
@@ -160,8 +165,9 @@ eco3-image:
 
 # The revision 1.2 checks on the 1.3 RTL and layout, with the crossing list
 # of revision 1.3, the mux phases under a sample reset, whose bad case is
-# the 1.2 layout, and the mux power-up with clk_lr stopped, whose bad case
-# is the 1.3 RTL without the leg state clear
+# the 1.2 layout, and the mux power-up with clk_lr stopped low or high,
+# whose bad cases are the 1.3 RTL without the leg state clear and the same
+# RTL whose clear leaves the enable latch alone
 ECO3_OWN_DIR  := $(ECO3_BUILD)/own
 ECO3_OWN_ARGS := FLOW_BUILD=$(ECO3_FLOW) FLOW_VIEWS=$(FLOW_VIEWS) DEF=$(ECO3_FLOW)/final.def \
                  OWN_DIR=$(ECO3_OWN_DIR) OWN_RTL=$(ECO3_SOURCE)/rtl/files.f \
@@ -169,11 +175,13 @@ ECO3_OWN_ARGS := FLOW_BUILD=$(ECO3_FLOW) FLOW_VIEWS=$(FLOW_VIEWS) DEF=$(ECO3_FLO
                  CLOCK_TREE_DIR=$(ECO3_BUILD)/clock_tree TIMED_REPORT=$(ECO3_BUILD)/clock_tree/report.log \
                  TIMED_LAYOUT=$(ECO3_FLOW)/final.odb TIMED_NETLIST=$(ECO3_FLOW)/final.v TIMED_SDF_DIR=$(ECO3_BUILD)/sdf \
                  TIMED_CROSSINGS=constraints/crossings_eco3.toml ECO_CHECK_LAYOUT=$(ECO3_FLOW)/final.def \
-                 LEG_POWER_UP_NETLIST=$(ECO3_FLOW)/final.v LEG_POWER_UP_BAD_RTL=$(ECO3_UNCLEARED)/rtl/files.f
+                 LEG_POWER_UP_NETLIST=$(ECO3_FLOW)/final.v LEG_POWER_UP_BAD_RTL=$(ECO3_UNCLEARED)/rtl/files.f \
+                 LEG_POWER_UP_LATCH_BAD_RTL=$(ECO3_LATCH_KEPT)/rtl/files.f
 ECO3_OWN_CHECKS := eco3-boundary-check boundary-check-bad eco-check-floorplan eco-check-floorplan-bad \
                    clock-tree-report clock-tree-report-bad scan-shift scan-shift-bad scan-capture-bad \
                    four-state four-state-netlist clock-switch clock-switch-netlist clock-switch-netlist-bad \
-                   reset-phase-netlist reset-phase-netlist-bad leg-power-up leg-power-up-netlist leg-power-up-bad
+                   reset-phase-netlist reset-phase-netlist-bad leg-power-up leg-power-up-netlist leg-power-up-bad \
+                   leg-power-up-latch-bad
 ECO3_OWN_SUMMARY := $(ECO3_OWN_DIR)/summary.txt
 
 .PHONY: eco3-boundary-check eco3-own-checks eco3-signoff
@@ -184,7 +192,8 @@ eco3-boundary-check: $(ECO3_FLOW)/final.def
 	@tail -2 $(ECO3_BUILD)/boundary/final.txt
 
 # Each check runs to its verdict even where an earlier one failed
-eco3-own-checks: $(ECO3_FLOW)/final.def $(ECO3_FLOW)/final.v $(ECO3_SOURCE)/patched $(ECO3_UNCLEARED)/patched
+eco3-own-checks: $(ECO3_FLOW)/final.def $(ECO3_FLOW)/final.v $(ECO3_SOURCE)/patched $(ECO3_UNCLEARED)/patched \
+                 $(ECO3_LATCH_KEPT)/patched
 	@mkdir -p $(ECO3_OWN_DIR)
 	@: > $(ECO3_OWN_SUMMARY)
 	@failed=0; \

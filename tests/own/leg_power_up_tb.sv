@@ -152,12 +152,14 @@ module leg_power_up_tb #(
   // RTL probes, unless the generated file of a netlist run set them on
   // cell pins
 `ifndef PROBES_DEFINED
-  `define PROBE_CLK_OUT    dut.u_clock_mux.clk_out
-  `define PROBE_HR_ON      dut.u_clock_mux.hr_on
-  `define PROBE_LR_ON      dut.u_clock_mux.lr_on
-  `define PROBE_BUSY       dut.u_restart_control.busy
-  `define PROBE_PORT_VALID dut.u_input_stage.port_valid
-  `define PROBE_PORT_HOLD  dut.u_input_stage.port_hold
+  `define PROBE_CLK_OUT        dut.u_clock_mux.clk_out
+  `define PROBE_HR_ON          dut.u_clock_mux.hr_on
+  `define PROBE_LR_ON          dut.u_clock_mux.lr_on
+  `define PROBE_HR_GATE_ENABLE dut.u_clock_mux.u_hr_leg.gate_enable
+  `define PROBE_LR_GATE_ENABLE dut.u_clock_mux.u_lr_leg.gate_enable
+  `define PROBE_BUSY           dut.u_restart_control.busy
+  `define PROBE_PORT_VALID     dut.u_input_stage.port_valid
+  `define PROBE_PORT_HOLD      dut.u_input_stage.port_hold
 `endif
 
   // The flat netlist keeps the hand-placed mux cells under escaped names.
@@ -168,6 +170,8 @@ module leg_power_up_tb #(
   `define HR_ON          dut.\u_clock_mux.u_hr_leg.u_on
   `define LR_SYNC_SECOND dut.\u_clock_mux.u_lr_leg.u_sync_second
   `define LR_ON          dut.\u_clock_mux.u_lr_leg.u_on
+  `define HR_LATCH       dut.\u_clock_mux.u_hr_leg.u_latch
+  `define LR_LATCH       dut.\u_clock_mux.u_lr_leg.u_latch
   `define RUN_FIRST      dut.\u_clock_mux.u_run_first
   `define RUN_SECOND     dut.\u_clock_mux.u_run_second
 `else
@@ -175,6 +179,8 @@ module leg_power_up_tb #(
   `define HR_ON          dut.u_clock_mux.u_hr_leg.u_on
   `define LR_SYNC_SECOND dut.u_clock_mux.u_lr_leg.u_sync_second
   `define LR_ON          dut.u_clock_mux.u_lr_leg.u_on
+  `define HR_LATCH       dut.u_clock_mux.u_hr_leg.u_latch
+  `define LR_LATCH       dut.u_clock_mux.u_lr_leg.u_latch
   `define RUN_FIRST      dut.u_clock_mux.u_run_first
   `define RUN_SECOND     dut.u_clock_mux.u_run_second
 `endif
@@ -182,12 +188,14 @@ module leg_power_up_tb #(
   wire clk_sample = `PROBE_CLK_OUT;
   wire hr_on      = `PROBE_HR_ON;
   wire lr_on      = `PROBE_LR_ON;
+  wire hr_gate    = `PROBE_HR_GATE_ENABLE;
+  wire lr_gate    = `PROBE_LR_GATE_ENABLE;
   wire busy       = `PROBE_BUSY;
   wire port_valid = `PROBE_PORT_VALID;
   wire port_hold  = `PROBE_PORT_HOLD;
 
   // ==========================================================================
-  // Power-up state of the leg flops
+  // Power-up state of the legs
   // ==========================================================================
 
   // The state of a kit flop lies inside its primitive, so it is loaded
@@ -206,14 +214,36 @@ module leg_power_up_tb #(
     release cell .D; \
     release cell .CLK_N;
 
+  // An enable latch is loaded the same way: D held, GATE_N high with the
+  // flops' CLK_N and low from their edge to the release. The gate is left
+  // open until the release, because on the RTL it shares the leg clock net
+  // with the flops, and closing it over a low clock would give them a
+  // falling edge with free inputs. The leg clock then closes the latch or
+  // keeps it open on u_on, which holds the same value. RESET_B of a dlrtn
+  // latch shares the flops' forced net and is left alone, so that a dlxtn
+  // latch loads the same way.
+  `define LATCH_HOLD(cell, value) \
+    force cell .D = value; \
+    force cell .GATE_N = 1'b1;
+  `define LATCH_OPEN(cell) \
+    force cell .GATE_N = 1'b0;
+  `define LATCH_FREE(cell) \
+    release cell .D; \
+    release cell .GATE_N;
+
   logic hr_state  = 0;
   logic lr_state  = 1;
   bit   set_run   = 0;
+  bit   set_latch = 0;
 
   function automatic string state_text();
     string text;
-    text = $sformatf("hr leg sync_second %b on %b, lr leg sync_second %b on %b", `HR_SYNC_SECOND .Q,
-                     `HR_ON .Q, `LR_SYNC_SECOND .Q, `LR_ON .Q);
+    if (set_latch)
+      text = $sformatf("hr leg sync_second %b on %b latch %b, lr leg sync_second %b on %b latch %b",
+                       `HR_SYNC_SECOND .Q, `HR_ON .Q, `HR_LATCH .Q, `LR_SYNC_SECOND .Q, `LR_ON .Q, `LR_LATCH .Q);
+    else
+      text = $sformatf("hr leg sync_second %b on %b, lr leg sync_second %b on %b", `HR_SYNC_SECOND .Q,
+                       `HR_ON .Q, `LR_SYNC_SECOND .Q, `LR_ON .Q);
     if (set_run)
       text = $sformatf("%s, run %b %b", text, `RUN_FIRST .Q, `RUN_SECOND .Q);
     return text;
@@ -222,11 +252,13 @@ module leg_power_up_tb #(
   function automatic bit state_as_set();
     return `HR_SYNC_SECOND .Q === hr_state && `HR_ON .Q === hr_state
         && `LR_SYNC_SECOND .Q === lr_state && `LR_ON .Q === lr_state
-        && (!set_run || (`RUN_FIRST .Q === 1'b1 && `RUN_SECOND .Q === 1'b1));
+        && (!set_run || (`RUN_FIRST .Q === 1'b1 && `RUN_SECOND .Q === 1'b1))
+        && (!set_latch || (`HR_LATCH .Q === hr_state && `LR_LATCH .Q === lr_state));
   endfunction
 
   // The edge at 0.2 ns leaves a netlist flop its unit delay before the
-  // forces go at 1.5 ns. clk_hr and clk_lr stay low until 2.0 ns at least.
+  // forces go at 1.5 ns. clk_hr stays low until 2.0 ns at least, and so
+  // does clk_lr unless it rests high.
   task automatic set_power_up(input bit check_free);
     #0.1;
     `STATE_HOLD(`HR_SYNC_SECOND, hr_state)
@@ -237,6 +269,10 @@ module leg_power_up_tb #(
       `STATE_HOLD(`RUN_FIRST, 1'b1)
       `STATE_HOLD(`RUN_SECOND, 1'b1)
     end
+    if (set_latch) begin
+      `LATCH_HOLD(`HR_LATCH, hr_state)
+      `LATCH_HOLD(`LR_LATCH, lr_state)
+    end
 
     #0.1;
     `STATE_EDGE(`HR_SYNC_SECOND)
@@ -246,6 +282,10 @@ module leg_power_up_tb #(
     if (set_run) begin
       `STATE_EDGE(`RUN_FIRST)
       `STATE_EDGE(`RUN_SECOND)
+    end
+    if (set_latch) begin
+      `LATCH_OPEN(`HR_LATCH)
+      `LATCH_OPEN(`LR_LATCH)
     end
 
     #1.2;
@@ -261,6 +301,10 @@ module leg_power_up_tb #(
     if (set_run) begin
       `STATE_FREE(`RUN_FIRST)
       `STATE_FREE(`RUN_SECOND)
+    end
+    if (set_latch) begin
+      `LATCH_FREE(`HR_LATCH)
+      `LATCH_FREE(`LR_LATCH)
     end
 
     #0.1;
@@ -285,6 +329,7 @@ module leg_power_up_tb #(
   realtime hr_on_at      = -1.0;
   realtime lr_off_at     = -1.0;
   int      words_taken   = 0;
+  bit      watch_gates   = 0;
 
   always @(clk_sample) begin
     realtime width;
@@ -320,6 +365,13 @@ module leg_power_up_tb #(
       hr_on_at = $realtime;
     if (watch_mux && lr_on === 1'b0 && lr_off_at < 0.0)
       lr_off_at = $realtime;
+  end
+
+  // Both gate enables on. A leg cleared in its flops but left on at its
+  // latch shows in neither hr_on nor lr_on.
+  always @(hr_gate or lr_gate or watch_mux) begin
+    if (watch_gates && watch_mux && hr_gate === 1'b1 && lr_gate === 1'b1)
+      report("both gate enables on");
   end
 
   always @(negedge clk_sample) begin
@@ -429,6 +481,7 @@ module leg_power_up_tb #(
     logic [15:0] shown_control;
     logic [15:0] shown_status;
     bit          late;
+    bit          high;
     bit          done;
     string       summary;
 
@@ -438,7 +491,8 @@ module leg_power_up_tb #(
     void'($value$plusargs("scenario=%s", scenario));
     void'($value$plusargs("limit_ns=%f", limit));
     late = scenario == "late_clocks";
-    if (scenario != "lr_stopped" && !late) begin
+    high = scenario == "lr_high";
+    if (scenario != "lr_stopped" && !late && !high) begin
       $display("ERROR unknown scenario %s", scenario);
       $display("OWN FAIL");
       $finish;
@@ -465,6 +519,10 @@ module leg_power_up_tb #(
       hr_state = 0;
       lr_state = 1;
       set_run = 1;
+      set_latch = high;
+      watch_gates = high;
+      if (high)
+        clk_lr = 1;
       hr_start = 2.0;
       sys_start = 1.7;
       ring_start = 3.3;
@@ -487,9 +545,17 @@ module leg_power_up_tb #(
       sys_rst_n = 0;
       ring_rst_n = 0;
       watch_mux = 1;
-      $display("RUN %0.3f ns: resets asserted, hr_on %b, lr_on %b", $realtime, hr_on, lr_on);
+      if (set_latch)
+        $display("RUN %0.3f ns: resets asserted, hr_on %b, lr_on %b, latches hr %b lr %b, clk_lr %b at the lr latch",
+                 $realtime, hr_on, lr_on, hr_gate, lr_gate, `LR_LATCH .GATE_N);
+      else
+        $display("RUN %0.3f ns: resets asserted, hr_on %b, lr_on %b", $realtime, hr_on, lr_on);
       if (hr_on !== 1'b0 || lr_on !== 1'b1)
         report("leg state at the reset assertion is not the one set at power-up");
+      if (set_latch && (hr_gate !== hr_state || lr_gate !== lr_state))
+        report("latch state at the reset assertion is not the one set at power-up");
+      if (high && `LR_LATCH .GATE_N !== 1'b1)
+        report("clk_lr is not high at the lr latch at the reset assertion");
       #0.1;
       $asserton(0);
     end
@@ -501,8 +567,12 @@ module leg_power_up_tb #(
     #1.0;
     if (late)
       $asserton(0);
-    $display("RUN %0.3f ns: sample reset released, hr_on %b, lr_on %b, lr leg off %s", $realtime, hr_on, lr_on,
-             lr_off_at < 0.0 ? "not yet" : $sformatf("%0.3f ns after the assertion", lr_off_at - asserted_at));
+    summary = lr_off_at < 0.0 ? "not yet" : $sformatf("%0.3f ns after the assertion", lr_off_at - asserted_at);
+    summary = $sformatf("RUN %0.3f ns: sample reset released, hr_on %b, lr_on %b, lr leg off %s", $realtime, hr_on,
+                        lr_on, summary);
+    if (set_latch)
+      summary = $sformatf("%s, latches hr %b lr %b", summary, hr_gate, lr_gate);
+    $display("%s", summary);
     #(released_at + 100.0 - $realtime);
     ring_rst_n = 1;
     #100.0;
