@@ -774,28 +774,32 @@ their comparison with flat timing.
 13 Revision 1.3 ECO
 ===================
 
-Revision 1.3 mends two faults of revision 1.2. At a leg start the port
+Revision 1.3 mends three faults of revision 1.2. At a leg start the port
 took the words of the new leg's first five edges into the trace that was
 open before the switch, since hold reaches the port five cycles after it
 leaves the body. A sample reset that fell late in the low phase of the
 running clock cleared the leg state within the enable latch's D-to-Q time
-before a rising edge, and the output gate cut a high phase of 0.08 to
-0.4 ns. Section 2.5 gives the port hold of a leg start and section 3.2 the
-leg reset.
+before a rising edge, and the output gate cut a high phase of 0.08 to 0.4
+ns. A leg whose clock did not run kept its power-up state through a sample
+reset, so an lr leg that came up on with clk_lr stopped, high or low, held
+the hr leg off and the restart after the release never ended. Section 2.5
+gives the port hold of a leg start and section 3.2 the leg reset and the
+leg state clear.
 
-The RTL and testbench changes are patches applied to a copy of the
-sources after those of revision 1.1. The edit of the 1.2 netlist is
-written by hand, since it adds registers, and is proved equal to the
-revision 1.3 RTL at sign-off. It adds six port registers and five gates,
-takes port_hold's D from the new OR gate, and adds the leg state clear of
-section 3.2: the inverter u_test_reset, five mux registers on clk_hr and
-three gates, with the reset pins of u_sync_second and u_on in both legs
-moved to u_state_reset. The six port registers are scan flops on
-port_hold's clock leaf (clock_port_leaf_3) and scan enable, and join its
-chain between u_input_reset and port_hold, so chain 0 grows to 1,280
-flops. The five mux registers stay out of the chains, as every mux
-register does, and load the clk_hr net of the mux
-(clock_leg_clk_hr_drive).
+The RTL and testbench changes are patches applied to a copy of the sources
+after those of revision 1.1. The edit of the 1.2 netlist is written by
+hand, since it adds registers, and is proved equal to the revision 1.3 RTL
+at sign-off. It adds six port registers and five gates, takes port_hold's
+D from the new OR gate, and adds the leg state clear of section 3.2: the
+inverter u_test_reset, five mux registers on clk_hr and three gates, with
+the reset pins of u_sync_second and u_on in both legs moved to
+u_state_reset. The enable latch of each leg (dlxtn_1) is replaced by the
+latch with a reset (dlrtn_1) under the same name, whose reset pin joins
+u_state_reset. The six port registers are scan flops on port_hold's clock
+leaf (clock_port_leaf_3) and scan enable, and join its chain between
+u_input_reset and port_hold, so chain 0 grows to 1,280 flops. The five mux
+registers stay out of the chains, as every mux register does, and load the
+clk_hr net of the mux (clock_leg_clk_hr_drive).
 
 =====================  =====================================================
 Cells                  Place
@@ -807,6 +811,8 @@ their gates            port_hold (x = 10 to 26 um, y = 236 to 256 um), since
 u_test_reset and the   beside u_leg_reset
 clear's gates
 clear's registers      beside u_run_second
+enable latches         the nearest free sites to their old ones, since the
+                       latch with a reset is two sites wider
 =====================  =====================================================
 
 The edit runs as that of revision 1.1 (section 9), with the clearance
@@ -815,10 +821,12 @@ new wire comes near the die edge. The bands are taken out while antenna
 misses are cured, because the router cures nothing while their markers
 stand, and for good at the end. New cells take filler sites near their
 place before empty sites, which in the 1.2 layout lie at row ends beside
-macros and under supply wires. The bounds of the ECO are those of the
-port hold alone, 12 new cells and 22 nets whose pins change, each of
-which repair may buffer once: at most 34 cells added and 44 nets
-rerouted. They stand for the whole plan, which adds 20 cells and changes
-the pins of 33 nets. No start cell may move, change size or go, and the
-eleven new registers are the only change to the clock tree.
+macros and under supply wires. The bounds of the ECO are those of the port
+hold alone, 12 new cells and 22 nets whose pins change, each of which
+repair may buffer once: at most 34 cells added and 44 nets rerouted, and
+six more nets for the two latches, whose D, gate and Q nets are routed
+again. They stand for the whole plan, which adds 20 cells, replaces two
+and changes the pins of 39 nets. Only the two latches may move or change,
+no start cell may go, and the eleven new registers and the two latches are
+the only change to the clock tree.
 

@@ -195,6 +195,42 @@ foreach entry $eco_rewired {
   $iterm connect [eco_net $net_name]
 }
 
+# Start cells that take a master with more pins keep their name and nets.
+# Each is placed again beside its old site, and its nets are routed again.
+set replaced_insts {}
+set replaced_cells {}
+foreach entry $eco_replaced {
+  lassign $entry name master_name pins
+  set old [eco_inst $name]
+  set master [$db findMaster $master_name]
+  if {$master eq "NULL"} {
+    flow_error "eco: no master $master_name"
+  }
+  set box [$old getBBox]
+  set site [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin]]
+  set connections {}
+  foreach iterm [$old getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      lappend connections [[$iterm getMTerm] getName] [$net getName]
+      lappend eco_touched_nets [$net getName]
+    }
+  }
+  lappend replaced_cells [list $name [[$old getMaster] getName] $master_name]
+  odb::dbInst_destroy $old
+  set inst [odb::dbInst_create $block $master $name]
+  foreach {pin net_name} [concat $connections $pins] {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+      flow_error "eco: $master_name has no pin $pin"
+    }
+    $iterm connect [eco_net $net_name]
+  }
+  dict set eco_beside $name $site
+  lappend replaced_insts $inst
+}
+set eco_touched_nets [lsort -unique $eco_touched_nets]
+
 # Gates that nothing reads any more
 set removed_cells {}
 foreach name $eco_removed {
@@ -224,7 +260,7 @@ foreach name $eco_touched_nets {
     lappend rerouted_nets $name
   }
 }
-puts "eco: [llength $new_insts] cells added, [llength $removed_cells] gates removed,\
+puts "eco: [llength $new_insts] cells added, [llength $replaced_cells] replaced, [llength $removed_cells] gates removed,\
   [llength $eco_rewired] inputs rewired, [llength $rerouted_nets] nets to route"
 
 # Nets that the edit touches
@@ -457,7 +493,7 @@ proc eco_beside_target {name} {
 
 # A cell that connects only to new cells waits for them
 set removed_fillers {}
-set waiting $new_insts
+set waiting [concat $new_insts $replaced_insts]
 while {[llength $waiting] > 0} {
   set placed_now 0
   set still_waiting {}
@@ -1020,6 +1056,7 @@ foreach inst [$block getInsts] {
 # Record of the edit
 set record [open [file join $::env(FLOW_BUILD) eco3_changes.txt] w]
 puts $record "cells added          [llength $new_insts]"
+puts $record "cells replaced       [llength $replaced_cells]"
 puts $record "gates removed        [llength $removed_cells]"
 puts $record "inputs rewired       [llength $eco_rewired]"
 puts $record "nets routed          [llength $rerouted_nets]"
@@ -1029,6 +1066,9 @@ puts $record "start cells moved    [llength $moved]"
 puts $record "nets freed to route  [llength [lsort -unique $freed_nets]]"
 foreach inst $new_insts {
   puts $record "added        [$inst getName] [[$inst getMaster] getName] [$inst getLocation]"
+}
+foreach entry $replaced_cells {
+  puts $record "replaced     [join $entry { }]"
 }
 foreach entry $removed_cells {
   puts $record "removed      [join $entry { }]"

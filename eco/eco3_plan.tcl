@@ -77,6 +77,13 @@ set eco_rewired {
   {u_clock_mux.u_lr_leg.u_on RESET_B u_clock_mux.state_rst_n}
 }
 
+# The enable latch of each mux leg takes the latch with a reset, cleared
+# with u_sync_second and u_on, and keeps its nets
+set eco_replaced {
+  {u_clock_mux.u_hr_leg.u_latch sky130_fd_sc_hd__dlrtn_1 {RESET_B u_clock_mux.state_rst_n}}
+  {u_clock_mux.u_lr_leg.u_latch sky130_fd_sc_hd__dlrtn_1 {RESET_B u_clock_mux.state_rst_n}}
+}
+
 set eco_removed {}
 
 # Start nets that lose or gain a pin, the clock leaf of the new registers

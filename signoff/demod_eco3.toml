@@ -92,14 +92,14 @@ scheme = "other"
 from   = ["sample_rst_n"]
 to     = ["u_clock_mux.*"]
 modes  = ["hr", "lr"]
-reason = "Assertion and release. The reset clears the run synchronizer, u_lr_enable, u_lr_seen_first, u_lr_seen_second and each leg's u_sync_first and u_toggle at once. It reaches u_sync_second and u_on, and through them the enable latch, from u_sync_first at falling edges of the leg clock, so a running leg turns off at a falling edge and the mux output keeps its phases. u_reset_first and u_reset_second take it on clk_hr, and from the fifth falling edge of clk_hr, or at the release if that edge has not come, u_state_reset clears u_sync_second and u_on of both legs until the run synchronizer has seen the release. A running leg is off by then, and a leg whose clock does not run is cleared without a clock edge. At release the run synchronizer (u_run_first, u_run_second) holds every leg off until it has released on clk_hr. u_sync_first sees 0 at D, and u_toggle sees 0 once the reset has lasted two falling edges of its leg clock; after a shorter reset a start toggle taken at release only repeats the restart that follows release."
+reason = "Assertion and release. The reset clears the run synchronizer, u_lr_enable, u_lr_seen_first, u_lr_seen_second and each leg's u_sync_first and u_toggle at once. It reaches u_sync_second and u_on, and through them the enable latch, from u_sync_first at falling edges of the leg clock, so a running leg turns off at a falling edge and the mux output keeps its phases. u_reset_first and u_reset_second take it on clk_hr, and from the fifth falling edge of clk_hr, or at the release if that edge has not come, u_state_reset clears u_sync_second, u_on and the enable latch of both legs until the run synchronizer has seen the release. A running leg is off by then, its latch holding 0, and a leg whose clock does not run is cleared without a clock edge, at either level of that clock. At release the run synchronizer (u_run_first, u_run_second) holds every leg off until it has released on clk_hr. u_sync_first sees 0 at D, and u_toggle sees 0 once the reset has lasted two falling edges of its leg clock; after a shorter reset a start toggle taken at release only repeats the restart that follows release."
 
 [[crossing]]
 scheme = "other"
 from   = ["u_clock_mux.u_run_second", "u_clock_mux.u_reset_delay_2"]
-to     = ["u_clock_mux.u_lr_leg.u_sync_second", "u_clock_mux.u_lr_leg.u_on"]
+to     = ["u_clock_mux.u_lr_leg.u_sync_second", "u_clock_mux.u_lr_leg.u_on", "u_clock_mux.u_lr_leg.u_latch"]
 modes  = ["hr", "lr"]
-reason = "Leg state clear from the clk_hr side into the lr leg. It asserts only after the sample reset has turned a running lr leg off, or where clk_lr does not run, and releases with the run synchronizer while u_sync_first holds 0, so that u_sync_second and u_on leave reset with 0 at D and at Q."
+reason = "Leg state clear from the clk_hr side into the lr leg. It asserts only after the sample reset has turned a running lr leg off, or where clk_lr does not run, and releases with the run synchronizer while u_sync_first holds 0, so that u_sync_second, u_on and the enable latch leave reset with 0 at D and at Q."
 
 [[crossing]]
 scheme = "reset"
@@ -182,13 +182,15 @@ reason = "FIFO entries, written before the write pointer moves and loaded into t
 
 # The edit adds the port hold of a leg start (six port registers and their
 # gates) and the state clear of the mux legs (five registers on clk_hr, an
-# inverter and three gates, four reset pins moved to it). No start cell
-# moves or goes. The new port registers join the port registers' clock
-# leaf, and the new mux registers the clk_hr net of the mux.
+# inverter and three gates, four reset pins moved to it). The enable latch
+# of each leg takes the latch with a reset, two sites wider, and is placed
+# again beside its old site. No other start cell moves or goes. The new
+# port registers join the port registers' clock leaf, and the new mux
+# registers the clk_hr net of the mux.
 [frozen]
 start  = "build/eco2/flow/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "Port registers of revision 1.3 that hold the converter port from a new leg's first edge, on the port registers' clock leaf, and the mux registers of the leg state clear on the clk_hr net of the mux"
+reason = "Port registers of revision 1.3 that hold the converter port from a new leg's first edge, on the port registers' clock leaf, the mux registers of the leg state clear on the clk_hr net of the mux, and the enable latch of each mux leg, replaced by the latch with a reset beside its old site"
 except = [
   "u_input_stage.port_start_hold\\[0\\]$_DFF_PP0_",
   "u_input_stage.port_start_hold\\[1\\]$_DFF_PP0_",
@@ -200,20 +202,24 @@ except = [
   "u_clock_mux.u_reset_second",
   "u_clock_mux.u_reset_delay_0",
   "u_clock_mux.u_reset_delay_1",
-  "u_clock_mux.u_reset_delay_2"
+  "u_clock_mux.u_reset_delay_2",
+  "u_clock_mux.u_hr_leg.u_latch",
+  "u_clock_mux.u_lr_leg.u_latch"
 ]
 
 # ----------------------------------------------------------------------------
 # ECO bounds
 # ----------------------------------------------------------------------------
 
+# The two enable latches are the only start cells that change or move, and
+# their six nets come on top of the 44 of the port hold and state clear
 [[goal]]
 figure = "cells_moved"
-max    = 0
+max    = 2
 
 [[goal]]
 figure = "cells_resized"
-max    = 0
+max    = 2
 
 [[goal]]
 figure = "cells_removed"
@@ -225,4 +231,4 @@ max    = 34
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 44
+max    = 50
