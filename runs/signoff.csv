@@ -46,19 +46,19 @@ demod_eco2,timed_endpoints,56164
 demod_eco2,wire_length_um,2.65379e+06
 demod_eco3,bench_hr_samples_per_cycle,2
 demod_eco3,bench_lr_samples_per_cycle,2
-demod_eco3,cell_area_um2,621672
+demod_eco3,cell_area_um2,621677
 demod_eco3,core_area_um2,6.24224e+06
 demod_eco3,die_area_um2,6.35055e+06
-demod_eco3,excepted_endpoints,2452
+demod_eco3,excepted_endpoints,2466
 demod_eco3,exceptions,38
-demod_eco3,hold_slack_ns,0.06337
+demod_eco3,hold_slack_ns,0.063369
 demod_eco3,max_delays_ns,80.444
 demod_eco3,period_ns,11.111
 demod_eco3,power_mw,173.944
 demod_eco3,setup_slack_ns,0
-demod_eco3,synth_cells,48832
-demod_eco3,timed_endpoints,56233
-demod_eco3,wire_length_um,2.65504e+06
+demod_eco3,synth_cells,48592
+demod_eco3,timed_endpoints,56237
+demod_eco3,wire_length_um,2.65507e+06
 demod_rev2,bench_hr_samples_per_cycle,2
 demod_rev2,bench_lr_samples_per_cycle,2
 demod_rev2,cell_area_um2,617814
