@@ -47,14 +47,15 @@ trace that was open before a switch, and a sample reset turns the running
 leg off at a falling edge of its clock, so the mux output cuts no runt,
 while a leg whose clock does not run is turned off from the fifth falling
 edge of clk_hr in the reset or at its release (Afognak-DEMOD
-specification, section 13). Its pins, outline and macros are those of
-1.2. Six scan flops join chain 0, which grows to 1,280 flops, and five
-registers join the mux. Its sign-off run is R25. The six port registers
-load the port registers' clock leaf, so the port registers' clock latency
-at ss is 1.432, 1.449 and 1.416 ns in modes hr, lr and shift (1.2: 1.407,
-1.425 and 1.392 ns) and their clock pins' slew at tt up to 137 ps (1.2:
-133 ps); the sample tree's skew at ss is 0.556 ns and the timed mux
-phases 5.597 / 5.514 ns.
+specification, section 13). Its pins, outline and macros are those of 1.2.
+Six scan flops join chain 0, which grows to 1,280 flops, and five
+registers join the mux, whose two enable latches take the latch with a
+reset. Its sign-off run is R27. The six port registers load the port
+registers' clock leaf, so the port registers' clock latency at ss is
+1.427, 1.453 and 1.416 ns in modes hr, lr and shift (1.2: 1.407, 1.425 and
+1.392 ns) and their clock pins' slew at tt up to 137 ps (1.2: 133 ps). The
+sample tree's skew at ss is 0.556 ns and the timed mux phases 5.598 /
+5.513 ns.
 Sections 2.2, 2.3 and 3 give what changed at the ports and section 10 its
 open items. No hand-off views of 1.3 have been built.
 
@@ -212,7 +213,7 @@ from a new leg's first edge until its restart ends may be taken, and the
 reference model places the words of a new leg after the restart, so the
 trace open before the switch must end with its held bin dropped and one
 cut beat. Releases 1.0 to 1.2 take such words at 173 of 271 leg starts
-over seeds 1 to 8 and fail the test; revision 1.3 takes none (run R25).
+over seeds 1 to 8 and fail the test; revision 1.3 takes none (run R27).
 The bench of revision 1.3 checks the same rule at four switches with a
 bin held and the next bin two samples short, with and without a trace
 start on the new leg's first word (demod testbench, section 3.7).
@@ -921,7 +922,7 @@ Legs at power-up                A leg keeps its power-up state until the first
                                 mux RTL asserts that the legs are never on
                                 together, and the power-up test holds that
                                 assertion off until the reset.
-Sample reset length            The leg state clear of revision 1.3 finds a
+Sample reset length             The leg state clear of revision 1.3 finds a
                                 running leg off only if sample_rst_n has been
                                 low for 40 ns, and for 40 ns after a
                                 converter clock started under it (section 3).

@@ -35,6 +35,10 @@ R25 signed off revision 1.3 with the mux leg state clear in the working
 tree, with the layout and sign-off files of commit 3e9d9aa, and R26
 rebuilt it from a clean clone of commit 0295caa and signed it off with
 the release bars.
+R27 signed off revision 1.3 with the mux enable latch clear in the
+working tree, with the layout and sign-off files of commit 9191024, and
+R28 rebuilt it from a clean clone of commit c995cec and signed it off
+with the release bars.
 The figure given as flop to flop is the worst endpoint once the mux latch
 is set aside. In modes lr and shift that is the m_axis_tready input path,
 and the worst register-to-register setup there is +2.11 and +5.38 ns
@@ -113,5 +117,11 @@ R25   3e9d9aa   1.3 leg      0 / 0 / 0; flop to   +0.063    +4.71 / +0.169   n/a
                              / +0.99
 R26   0295caa   1.3 release  0 / 0 / 0; flop to   +0.063    +4.71 / +0.169   n/a       0         core 6.24 mm2,   r25_leg_clear.rst
                              flop as R25 (same                                                   46.0% utilized
+                             DEF)
+R27   9191024   1.3 latch    0 / 0 / 0; flop to   +0.063    +2.48 / +0.169   n/a       0         core 6.24 mm2,   r27_latch_clear.rst
+                clear        flop +0.39 / +0.99                                                  46.0% utilized
+                             / +0.99
+R28   c995cec   1.3 release  0 / 0 / 0; flop to   +0.063    +2.48 / +0.169   n/a       0         core 6.24 mm2,   r27_latch_clear.rst
+                             flop as R27 (same                                                   46.0% utilized
                              DEF)
 ====  ========  ===========  ===================  ========  ===============  ========  ========  ===============  ======================
