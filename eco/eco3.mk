@@ -210,9 +210,10 @@ eco3-own-checks: $(ECO3_FLOW)/final.def $(ECO3_FLOW)/final.v $(ECO3_SOURCE)/patc
 # Sign-off of the ECO
 # ----------------------------------------------------------------------------
 
-# From the 1.2 database that make rebuilds: the edit, then its sign-off run
-# and the own checks on the 1.3 layout side by side
-eco3-signoff: $(ECO3_FLOW)/final.gds $(ECO3_FLOW)/final.v $(ECO3_SOURCE)/patched
+# From the 1.2 database that make rebuilds: the edit and the synthesis of
+# the 1.3 copy, whose netlist the sign-off configuration names, then its
+# sign-off run and the own checks on the 1.3 layout side by side
+eco3-signoff: $(ECO3_FLOW)/final.gds $(ECO3_FLOW)/final.v $(ECO3_SOURCE)/patched eco3-synth
 	@mkdir -p $(SIGNOFF_DIR) $(ECO3_OWN_DIR)
 	@$(MAKE) --no-print-directory eco3-own-checks THREADS=$(THREADS) > $(ECO3_OWN_DIR)/all.log 2>&1 & own=$$!; \
 	status=0; \
