@@ -39,6 +39,9 @@ R27 signed off revision 1.3 with the mux enable latch clear in the
 working tree, with the layout and sign-off files of commit 9191024, and
 R28 rebuilt it from a clean clone of commit c995cec and signed it off
 with the release bars.
+R29 is a whole ``make signoff`` with the release bars from a clean clone
+of commit 79b4441, whose 1.3 sign-off target builds the 1.3 synthesis;
+its row gives revision 1.3.
 The figure given as flop to flop is the worst endpoint once the mux latch
 is set aside. In modes lr and shift that is the m_axis_tready input path,
 and the worst register-to-register setup there is +2.11 and +5.38 ns
@@ -123,5 +126,8 @@ R27   9191024   1.3 latch    0 / 0 / 0; flop to   +0.063    +2.48 / +0.169   n/a
                              / +0.99
 R28   c995cec   1.3 release  0 / 0 / 0; flop to   +0.063    +2.48 / +0.169   n/a       0         core 6.24 mm2,   r27_latch_clear.rst
                              flop as R27 (same                                                   46.0% utilized
+                             DEF)
+R29   79b4441   whole        0 / 0 / 0; flop to   +0.063    +2.48 / +0.169   n/a       0         core 6.24 mm2,   r29_whole_signoff.rst
+                signoff      flop as R27 (same                                                   46.0% utilized
                              DEF)
 ====  ========  ===========  ===================  ========  ===============  ========  ========  ===============  ======================
